@@ -1,0 +1,322 @@
+Murau-ACKGEN interface
+======================
+
+ACKGEN takes one receive-path decision per cycle on the decision link, keeps
+the pending-acknowledgment state of 1,024 RC queue pairs, and sends RoCE
+acknowledgment headers (BTH and AETH with a partial CRC-32) on the header link.
+Configuration, QP context loads and memory BIST go through the register ring.
+This document gives everything that can be seen at the ports and registers.
+Internal structure is in the specification (``doc/spec.rst``).
+
+Ports
+-----
+
+Every link uses valid and ready. A word is transferred at a rising edge of its
+clock when valid and ready are both high before that edge. A sender keeps valid
+high and the word unchanged until the word is taken. A receiver may raise or
+drop ready at any time.
+
+=================== ===== ===== ===== ========== ========================================
+Port                Dir   Width Edge  Clock      Use
+=================== ===== ===== ===== ========== ========================================
+``clk``             in    1     north            core clock, 800 MHz
+``rst_n``           in    1     north clk        core reset, active low
+``dec_valid``       in    1     west  clk        decision offered
+``dec_ready``       out   1     west  clk        decision taken
+``dec_data``        in    48    west  clk        decision word
+``hdr_valid``       out   1     east  clk        header offered
+``hdr_ready``       in    1     east  clk        header taken
+``hdr_data``        out   170   east  clk        header word
+``ring_clk``        in    1     south            register ring clock, 100 MHz
+``ring_rst_n``      in    1     south ring_clk   ring reset, active low
+``ring_in_valid``   in    1     south ring_clk   ring word from the previous node
+``ring_in_ready``   out   1     south ring_clk   ring word taken
+``ring_in_data``    in    64    south ring_clk   ring word
+``ring_out_valid``  out   1     south ring_clk   ring word to the next node
+``ring_out_ready``  in    1     south ring_clk   ring word taken by the next node
+``ring_out_data``   out   64    south ring_clk   ring word
+``scan_en``         in    1     north            scan shift enable
+``test_mode``       in    1     north            test mode
+``scan_in``         in    16    north            scan chain heads
+``scan_out``        out   16    north            scan chain tails
+=================== ===== ===== ===== ========== ========================================
+
+``clk`` and ``ring_clk`` are asynchronous to each other. In functional mode
+``scan_en`` and ``test_mode`` are 0.
+
+Decision word
+-------------
+
+========= ======= =====================================================
+Bits      Field   Meaning
+========= ======= =====================================================
+9:0       qp      local QP index
+33:10     psn     packet sequence number of the request
+34        ack_req AckReq bit of the request's BTH
+37:35     kind    result kind (table below)
+42:38     code    RNR timer or NAK code, by kind
+47:43     credits credit count for the AETH
+========= ======= =====================================================
+
+``result`` is bits 42:35, with ``kind`` in its low three bits.
+
+==== ============ =============================================================
+Kind Name         Meaning
+==== ============ =============================================================
+0    ACCEPTED     request accepted, not the last packet of its message
+1    LAST         request accepted, last packet of its message (MSN advances)
+2    READ         RDMA READ request, not the end of the READ message
+3    RNR          receiver not ready, ``code`` is the RNR timer
+4    NAK          request refused, ``code`` is the NAK code
+5    READ_LAST    RDMA READ request that ends the READ message (MSN advances)
+6, 7 reserved     taken from the link and discarded with no effect
+==== ============ =============================================================
+
+For READ and READ_LAST, ``{code, credits}`` (bits 47:38, ``code`` high) holds
+the number of PSNs that the request uses, less one, so a decision covers 1 to
+1,024 PSNs. The receive path splits a longer READ into several decisions with
+consecutive PSN ranges, and only the last one has kind READ_LAST. ``ack_req``
+is ignored for both READ kinds.
+
+Header word
+-----------
+
+Header fields are in wire order. Byte ``i`` of the header occupies bits
+``8*i+7`` down to ``8*i``, with the byte's most significant bit at ``8*i+7``.
+Bytes 0 to 11 are the BTH and bytes 12 to 15 the AETH.
+
+========= =========== ======== =====================================================
+Bits      Field       Bytes    Value
+========= =========== ======== =====================================================
+7:0       OpCode      0        ``0x11``, RC Acknowledge
+15:8      SE, M,      1        ``0x00`` (SE 0, MigReq 0, PadCnt 0, TVer 0)
+          PadCnt, TVer
+31:16     P_Key       2, 3     the P_KEY register, most significant byte in byte 2
+39:32     FECN, BECN, 4        ``0x00``
+          Resv6
+63:40     DestQP      5 to 7   remote QPN from the QP's context
+71:64     A, Resv7    8        ``0x00``
+95:72     PSN         9 to 11  PSN of the response (rule below)
+103:96    Syndrome    12       AETH syndrome
+127:104   MSN         13 to 15 MSN of the QP
+159:128   CRC         (none)   partial CRC-32 over bytes 0 to 15 (rule below)
+169:160   dest        (none)   destination index from the QP's context
+========= =========== ======== =====================================================
+
+Multi-byte fields are big-endian across their bytes, as on the wire. For
+example, a PSN of ``0x123456`` puts ``0x12`` in bits 79:72, ``0x34`` in bits
+87:80 and ``0x56`` in bits 95:88.
+
+The syndrome follows the AETH encoding: ``0x00 | credits`` for an ACK,
+``0x20 | timer`` for an RNR NAK and ``0x60 | code`` for a NAK (code 0 is the
+PSN sequence error). The header PSN is the expected PSN less one (modulo
+2^24) for an ACK, and the expected PSN for an RNR NAK or a NAK.
+
+The CRC is the CRC-32 of IEEE 802.3 (polynomial ``0x04C11DB7``, reflected
+input and output, seed ``0xFFFFFFFF``, final inversion) over the 16 header
+bytes in wire order, with byte 4 (the BTH's FECN, BECN and Resv6 byte) replaced
+by ``0xFF``, as the ICRC masks it. Bits 159:128 hold the CRC value with its bit
+0 in bit 128, so that it equals ``zlib.crc32`` of those 16 bytes. The CRC of
+the ASCII string ``123456789`` under this definition is ``0xCBF43926``.
+
+State of a QP
+-------------
+
+Each QP has a 64-bit state word.
+
+====== ========== =================================================
+Bits   Field      Meaning
+====== ========== =================================================
+23:0   epsn       expected PSN
+47:24  msn        message sequence number
+55:48  syndrome   syndrome of the response to send next
+59:56  count      accepted packets since the last response
+62:60  age        sweep steps since the count left 0
+63     nak_sent   a NAK or RNR NAK is outstanding
+====== ========== =================================================
+
+A syndrome of ``0x40`` (a value that the AETH reserves) means that no
+response is to be sent. After a core reset, every QP holds the idle state:
+epsn 0, msn 0, syndrome ``0x40``, count 0, age 0, nak_sent 0.
+
+The context of a QP holds its remote QPN (24 bits) and destination index
+(10 bits). A core reset leaves the contexts as they are. BIST destroys them.
+
+Decision rules
+--------------
+
+A decision is compared with the QP's expected PSN. With
+``d = (psn - epsn) mod 2^24``, the decision is *in order* when ``d = 0``,
+*ahead* when ``1 <= d < 2^23`` and a *duplicate* when ``d >= 2^23``.
+A response is *made due* when the rule sets the QP's ready bit. Making a
+response due clears count and age.
+
+============== ============== ===========================================================
+Case           nak_sent       Effect
+============== ============== ===========================================================
+kind 6 or 7    any            none
+ahead          0              syndrome ``0x60`` (PSN sequence error), nak_sent 1, made due
+ahead          1              none
+duplicate      1              none
+duplicate,     0              none
+READ kinds
+duplicate,     0              syndrome ``0x00 | credits``, made due
+other kinds
+in order,      any            epsn + 1, msn + 1 for LAST, syndrome ``0x00 | credits``,
+ACCEPTED, LAST                nak_sent 0, count + 1; made due when ``ack_req`` is 1 or the
+                              new count reaches the coalescing limit
+in order,      any            epsn + PSN count, msn + 1 for READ_LAST, syndrome ``0x40``,
+READ kinds                    nak_sent 0, count 0, age 0, not made due
+in order, RNR  any            syndrome ``0x20 | code``, nak_sent 1, made due
+in order, NAK  any            syndrome ``0x60 | code``, nak_sent 1, made due
+============== ============== ===========================================================
+
+"Reaches the limit" means that the new count is equal to or greater than the
+COALESCE register. An in-order READ stores syndrome ``0x40``, so an ACK that
+was made due earlier and not yet built is dropped: the READ responses that the
+transmit path sends carry their own AETH and acknowledge every earlier packet.
+The READ itself makes nothing due.
+
+Sweep and age
+-------------
+
+While at least one QP has a count above 0, a sweep visits the QPs in the order
+0, 1, 2 and so on, wrapping after 1,023. A step takes a cycle in which no
+decision enters the pipeline, or one cycle from the decision link after it has
+waited SWEEP_WAIT cycles. A step on a QP whose count is above 0 adds one to its
+age and, when the new age reaches the AGE register, makes its ACK due. A step
+on any other QP has no effect.
+
+Headers
+-------
+
+Each response that is made due produces at most one header. The header is
+built from the QP's state at the time it is read, which includes the update
+that made it due and may include later updates. A header whose state has
+syndrome ``0x40`` is not sent. Headers of different QPs leave in an order that
+the block chooses. Headers of one QP leave in the order of their updates.
+
+With decisions spread over at least two of the eight banks (QP bits 2:0), the
+block takes one decision and sends one header per cycle. A decision with
+``ack_req`` 1 that meets no contention produces its header 11 cycles after the
+cycle in which it was taken: ``hdr_valid`` rises in the eleventh cycle after
+the accept cycle. The limit is 13.
+
+Full rate holds while the QPs with updates in flight fit in the merge buffer
+(16 entries). When every entry is in use and dirty, the decision link stalls
+until one is written back.
+
+Registers
+---------
+
+The registers are 32 bits wide and are reached through the ring. Reserved
+bits read 0 and ignore writes. A core reset returns every register to its
+reset value.
+
+======= ============ ====== ============== =================================================
+Address Name         Access Reset          Fields
+======= ============ ====== ============== =================================================
+0x00    ID           RO     ``0x41434B01`` block identifier
+0x01    CONTROL      RW     ``0x00000001`` bit 0 enable, bit 1 start BIST (reads 0)
+0x02    COALESCE     RW     8              bits 3:0 coalescing limit
+0x03    AGE          RW     4              bits 2:0 age limit
+0x04    SWEEP_WAIT   RW     64             bits 7:0 cycles a sweep step may wait
+0x05    P_KEY        RW     ``0xFFFF``     bits 15:0 BTH P_Key
+0x06    STATUS       RO     (state)        bit 0 ready for decisions, bits 10:0 at 26:16
+                                           pending-QP count
+0x08    CTX_QP       RW     0              bits 9:0 QP of the next context load
+0x09    CTX_REMOTE   RW     0              bits 23:0 remote QPN
+0x0A    CTX_DEST     RW     0              bits 9:0 destination index
+0x0B    CTX_EPSN     RW     0              bits 23:0 initial expected PSN
+0x0C    CTX_MSN      RW     0              bits 23:0 initial MSN
+0x0D    CTX_LOAD     WO     (none)         any write loads the context
+0x10    BIST_STATUS  RO     0              bits 11:0 fail flags (8 state banks,
+                                           then 4 context banks), bit 16 done, bit 17 running
+======= ============ ====== ============== =================================================
+
+With CONTROL bit 0 clear, ``dec_ready`` is low. Headers already made due still
+leave.
+
+A write to CTX_LOAD writes the remote QPN and destination index into the QP's
+context and sends a state load down the update pipeline, which sets epsn and
+msn from CTX_EPSN and CTX_MSN, syndrome to ``0x40``, and count, age and
+nak_sent to 0. Its response returns once both have happened. A decision for
+the same QP is applied before or after the load, in the order in which the two
+enter the pipeline, which is free.
+
+Writing 1 to CONTROL bit 1 starts BIST unless it is already running. The
+block first closes the decision link, stops choosing new headers, and keeps a
+header that is already offered on the header link until it is taken. It then
+drops every decision and header in flight, clears the ready bitmap, the merge
+buffer and the pending-QP count, and runs a march C- test over all twelve
+memories. When it ends, BIST_STATUS shows done and the fail flags, the state of
+every QP is written to idle as after a reset (128 cycles), and the decision
+link opens again. No header leaves between the start and the end of that init
+pass. Contexts must be loaded again afterwards.
+
+Register ring
+-------------
+
+The ring carries 64-bit words. A request travels from the ring master through
+the nodes and comes back to it as a response.
+
+======= ========= ==========================================================
+Bits    Field     Meaning
+======= ========= ==========================================================
+31:0    data      write data, or read data in a response
+39:32   address   register address
+47:40   tag       the master's label, returned unchanged
+51:48   hops      nodes still to pass before the target
+52      write     1 write, 0 read
+53      response  1 response, 0 request
+54      error     in a response: unknown address, or core in reset
+63:55   (zero)    passed on unchanged
+======= ========= ==========================================================
+
+A node takes a request with ``hops`` 0 as its own. It passes any other request
+on with ``hops`` less one, and passes responses on unchanged. This needs no
+per-instance setting, so both copies of the block on the chip are identical and
+the master addresses them by their distance from it. A passed word leaves in
+the ring cycle after the one in which it arrived, unless ``ring_out_ready``
+holds it.
+
+For its own request the node returns a response word with ``response`` 1,
+``hops`` 0, the same tag, address and write bit, the read data (or the write
+data for a write) and the error bit. An unknown address gives ``error`` 1 and
+data 0. Only one own request is handled at a time: while one is in progress,
+``ring_in_ready`` stays low when the next word is an own request. When a
+response and a passed word are ready together, the response leaves first.
+
+Resets
+------
+
+Each reset pin is sampled by two flip-flops in its own clock domain, and
+everything else in that domain sees the second one. Let E1 be the first rising
+clock edge at which the pin is sampled low. From just after E2, the next
+edge, the domain is in reset: its ready and valid outputs are low, and no
+transfer can complete on its ports until the reset has ended. A transfer that
+completes at E1 or E2 is lost. The pin must stay low for at least three edges
+of its clock.
+
+A core reset alone (``rst_n``) empties the merge buffer, the ready bitmap and
+the header pipeline, returns the core registers to their reset values, and runs
+the init pass. ``dec_ready`` rises when the init pass has ended, 128 cycles
+after the reset is released, plus the synchronizer's two. Contexts and the ring
+keep running. A ring request that the core has not yet answered when a core
+reset starts is answered with ``error`` 1, and one that the core has answered
+completes normally. A context load is either applied whole or, when a core
+reset interrupts it, answered with ``error`` 1, and the state load is then
+overwritten by the init pass anyway.
+
+A ring reset alone (``ring_rst_n``) empties the ring node and holds
+``ring_in_ready`` and ``ring_out_valid`` low. The core keeps running, with its
+registers. A request that has already crossed to the core is either carried out
+whole or not at all, and its response is lost.
+
+Test
+----
+
+In test mode (``test_mode`` 1) the memories' read data is forced to 0 and no
+memory access is made while ``scan_en`` is 1. There are 16 scan chains from
+``scan_in[i]`` to ``scan_out[i]``, balanced within 5%. The scan order is
+delivered with the layout.
