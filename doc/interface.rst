@@ -6,7 +6,7 @@ the pending-acknowledgment state of 1,024 RC queue pairs, and sends RoCE
 acknowledgment headers (BTH and AETH with a partial CRC-32) on the header link.
 Configuration, QP context loads and memory BIST go through the register ring.
 This document gives everything that can be seen at the ports and registers.
-Internal structure is in the specification (``doc/spec.rst``).
+Internal structure is in the block specification.
 
 Ports
 -----
@@ -197,7 +197,9 @@ syndrome ``0x40`` is not sent. Headers of different QPs leave in an order that
 the block chooses. Headers of one QP leave in the order of their updates.
 
 With decisions spread over at least two of the eight banks (QP bits 2:0), the
-block takes one decision and sends one header per cycle. A decision with
+block takes one decision and sends one header per cycle. While some QP has a
+count above 0 and decisions arrive every cycle, the sweep takes one cycle in
+SWEEP_WAIT + 1 from the decision link. A decision with
 ``ack_req`` 1 that meets no contention produces its header 11 cycles after the
 cycle in which it was taken: ``hdr_valid`` rises in the eleventh cycle after
 the accept cycle. The limit is 13.
@@ -222,8 +224,8 @@ Address Name         Access Reset          Fields
 0x03    AGE          RW     4              bits 2:0 age limit
 0x04    SWEEP_WAIT   RW     64             bits 7:0 cycles a sweep step may wait
 0x05    P_KEY        RW     ``0xFFFF``     bits 15:0 BTH P_Key
-0x06    STATUS       RO     (state)        bit 0 ready for decisions, bits 10:0 at 26:16
-                                           pending-QP count
+0x06    STATUS       RO     (state)        bit 0 decision link open, bits 26:16
+                                           pending-QP count (11 bits)
 0x08    CTX_QP       RW     0              bits 9:0 QP of the next context load
 0x09    CTX_REMOTE   RW     0              bits 23:0 remote QPN
 0x0A    CTX_DEST     RW     0              bits 9:0 destination index
