@@ -1,0 +1,129 @@
+# Murau-ACKGEN
+
+TOP := ackgen
+BUILD ?= build/$(TOP)
+THREADS ?= 4
+
+include tools/tools.mk
+
+RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+FUNC_SDC := constraints/func.sdc
+SHIFT_SDC := constraints/shift.sdc
+
+# Kit views
+PLATFORM := $(FLOW_HOME)/platforms/asap7
+LIBRARY := $(PLATFORM)/lib/NLDM
+MACROS := fakeram7_128x64 fakeram7_256x34
+CELL_GROUPS := AO INVBUF OA SIMPLE SEQ
+corner_libs = $(foreach vt,LVT SLVT,$(foreach group,$(CELL_GROUPS),$(wildcard $(LIBRARY)/asap7sc7p5t_$(group)_$(vt)_$(1)_nldm_2*.lib*)))
+SLOW_LIBS := $(call corner_libs,SS) $(MACROS:%=$(LIBRARY)/%.lib)
+FAST_LIBS := $(call corner_libs,FF) $(MACROS:%=$(LIBRARY)/%.lib)
+LEF_FILES := $(PLATFORM)/lef/asap7_tech_1x_201209.lef \
+    $(PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+    $(PLATFORM)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+    $(MACROS:%=$(PLATFORM)/lef/%.lef)
+
+# Cells that synthesis may not use: the platform's weak cells, flops without a scan twin, scan flops and
+# clock gates (both come only from the scan swap and the RTL's wrappers), and latches
+SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL*
+# Layout may use the scan flops but no other of those
+PNR_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQ* DHL* DLL* SDFL*
+
+export PLATFORM_DIR := $(PLATFORM)
+export LEF_FILES SLOW_LIBS FAST_LIBS THREADS PNR_DONT_USE
+export BUILD_DIR := $(BUILD)
+export SDC := $(FUNC_SDC)
+export SCAN_ORDER_FILE := $(BUILD)/scan_order.txt
+
+STAMPS := $(BUILD)/stamps
+LOGS := $(BUILD)/logs
+
+.PHONY: all synth floorplan pdn global place cts route eco final gds picture ir ci-flow clean FORCE
+all: $(BUILD)/final.gds
+
+synth: $(BUILD)/synth.v
+floorplan pdn global place cts route eco final: %: $(BUILD)/%.odb
+gds: $(BUILD)/final.gds
+picture: $(BUILD)/place.png
+
+# Content stamps
+# A stage is redone when the sum of its inputs changes, not when their dates do.
+$(STAMPS)/%.sum: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(INPUTS_$*) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+FLOW_COMMON := flow/setup.tcl tools/tools.mk $(PNR_HOOKS) $(FUNC_SDC)
+INPUTS_synth := design.json $(RTL) $(FUNC_SDC) tools/synth.tcl tools/tools.mk
+INPUTS_floorplan := $(BUILD)/synth.v flow/floorplan.tcl $(FLOW_COMMON)
+INPUTS_pdn := $(BUILD)/floorplan.odb flow/pdn.tcl $(FLOW_COMMON)
+INPUTS_global := $(BUILD)/pdn.odb flow/global.tcl flow/scan_swap.tcl flow/scan_stitch.tcl $(FLOW_COMMON)
+INPUTS_place := $(BUILD)/global.odb flow/place.tcl flow/reports.tcl $(FLOW_COMMON)
+INPUTS_cts := $(BUILD)/place.odb flow/cts.tcl flow/reports.tcl $(FLOW_COMMON)
+INPUTS_route := $(BUILD)/cts.odb flow/route.tcl flow/reports.tcl $(FLOW_COMMON)
+INPUTS_eco := $(BUILD)/route.odb flow/eco.tcl flow/reports.tcl $(FLOW_COMMON)
+INPUTS_final := $(BUILD)/eco.odb flow/final.tcl $(FLOW_COMMON)
+
+$(STAMPS)/floorplan.sum: $(BUILD)/synth.v
+$(STAMPS)/pdn.sum: $(BUILD)/floorplan.odb
+$(STAMPS)/global.sum: $(BUILD)/pdn.odb
+$(STAMPS)/place.sum: $(BUILD)/global.odb
+$(STAMPS)/cts.sum: $(BUILD)/place.odb
+$(STAMPS)/route.sum: $(BUILD)/cts.odb
+$(STAMPS)/eco.sum: $(BUILD)/route.odb
+$(STAMPS)/final.sum: $(BUILD)/eco.odb
+
+# Stages
+$(BUILD)/synth.v: $(STAMPS)/synth.sum
+	$(call synthesize,$@,$(BUILD)/synth_stages,$(LOGS)/synth.log,$(BUILD)/synth_cells.rpt)
+	grep -E "FLOW-040|^worst slack" $(LOGS)/synth.log
+	cat $(BUILD)/synth_cells.rpt
+
+$(BUILD)/%.odb: $(STAMPS)/%.sum
+	$(call layout,flow/$*.tcl,$(LOGS)/$*.log)
+	grep -E "^($*|cells|area|budget):|^worst slack|^tns" $(LOGS)/$*.log || true
+
+# Final views
+$(BUILD)/final.gds: $(BUILD)/final.odb flow/merge_gds.py
+	$(PYTHON_EXE) flow/merge_gds.py $(BUILD)/final.def $@ > $(LOGS)/gds.log 2>&1
+	tail -1 $(LOGS)/gds.log
+
+# Static IR estimate on the placed design, with the bumps as feed points
+ir: $(BUILD)/place.odb
+	IR_STAGE=place $(LAYOUT) flow/ir.tcl > $(LOGS)/ir.log 2>&1
+	grep -E "^ir:|Percentage drop" $(LOGS)/ir.log
+
+# Picture of the placed design, drawn by OpenROAD from the DEF
+$(BUILD)/%.png: $(BUILD)/%.odb
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/$*.def PICTURE=$@ \
+	    openroad -exit -no_splash flow/picture.tcl > $(LOGS)/$*_picture.log 2>&1
+
+# Continuous integration
+# A clean build through global placement, its checks, equivalence of its netlist with the RTL, and the
+# early sign-off checks on the placed DEF.
+CI_BUILD := build/ci
+ci-flow:
+	rm -rf $(CI_BUILD)
+	$(MAKE) BUILD=$(CI_BUILD) $(CI_BUILD)/global.odb
+	$(MAKE) BUILD=$(CI_BUILD) ci-checks
+	$(call equivalence,$(CI_BUILD)/global.v,$(CI_BUILD)/synth_stages,$(CI_BUILD)/equivalence)
+	signoff run signoff/$(TOP).toml --early $(CI_BUILD)/global.def
+
+# Each mode's constraints are checked on their own
+.PHONY: ci-checks ci-checks-func ci-checks-shift
+ci-checks: ci-checks-func ci-checks-shift
+ci-checks-shift: SDC := $(SHIFT_SDC)
+ci-checks-func ci-checks-shift: ci-checks-%:
+	$(call layout,flow/checks.tcl,$(LOGS)/checks_$*.log) || (grep "^checks:" $(LOGS)/checks_$*.log; exit 1)
+	grep "^checks:" $(LOGS)/checks_$*.log
+	$(call unmatched_constraints,$(LOGS)/checks_$*.log)
+
+clean:
+	rm -rf $(BUILD)
+
+FORCE:
+
+# Scan chains of the final netlist
+SCAN_NETLIST ?= $(BUILD)/final.v
+SCAN_MACRO_MODELS := sim/fakeram7_128x64.sv sim/fakeram7_256x34.sv
+include scripts/check_scan.mk

@@ -1,0 +1,39 @@
+source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] reports.tcl]
+
+set ::clock_tree_built 1
+open_stage cts
+set_dont_use $::env(PNR_DONT_USE)
+unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
+
+# Global route
+# Signals stay on M2 to M7, and M8 and M9 carry only power. The route must end without overflow.
+set_routing_layers -signal M2-M7 -clock M2-M7
+global_route -congestion_report_file $build/congestion.rpt
+
+estimate_parasitics -global_routing
+report_stage global_route
+
+# Repair on the global routes
+global_route -start_incremental
+repair_timing -setup
+repair_timing -hold -hold_margin 15
+detailed_placement
+global_route -end_incremental
+
+# Detailed route
+detailed_route \
+    -bottom_routing_layer M2 \
+    -top_routing_layer M7 \
+    -output_drc $build/route_drc.rpt
+
+# Plain fillers only, because decap cells placed after routing can break the spacing to wires
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+global_connect
+check_placement -verbose
+check_antennas
+
+estimate_parasitics -global_routing
+report_stage route
+
+save_stage route
