@@ -205,7 +205,7 @@ cycle in which it was taken: ``hdr_valid`` rises in the eleventh cycle after
 the accept cycle. The limit is 13.
 
 Full rate holds while the QPs with updates in flight fit in the merge buffer
-(16 entries). When every entry is in use and dirty, the decision link stalls
+(32 entries). When every entry is in use and dirty, the decision link stalls
 until one is written back.
 
 Registers

@@ -223,7 +223,7 @@ Merge buffer
      - 2
      - operations between A and U that use the entry (0 to 3)
 
-The buffer is fully associative on QP, with ``MERGE_DEPTH`` entries (16, legal
+The buffer is fully associative on QP, with ``MERGE_DEPTH`` entries (32, legal
 8 to 32). It has one write port (U), a lookup port for A, a lookup port for H1
 and one write-back port. The following rules keep it coherent.
 
@@ -254,10 +254,12 @@ later, one write-back on a single port. One bank can therefore take a new QP
 only every other cycle, and the dirty entries pile up until the intake slows
 down. With two banks alternating, each bank gets a new QP every other cycle,
 which its port can just serve, and that is why full rate needs decisions
-spread over at least two banks. With 16 entries we absorb a burst of about ten
-new QPs in one bank before the intake sees it. Each entry costs about 375
-cells (6,000 for 16). The depth is the main lever on the cell count, and it is
-set after the first synthesis within the range above.
+spread over at least two banks. With 32 entries we absorb a burst of about
+twenty new QPs in one bank before the intake sees it. The depth is the main
+lever on the cell count. The first synthesis at 16 entries gave 27,698 cells,
+far below the plan's estimate of 50,000, and 32 entries gave 32,010, so the
+depth is set to 32, the end of the range nearest that estimate. The cells are
+counted by unit in the run record of the first synthesis.
 
 Bank ports
 ~~~~~~~~~~
