@@ -1,0 +1,61 @@
+#!/usr/bin/env python3
+"""Clock skew and insertion delay of clk at SS and FF, from the clock report's summary lines."""
+
+import argparse
+import re
+import sys
+
+SKEW_LIMIT_PS = 80.0
+INSERTION_LIMIT_PS = 350.0
+CORNERS = ("SS", "FF")
+CORNER_NAMES = {"slow": "SS", "fast": "FF", "ss": "SS", "ff": "FF"}
+LINE = re.compile(r"^clock: skew_ps (\S+) latency_ps (\S+) corner (\S+)\s*$")
+
+parser = argparse.ArgumentParser(description=__doc__)
+parser.add_argument("log")
+parser.add_argument("--status", type=int, default=0, help="exit status of the run that wrote the log")
+arguments = parser.parse_args()
+
+# Figures by corner
+figures = {}
+problems = []
+try:
+    with open(arguments.log) as log:
+        for line in log:
+            if not line.startswith("clock: skew_ps"):
+                continue
+            match = LINE.match(line)
+            if not match:
+                problems.append(f"unreadable line '{line.strip()}'")
+                continue
+            corner = CORNER_NAMES.get(match[3].lower(), match[3].upper())
+            try:
+                figures[corner] = (float(match[1]), float(match[2]))
+            except ValueError:
+                problems.append(f"unreadable line '{line.strip()}'")
+except OSError as error:
+    problems.append(str(error))
+if arguments.status:
+    problems.append(f"the clock report ended with status {arguments.status}, see {arguments.log}")
+for corner in CORNERS:
+    if corner not in figures:
+        problems.append(f"no figures for {corner}")
+
+for problem in problems:
+    print(f"  clock: {problem}")
+if problems:
+    print(f"check clock-skew: FAIL cannot run {SKEW_LIMIT_PS:g}ps")
+    print(f"check clock-insertion: FAIL cannot run {INSERTION_LIMIT_PS:g}ps")
+    sys.exit(1)
+
+# Worst corner of each
+for corner in CORNERS:
+    skew, insertion = figures[corner]
+    print(f"  clock: {corner} skew {skew:.1f} ps, insertion {insertion:.1f} ps")
+skew = max(figures[corner][0] for corner in CORNERS)
+insertion = max(figures[corner][1] for corner in CORNERS)
+skew_passed = skew <= SKEW_LIMIT_PS
+insertion_passed = insertion <= INSERTION_LIMIT_PS
+print(f"check clock-skew: {'PASS' if skew_passed else 'FAIL'} {skew:.1f}ps {SKEW_LIMIT_PS:g}ps")
+print(f"check clock-insertion: {'PASS' if insertion_passed else 'FAIL'} {insertion:.1f}ps {INSERTION_LIMIT_PS:g}ps")
+sys.exit(0 if skew_passed and insertion_passed else 1)

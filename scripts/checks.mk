@@ -1,0 +1,100 @@
+# Project checks beyond the sign-off command
+
+BUILD ?= build/ackgen
+CHECK_WORK ?= $(BUILD)/checks
+CELL_MODELS ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+MACRO_MODELS ?= sim/fakeram7_128x64.sv sim/fakeram7_256x34.sv
+RESET_SIMULATE ?= $(SCAN_SIMULATE)
+
+FLOORPLAN_DESIGN ?= $(BUILD)/global.odb
+FLOORPLAN_BUMPS ?= $(firstword $(wildcard signoff/bumps.toml) $(BUILD)/power_sources.toml)
+FLOORPLAN_SCAN_ORDER ?= $(BUILD)/scan_order.txt
+FLOORPLAN_FLOW_FILES ?= $(wildcard flow/*.tcl)
+CLOCK_STAGE ?= final
+FINAL_NETLIST ?= $(BUILD)/final.v
+SIGNOFF_RUN ?= build/signoff/$(TOP)
+SRAM_POWER_TABLE ?= $(SIGNOFF_RUN)/power/instances.tsv
+IR_MAPS ?= $(BUILD)/ir_maps
+IR_DEF ?= $(BUILD)/final.def
+
+.PHONY: checks check-floorplan check-clock check-vt check-reset check-sram-power ir-maps check-cases
+checks: check-floorplan check-clock check-vt check-reset check-sram-power
+
+# floorplan_check <design> <bumps> <scan order> <flow scripts>
+floorplan_check = CHECK_DESIGN=$(1) CHECK_BUMPS=$(2) CHECK_SCAN_ORDER=$(3) CHECK_FLOW_FILES="$(4)" \
+    $(LAYOUT) scripts/check_floorplan.tcl
+
+# A run that prints no check line at all could not read its inputs.
+check-floorplan:
+	@mkdir -p $(CHECK_WORK)
+	@$(call floorplan_check,$(FLOORPLAN_DESIGN),$(FLOORPLAN_BUMPS),$(FLOORPLAN_SCAN_ORDER),$(FLOORPLAN_FLOW_FILES)) \
+	    > $(CHECK_WORK)/floorplan.log 2>&1; status=$$?; \
+	grep -E "^(check |  )" $(CHECK_WORK)/floorplan.log || echo "check floorplan: FAIL cannot run, see $(CHECK_WORK)/floorplan.log"; \
+	exit $$status
+
+check-clock:
+	@mkdir -p $(CHECK_WORK)
+	@CLOCK_STAGE=$(CLOCK_STAGE) $(LAYOUT) flow/clock_report.tcl > $(CHECK_WORK)/clock.log 2>&1; \
+	python3 scripts/check_clock.py $(CHECK_WORK)/clock.log --status $$?
+
+check-vt:
+	@python3 scripts/check_vt.py $(FINAL_NETLIST)
+
+# reset_check <name> <work folder> <design files>
+define reset_check
+	@python3 scripts/check_reset.py $(1) $(3) $(MACRO_MODELS) --simulate "$(RESET_SIMULATE)" \
+	    --cells $(CELL_MODELS) --work $(2)
+endef
+
+check-reset:
+	$(call reset_check,reset-rtl,$(CHECK_WORK)/reset_rtl,$(RTL))
+	$(call reset_check,reset-netlist,$(CHECK_WORK)/reset_netlist,$(FINAL_NETLIST))
+
+check-sram-power:
+	@python3 scripts/check_sram_power.py $(SRAM_POWER_TABLE) --config signoff/$(TOP).toml
+
+# Sign-off judges the drop itself, so the maps only report the worst point of each rail.
+ir_maps = QT_QPA_PLATFORM=offscreen $(PYTHON_EXE) scripts/ir_maps.py $(1) $(2) --def $(3) --bumps $(4)
+
+ir-maps:
+	@$(call ir_maps,$(SIGNOFF_RUN),$(IR_MAPS),$(IR_DEF),$(FLOORPLAN_BUMPS))
+
+# Bad inputs
+# A case names the checks that must fail and those that must pass. A case that names none must exit 0.
+# expect <case> <command> <failing checks> <passing checks>
+CASES := tests/cases
+CASE_WORK ?= $(CHECK_WORK)/cases
+
+define expect
+	@mkdir -p $(CASE_WORK)
+	@$(2) > $(CASE_WORK)/$(1).log 2>&1; status=$$?; result=pass; \
+	for name in $(3); do grep -Eq "^(check $$name: FAIL|$$name: .*cannot run)" $(CASE_WORK)/$(1).log || result=fail; done; \
+	for name in $(4); do grep -q "^check $$name: PASS" $(CASE_WORK)/$(1).log || result=fail; done; \
+	if [ -n "$(strip $(3))" ] && [ $$status -eq 0 ]; then result=fail; fi; \
+	if [ -z "$(strip $(3))" ] && [ $$status -ne 0 ]; then result=fail; fi; \
+	if [ $$result = pass ]; then echo "case $(1): as expected"; \
+	else echo "case $(1): NOT as expected"; cat $(CASE_WORK)/$(1).log; exit 1; fi
+endef
+
+FLOORPLAN_CASE := $(CASES)/floorplan/bad
+FLOORPLAN_CASE_FILES := $(addprefix $(FLOORPLAN_CASE)/,design.def bumps.toml scan_order.txt)
+FLOORPLAN_CASE_RUN = $(call floorplan_check,$(word 1,$(FLOORPLAN_CASE_FILES)),$(word 2,$(FLOORPLAN_CASE_FILES)),$(strip \
+    $(word 3,$(FLOORPLAN_CASE_FILES))),$(wildcard $(FLOORPLAN_CASE)/flow/*.tcl))
+RESET_CASE_RUN = python3 scripts/check_reset.py reset-case $(CASES)/reset/unknown_output/ackgen.sv \
+    --simulate "$(RESET_SIMULATE)" --cells $(CELL_MODELS) --work $(CASE_WORK)/reset
+IR_CASE := $(CASES)/ir_maps
+ir_case_run = $(call ir_maps,$(IR_CASE)/$(1),$(CASE_WORK)/ir_maps_$(1),$(IR_CASE)/layout.def,$(IR_CASE)/bumps.toml)
+
+check-cases:
+	$(call expect,floorplan-bad,$(FLOORPLAN_CASE_RUN),keepout bumps utilization aspect pins macros scan layers)
+	$(call expect,clock-skew,python3 scripts/check_clock.py $(CASES)/clock/skew.log,clock-skew,clock-insertion)
+	$(call expect,clock-missing,python3 scripts/check_clock.py $(CASES)/clock/missing.log,clock-skew clock-insertion)
+	$(call expect,clock-good,python3 scripts/check_clock.py $(CASES)/clock/good.log,,clock-skew clock-insertion)
+	$(call expect,vt-heavy,python3 scripts/check_vt.py $(CASES)/vt/heavy.v,vt)
+	$(call expect,vt-good,python3 scripts/check_vt.py $(CASES)/vt/good.v,,vt)
+	$(call expect,reset-unknown,$(RESET_CASE_RUN),reset-case)
+	$(call expect,sram-power-low,python3 scripts/check_sram_power.py $(CASES)/sram_power/low.tsv,sram-power)
+	$(call expect,sram-power-missing,python3 scripts/check_sram_power.py $(CASES)/sram_power/missing.tsv,sram-power)
+	$(call expect,sram-power-good,python3 scripts/check_sram_power.py $(CASES)/sram_power/good.tsv,,sram-power)
+	$(call expect,ir-maps-broken,$(call ir_case_run,broken),ir-maps)
+	$(call expect,ir-maps-good,$(call ir_case_run,good))

@@ -1,0 +1,2 @@
+global_route -start_incremental
+detailed_route -top_routing_layer M8
