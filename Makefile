@@ -1,8 +1,11 @@
 # Murau-ACKGEN
 
 TOP := ackgen
-BUILD ?= build/$(TOP)
 THREADS ?= 4
+
+# Power grid: reinforced adds local straps over the hot spots after the clock tree, plain leaves the core grid
+GRID ?= reinforced
+BUILD ?= build/$(TOP)$(if $(filter plain,$(GRID)),_plain)
 
 include tools/tools.mk
 
@@ -30,7 +33,7 @@ SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL*
 PNR_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQ* DHL* DLL* SDFL*
 
 export PLATFORM_DIR := $(PLATFORM)
-export LEF_FILES SLOW_LIBS FAST_LIBS THREADS PNR_DONT_USE
+export LEF_FILES SLOW_LIBS FAST_LIBS THREADS PNR_DONT_USE GRID
 export BUILD_DIR := $(BUILD)
 export SDC := $(FUNC_SDC)
 export SCAN_ORDER_FILE := $(BUILD)/scan_order.txt
@@ -38,7 +41,7 @@ export SCAN_ORDER_FILE := $(BUILD)/scan_order.txt
 STAMPS := $(BUILD)/stamps
 LOGS := $(BUILD)/logs
 
-.PHONY: all synth floorplan pdn global place cts route eco final gds picture ir ci-flow clean FORCE
+.PHONY: all synth floorplan pdn global place cts route eco final gds picture ir clocks bumps handoff ci-flow clean FORCE
 all: $(BUILD)/final.gds
 
 synth: $(BUILD)/synth.v
@@ -60,7 +63,7 @@ INPUTS_pdn := $(BUILD)/floorplan.odb flow/pdn.tcl $(FLOW_COMMON)
 INPUTS_global := $(BUILD)/pdn.odb flow/global.tcl flow/scan_swap.tcl flow/scan_stitch.tcl $(FLOW_COMMON)
 INPUTS_place := $(BUILD)/global.odb flow/place.tcl flow/reports.tcl $(FLOW_COMMON)
 INPUTS_cts := $(BUILD)/place.odb flow/cts.tcl flow/reports.tcl $(FLOW_COMMON)
-INPUTS_route := $(BUILD)/cts.odb flow/route.tcl flow/reports.tcl $(FLOW_COMMON)
+INPUTS_route := $(BUILD)/cts.odb flow/route.tcl flow/straps.tcl flow/reports.tcl $(FLOW_COMMON)
 INPUTS_eco := $(BUILD)/route.odb flow/eco.tcl flow/reports.tcl $(FLOW_COMMON)
 INPUTS_final := $(BUILD)/eco.odb flow/final.tcl $(FLOW_COMMON)
 
@@ -93,6 +96,31 @@ ir: $(BUILD)/place.odb
 	IR_STAGE=place $(LAYOUT) flow/ir.tcl > $(LOGS)/ir.log 2>&1
 	grep -E "^ir:|Percentage drop" $(LOGS)/ir.log
 
+# Clock skew and insertion delay over every sink of the final database, at each corner
+clocks: $(BUILD)/final.odb
+	CLOCK_STAGE=final $(LAYOUT) flow/clock_report.tcl > $(LOGS)/clocks.log 2>&1
+	grep -E "^clock" $(LOGS)/clocks.log
+
+# Bump feed points for sign-off, kept in signoff/ so that its configuration can include them
+bumps: $(BUILD)/pdn.odb
+	cp $(BUILD)/bumps.toml signoff/bumps.toml
+
+# Hand-off views
+# Each corner's timing model is written in a session that loads that corner alone, from constraints without
+# the driving cells, which would otherwise count into every arc of the model.
+HANDOFF := $(BUILD)/handoff
+handoff: $(BUILD)/final.gds
+	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
+	cp $(BUILD)/final.gds $(HANDOFF)/$(TOP).gds
+	cp $(BUILD)/final.v $(HANDOFF)/$(TOP).v
+	cp $(SCAN_ORDER_FILE) $(HANDOFF)/scan_order.txt
+	cp $(FUNC_SDC) $(HANDOFF)/$(TOP)_func.sdc
+	cp $(SHIFT_SDC) $(HANDOFF)/$(TOP)_shift.sdc
+	grep -v "^set_driving_cell" $(FUNC_SDC) > $(HANDOFF)/$(TOP).sdc
+	CORNERS=slow $(LAYOUT) flow/handoff.tcl > $(LOGS)/handoff_slow.log 2>&1
+	CORNERS=fast $(LAYOUT) flow/handoff.tcl > $(LOGS)/handoff_fast.log 2>&1
+	ls $(HANDOFF)
+
 # Picture of the placed design, drawn by OpenROAD from the DEF
 $(BUILD)/%.png: $(BUILD)/%.odb
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/$*.def PICTURE=$@ \
@@ -101,7 +129,7 @@ $(BUILD)/%.png: $(BUILD)/%.odb
 # Continuous integration
 # A clean build through global placement, its checks, equivalence of its netlist with the RTL, and the
 # early sign-off checks on the placed DEF.
-CI_BUILD := build/ci
+CI_BUILD ?= build/ci
 ci-flow:
 	rm -rf $(CI_BUILD)
 	$(MAKE) BUILD=$(CI_BUILD) $(CI_BUILD)/global.odb
@@ -127,3 +155,4 @@ FORCE:
 SCAN_NETLIST ?= $(BUILD)/final.v
 SCAN_MACRO_MODELS := sim/fakeram7_128x64.sv sim/fakeram7_256x34.sv
 include scripts/check_scan.mk
+include scripts/checks.mk

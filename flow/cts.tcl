@@ -4,6 +4,70 @@ source [file join [file dirname [info script]] reports.tcl]
 open_stage place
 set_dont_use $::env(PNR_DONT_USE)
 set block [ord::get_db_block]
+set db [ord::get_db]
+
+# Clock gates
+# A gate with buffers behind it reaches its clock pin a gate and a buffer ahead of its registers, about
+# 100 ps, and that alone broke the skew limit. The gate is copied for every group of at most 12 of its
+# registers that lie together, and each copy stands among its group and drives it with no buffer between.
+set gate_master [$db findMaster ICGx4_ASAP7_75t_L]
+set group_size 12
+
+proc split_by_location {sinks size} {
+    if {[llength $sinks] <= $size} {
+        return [list $sinks]
+    }
+    set xs [lmap sink $sinks {lindex [[$sink getInst] getLocation] 0}]
+    set ys [lmap sink $sinks {lindex [[$sink getInst] getLocation] 1}]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+    set sorted [lsort -integer -command [list apply {{axis a b} {
+        expr {[lindex [[$a getInst] getLocation] $axis] - [lindex [[$b getInst] getLocation] $axis]}
+    }} $axis] $sinks]
+    set half [expr {[llength $sorted] / 2}]
+    concat [split_by_location [lrange $sorted 0 [expr {$half - 1}]] $size] \
+        [split_by_location [lrange $sorted $half end] $size]
+}
+
+set gates [lmap inst [$block getInsts] {expr {[string match ICG* [[$inst getMaster] getName]] ? $inst : [continue]}}]
+set copies 0
+foreach gate $gates {
+    $gate swapMaster $gate_master
+    set output [[$gate findITerm GCLK] getNet]
+    set sinks [lmap iterm [$output getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    set index 0
+    foreach group [split_by_location $sinks $group_size] {
+        if {$index == 0} {
+            set copy $gate
+            set net $output
+        } else {
+            set copy [odb::dbInst_create $block $gate_master "[$gate getName]_copy$index"]
+            set net [odb::dbNet_create $block "[$gate getName]_clock$index"]
+            $net setSigType CLOCK
+            foreach pin {CLK ENA SE} {
+                [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+            }
+            [$copy findITerm GCLK] connect $net
+            foreach sink $group {
+                $sink disconnect
+                $sink connect $net
+            }
+            incr copies
+        }
+        set x 0
+        set y 0
+        foreach sink $group {
+            lassign [[$sink getInst] getLocation] sink_x sink_y
+            incr x $sink_x
+            incr y $sink_y
+        }
+        $copy setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
+        $copy setPlacementStatus PLACED
+        incr index
+    }
+}
+puts "cts: [llength $gates] clock gates, $copies copies"
+global_connect
+detailed_placement
 
 # SRAM clock pins off the tree
 # The tree builder would give the SRAMs a macro tree of their own, clocked well ahead of the registers, and
@@ -12,63 +76,63 @@ set sram_clocks {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
         set pin [$inst findITerm clk]
-        lappend sram_clocks $pin [$pin getNet]
+        lappend sram_clocks $pin
         $pin disconnect
     }
 }
 
 # Clock tree
+# Trees are built from the clock ports only, so the nets behind the clock gates keep no buffers.
 # Clock wires are estimated on M5, where the tree is routed, rather than by the platform's mean wire.
 set_wire_rc -clock -layer M5
 clock_tree_synthesis \
+    -clk_nets {clk ring_clk} \
     -root_buf BUFx12_ASAP7_75t_L \
     -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
-    -max_skew 50 \
+    -max_skew 30 \
     -sink_clustering_size 24 \
     -sink_clustering_max_diameter 40
 
 # SRAM clock pins on the register tree
-# Each SRAM gets a buffer of its own beside its clock pin, driven from the net that feeds the nearest leaf
-# buffer, so that it sits at leaf level. On the leaf net itself its 25 fF pin came about 100 ps late.
+# Each SRAM gets a buffer of its own beside its clock pin, the same cell as a leaf buffer, driven from the net
+# that feeds the nearest leaf buffer of typical depth. A leaf whose input arrives far from the median is
+# skipped, because the nearest leaf to a macro is often one that the tree hung high up near the root.
+estimate_parasitics -placement
 set leaves {}
 foreach inst [$block getInsts] {
     if {![string match clkbuf* [$inst getName]]} {
         continue
     }
-    set output [[$inst findITerm Y] getNet]
-    if {$output eq "NULL"} {
-        continue
-    }
-    foreach sink [$output getITerms] {
-        if {[$sink isInputSignal] && [$sink isClocked]} {
-            lappend leaves $inst
+    foreach sink [[[$inst findITerm Y] getNet] getITerms] {
+        if {[$sink isInputSignal] && [string match *DF* [[[$sink getInst] getMaster] getName]]} {
+            set input [get_pins -of_objects [get_cells [string map {\\ {}} [$inst getName]]] -filter "name == A"]
+            set arrival [get_property $input arrival_max_rise]
+            lappend leaves [list $inst $arrival]
             break
         }
     }
 }
-set buffer_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
+set arrivals [lsort -real [lmap leaf $leaves {lindex $leaf 1}]]
+set median [lindex $arrivals [expr {[llength $arrivals] / 2}]]
 set index 0
-foreach {pin root} $sram_clocks {
+foreach pin $sram_clocks {
     lassign [$pin getAvgXY] found x y
     set best ""
     set distance inf
     foreach leaf $leaves {
-        if {![regexp "_\\d+_[$root getName]\$" [[[$leaf findITerm Y] getNet] getName]]} {
+        lassign $leaf inst arrival
+        if {abs($arrival - $median) > 10.0} {
             continue
         }
-        lassign [$leaf getLocation] leaf_x leaf_y
+        lassign [$inst getLocation] leaf_x leaf_y
         set d [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
         if {$d < $distance} {
-            set best $leaf
+            set best $inst
             set distance $d
         }
     }
-    if {$best eq ""} {
-        error "no leaf of the register tree for [[$pin getInst] getName]"
-    }
-    set name sram_clock_$index
-    set buffer [odb::dbInst_create $block $buffer_master $name]
-    set net [odb::dbNet_create $block $name]
+    set buffer [odb::dbInst_create $block [$best getMaster] sram_clock_buffer_$index]
+    set net [odb::dbNet_create $block sram_clock_$index]
     $net setSigType CLOCK
     [$buffer findITerm A] connect [[$best findITerm A] getNet]
     [$buffer findITerm Y] connect $net
@@ -77,6 +141,7 @@ foreach {pin root} $sram_clocks {
     $buffer setPlacementStatus PLACED
     incr index
 }
+puts [format "cts: leaf buffers %d, median input arrival %.1f ps" [llength $leaves] $median]
 global_connect
 detailed_placement
 

@@ -7,14 +7,39 @@ set_dont_use $::env(PNR_DONT_USE)
 unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
 set block [ord::get_db_block]
 
-# Parasitics of the routed wires
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/route.spef
-read_spef $build/route.spef
+# Parasitics
+# Sign-off's own extraction where SIGNOFF_SPEF names one for this database, else the flow's.
+if {[info exists ::env(SIGNOFF_SPEF)] && [file exists $::env(SIGNOFF_SPEF)]} {
+    set spef $::env(SIGNOFF_SPEF)
+} else {
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    set spef $build/route.spef
+    write_spef $spef
+}
+read_spef $spef
+puts "eco: parasitics from $spef"
 report_stage extracted
 
-# Repair of the last misses
-# Only cells that the repair adds or resizes may move, and only the nets whose pins change are routed again.
+# What fails
+set setup [worst_slack -max]
+set hold [worst_slack -min]
+set limits [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+puts [format "eco: setup %.1f ps, hold %.1f ps, slew and capacitance violations %d" $setup $hold $limits]
+
+# Nothing fails, so the routed database goes on unchanged.
+if {$setup >= 0 && $hold >= 0 && $limits == 0} {
+    puts "eco: nothing to repair"
+    if {$spef ne "$build/eco.spef"} {
+        file copy -force $spef $build/eco.spef
+    }
+    save_stage eco
+    exit
+}
+
+# Repair
+# Cells that the repair adds or resizes may move, and no other. The repair itself takes the wires off every
+# net that it changes, so only those are routed again. The margins are 0, because padding paths that pass
+# would turn this step into a second hold repair.
 remove_fillers
 set before [dict create]
 foreach inst [$block getInsts] {
@@ -22,17 +47,19 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
-repair_timing -setup -skip_cell_moves
-repair_timing -hold -hold_margin 10 -skip_cell_moves
-
-proc unchanged {inst} {
-    set name [$inst getName]
-    expr {[dict exists $::before $name] && [dict get $::before $name] eq [[$inst getMaster] getName]}
+if {$limits} {
+    repair_design
 }
+if {$setup < 0} {
+    repair_timing -setup -skip_cell_moves
+}
+repair_timing -hold -hold_margin 0 -skip_cell_moves
 
 set locked {}
 foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && [unchanged $inst]} {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name] &&
+        [dict get $before $name] eq [[$inst getMaster] getName]} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
     }
@@ -41,21 +68,6 @@ detailed_placement
 foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
-
-set touched 0
-foreach inst [$block getInsts] {
-    if {[unchanged $inst]} {
-        continue
-    }
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-            incr touched
-        }
-    }
-}
-puts "eco: nets routed again $touched"
 global_route -end_incremental
 
 detailed_route \
@@ -65,7 +77,14 @@ detailed_route \
 
 filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 global_connect
+
+# Legality
 check_placement -verbose
+set faults [check_wiring]
+puts "eco: wiring faults $faults"
+if {$faults} {
+    error "the repaired database has wiring faults"
+}
 
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/eco.spef

@@ -102,7 +102,9 @@ foreach net {VDD VSS} {
 puts "pdn: supply shapes below M8 in the keep-out: $intruders"
 
 # Bump feed points for sign-off
-set sources [open $build/power_sources.toml w]
+# They follow from the die size and the M9 straps alone, so the file changes only with the floorplan.
+set sources [open $build/bumps.toml w]
+puts $sources "# Bump feed points of the power grid, written by flow/pdn.tcl and copied here by make bumps"
 puts $sources "\[power\]"
 foreach net {VDD VSS} {
     set points [lmap point [feed_points $net] {format {["M9", %.3f, %.3f]} {*}$point}]

@@ -6,6 +6,11 @@ open_stage cts
 set_dont_use $::env(PNR_DONT_USE)
 unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
 
+# Local straps over the hot spots, unless the plain grid is asked for
+if {$::env(GRID) ne "plain"} {
+    source [file join [file dirname [info script]] straps.tcl]
+}
+
 # Global route
 # Signals stay on M2 to M7, and M8 and M9 carry only power. The route must end without overflow.
 set_routing_layers -signal M2-M7 -clock M2-M7

@@ -7,12 +7,13 @@ foreach lef $::env(LEF_FILES) {
     read_lef $lef
 }
 
-define_corners slow fast
-foreach lib $::env(SLOW_LIBS) {
-    read_liberty -corner slow $lib
-}
-foreach lib $::env(FAST_LIBS) {
-    read_liberty -corner fast $lib
+# A session can load one corner alone, as the hand-off views need
+set corners [expr {[info exists ::env(CORNERS)] ? $::env(CORNERS) : "slow fast"}]
+define_corners {*}$corners
+foreach corner $corners {
+    foreach lib $::env([string toupper $corner]_LIBS) {
+        read_liberty -corner $corner $lib
+    }
 }
 
 proc read_constraints {} {

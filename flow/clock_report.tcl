@@ -1,0 +1,70 @@
+source [file join [file dirname [info script]] setup.tcl]
+
+set ::clock_tree_built 1
+set stage [expr {[info exists ::env(CLOCK_STAGE)] ? $::env(CLOCK_STAGE) : "final"}]
+open_stage $stage
+
+# Parasitics
+# Sign-off's own extraction where a run has left one, else the routed wires of the flow, else the placement
+# estimate before routing.
+set spef ""
+foreach candidate [list $build/signoff.spef $build/eco.spef $build/route.spef] {
+    if {[file exists $candidate]} {
+        set spef $candidate
+        break
+    }
+}
+if {$spef ne "" && $stage in {route eco final}} {
+    read_spef -corner slow $spef
+    read_spef -corner fast $spef
+    puts "clock: parasitics from [file tail $spef]"
+} else {
+    estimate_parasitics -placement
+    puts "clock: parasitics estimated from placement"
+}
+
+# The skew is that of the tree itself, so the OCV derates are taken off.
+set_timing_derate -early 1.0
+set_timing_derate -late 1.0
+
+# Sinks of the core clock
+# Register clock pins, the clock pins of the clock gates and the SRAM clock pins. A gate's pin counts as a
+# sink of its own, because the gate's enable is timed against it.
+set sinks [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+        dict set sinks [get_full_name [get_pins [$inst getName]/clk]] sram
+    } elseif {[string match ICG* [$master getName]]} {
+        dict set sinks [get_full_name [get_pins [$inst getName]/CLK]] gate
+    }
+}
+foreach pin [get_pins [all_registers -clock clk -clock_pins]] {
+    set name [get_full_name $pin]
+    if {![dict exists $sinks $name]} {
+        dict set sinks $name register
+    }
+}
+
+# Latency at each corner
+# Without derates and with one path to every sink, the latest arrival over both corners is the slow one and
+# the earliest is the fast one.
+foreach corner {slow fast} {
+    set property [expr {$corner eq "slow" ? "arrival_max_rise" : "arrival_min_rise"}]
+    set all {}
+    set kinds [dict create]
+    dict for {name kind} $sinks {
+        set arrival [get_property [get_pins $name] $property]
+        lappend all [list $arrival $name]
+        dict lappend kinds $kind [list $arrival $name]
+    }
+    dict for {kind arrivals} $kinds {
+        set arrivals [lsort -real -index 0 $arrivals]
+        puts [format "clock: %-8s %5d sinks, %6.1f to %6.1f ps at %s, earliest %s, latest %s" $kind [llength $arrivals] \
+            [lindex $arrivals 0 0] [lindex $arrivals end 0] $corner [lindex $arrivals 0 1] [lindex $arrivals end 1]]
+    }
+    set all [lsort -real -index 0 $all]
+    set earliest [lindex $all 0 0]
+    set latest [lindex $all end 0]
+    puts [format "clock: skew_ps %.1f latency_ps %.1f corner %s" [expr {$latest - $earliest}] $latest $corner]
+}
