@@ -154,5 +154,6 @@ FORCE:
 # Scan chains of the final netlist
 SCAN_NETLIST ?= $(BUILD)/final.v
 SCAN_MACRO_MODELS := sim/fakeram7_128x64.sv sim/fakeram7_256x34.sv
+include model/model.mk
 include scripts/check_scan.mk
 include scripts/checks.mk

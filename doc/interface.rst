@@ -72,9 +72,9 @@ Kind Name         Meaning
 6, 7 reserved     taken from the link and discarded with no effect
 ==== ============ =============================================================
 
-For READ and READ_LAST, ``{code, credits}`` (bits 47:38, ``code`` high) holds
-the number of PSNs that the request uses, less one, so a decision covers 1 to
-1,024 PSNs. The receive path splits a longer READ into several decisions with
+For READ and READ_LAST, ``code * 32 + credits`` is the number of PSNs that
+the request uses, less one, so a decision covers 1 to 1,024 PSNs. For example,
+a READ of 40 PSNs has ``code`` 1 and ``credits`` 7. The receive path splits a longer READ into several decisions with
 consecutive PSN ranges, and only the last one has kind READ_LAST. ``ack_req``
 is ignored for both READ kinds.
 
@@ -206,7 +206,9 @@ the accept cycle. The limit is 13.
 
 Full rate holds while the QPs with updates in flight fit in the merge buffer
 (32 entries). When every entry is in use and dirty, the decision link stalls
-until one is written back.
+until one is written back. A decision also waits a cycle when a header read
+that missed the merge buffer takes its state bank in the same cycle, and when a
+write-back that has waited 32 cycles takes it.
 
 Registers
 ---------
