@@ -6,11 +6,12 @@ passes, on ordinary operation, on limits, errors and mode changes, and on the
 budgets. Each finding below comes with the case that fails, worked through
 the plan, and the fix that the specification now carries. The interface
 specification then had a second review, and its six cases follow in a second
-table.
+table. The protocol and pipeline models, and the changes that the RTL and the
+layout needed later, gave the third.
 
-Bench runs are named by their ``+test=`` argument. A run marked (planned) is
-not yet in the bench, and its name may still change. ``make model`` runs the
-protocol and pipeline models.
+Bench runs are named by their ``+test=`` argument, with the part of the run in
+parentheses. A run marked (planned) is not yet in the bench, and its name may
+still change. ``make model`` runs the protocol and pipeline models.
 
 Review of the plan
 ------------------
@@ -33,7 +34,8 @@ Review of the plan
        virus run hides this, because its ready bits do not stand alone.
      - serious
      - The pick of S2 is masked from S1 in the same cycle.
-     - ``+test=directed`` (planned), ``+test=latency``, ``make model``
+     - ``+test=directed`` (lone decision in each bank), ``+test=latency``,
+       ``make model``
    * - 2
      - A pending NAK or RNR NAK is overwritten. QP expects 100, and a NAK
        result at 100 makes its syndrome due without advancing the PSN. The
@@ -43,7 +45,8 @@ Review of the plan
      - serious
      - RNR and NAK results set ``nak_sent`` as well, so a later packet ahead
        of the expected PSN changes nothing until the retried PSN arrives.
-     - ``+test=directed`` (planned), ``make model``
+     - ``+test=directed`` (NAK or RNR, then the next PSN a cycle later),
+       ``make model``
    * - 3
      - A merge buffer entry is given to a second QP while an update to it is
        in flight. A clean entry of QP 5 is hit at A by one decision, and a
@@ -55,9 +58,8 @@ Review of the plan
      - serious
      - An entry is free only when it is clean and no operation between A and
        U holds it. The hold count is raised at A and lowered at U.
-     - ``+test=directed`` (planned) with more than ``MERGE_DEPTH``
-       back-to-back misses to one bank and hit-then-miss sequences,
-       ``+test=random`` (planned), ``make model``
+     - ``+test=directed`` (more than ``MERGE_DEPTH`` back-to-back misses to
+       one bank, hit then miss), ``+test=random``, ``make model``
    * - 4
      - An RDMA READ uses several PSNs, but the plan advanced the expected PSN
        by one. After a READ at 100 for four response packets, a SEND at 104
@@ -66,7 +68,7 @@ Review of the plan
      - serious
      - A READ kind carries its PSN count less one in the code and credits
        fields (1 to 1,024 PSNs), and U adds the count.
-     - ``+test=directed`` (planned), ``+test=random`` (planned),
+     - ``+test=directed`` (READ then SEND, split READ), ``+test=random``,
        ``make model``
    * - 5
      - Address registers beside the macros would add a cycle to each SRAM
@@ -87,8 +89,8 @@ Review of the plan
      - serious
      - BIST start first flushes the core as a core reset does, no header
        leaves while BIST runs, and the init pass follows the march.
-     - ``+test=bist`` (planned), which starts BIST in mid-traffic, then
-       reloads the contexts and checks traffic and rate
+     - ``+test=bist`` (BIST in mid-traffic, then the contexts reloaded and
+       traffic and rate checked)
    * - 7
      - A port accepts a transfer at the first edge of its reset. ``rst_n``
        falls 0.3 ns after an edge. ``dec_ready`` is a register with a
@@ -98,9 +100,9 @@ Review of the plan
      - serious
      - ``dec_ready``, ``hdr_valid``, ``ring_in_ready`` and ``ring_out_valid``
        are also gated by the synchronized reset of their domain.
-     - ``+test=reset`` (planned), with each reset asserted in mid-traffic at
-       several phases, an assertion that no handshake completes in reset, and
-       an access in the first cycle after it
+     - ``+test=reset_core`` and ``+test=reset_ring`` (each reset asserted in
+       mid-traffic at several phases, an access in the first cycle after it),
+       with a bench assertion that no handshake completes in reset
    * - 8
      - A core reset corrupts a response that is crossing to the ring. The core
        raises a read response, the first synchronizer stage on the ring side
@@ -110,8 +112,8 @@ Review of the plan
      - The reset of one side does not clear the crossing registers in the
        middle of a transfer, and a core reset during a ring transaction ends
        it with an error status.
-     - ``+test=reset`` (planned), with a core reset in each phase of a ring
-       read and write
+     - ``+test=reset_during_ring`` (a core reset in each phase of a ring
+       read and write)
    * - 9
      - The IR split was sized for the average bump. With a 4 x 3 bump array,
        one rail has a single bump in the west edge column. That bump feeds the
@@ -133,7 +135,7 @@ Review of the plan
      - serious
      - The limits add 0.72 mW a macro, so that each SRAM counts 3 mW, and the
        SRAM clocks are not gated.
-     - the sign-off power and IR checks, and a project script (planned) that
+     - the sign-off power and IR checks, and ``make check-sram-power``, which
        checks that each SRAM reads at least 3 mW in the power report
    * - 11
      - The hold cells at the SRAM pins were miscounted, and the planned cell
@@ -175,8 +177,8 @@ Review of the interface specification
      - An in-order READ stores syndrome 0x40, so the waiting ACK is dropped
        at the header. The READ responses carry their own AETH and acknowledge
        the earlier packets. A duplicate READ makes nothing due.
-     - ``+test=directed`` (planned) with a READ behind a waiting ACK and a
-       SEND after it, ``+test=random`` (planned), ``make model``
+     - ``+test=directed`` (READ then SEND, with an ACK waiting),
+       ``+test=random``, ``make model``
    * - 2
      - NAK and RNR results take effect without a PSN check. QP expects 100,
        and the receive path gives a NAK result for a retried packet at 98.
@@ -185,8 +187,8 @@ Review of the interface specification
      - serious
      - RNR and NAK results apply only at the expected PSN. Ahead of it they
        follow the sequence-error rule, and behind it the duplicate rule.
-     - ``+test=directed`` (planned) with NAK and RNR ahead of and behind the
-       expected PSN, ``make model``
+     - ``+test=directed`` (NAK and RNR ahead of and behind the expected
+       PSN), ``make model``
    * - 3
      - An asynchronous reset assertion reaches the synchronous resets. The
        synchronizer output falls at an arbitrary time in the cycle and
@@ -197,7 +199,8 @@ Review of the interface specification
      - serious
      - Both edges of each reset are synchronized through two plain flops, and
        the ports close from the second edge.
-     - ``+test=reset`` (planned), the sign-off crossing check
+     - ``+test=reset_core``, ``+test=reset_ring``, the sign-off crossing
+       check
    * - 4
      - A split READ cannot mark its last part. The receive path splits a READ
        of 2,000 PSNs into decisions of 1,024 and 976 PSNs. With one READ
@@ -206,8 +209,7 @@ Review of the interface specification
      - serious
      - Kind 5 (READ_LAST) ends the READ message and advances the MSN, and
        kind 2 (READ) does not.
-     - ``+test=directed`` (planned) with a READ followed by a READ_LAST,
-       ``make model``
+     - ``+test=directed`` (split READ), ``make model``
    * - 5
      - A duplicate after a NAK erases or repeats it. QP expects 100, and a
        packet at 102 makes a sequence-error NAK due. A duplicate at 98 then
@@ -217,8 +219,7 @@ Review of the interface specification
        leaves for the same sequence error.
      - serious
      - While ``nak_sent`` is set, a duplicate changes nothing.
-     - ``+test=directed`` (planned) with a duplicate after a NAK,
-       ``make model``
+     - ``+test=directed`` (duplicate after a NAK), ``make model``
    * - 6
      - BIST start withdraws an offered header. ``hdr_valid`` is high and
        ``hdr_ready`` is held low when BIST starts, and the flush clears the
@@ -227,5 +228,187 @@ Review of the interface specification
      - serious
      - The offered header is held until it is taken, and the pipeline is
        cleared after that.
-     - ``+test=bist`` (planned) with ``hdr_ready`` held low while a header
-       is offered
+     - ``+test=bist`` (BIST while a header is held at the port)
+
+Models and later changes
+------------------------
+
+The first ten rows come from the protocol and pipeline models and from the
+reference model. The rest come from changes that the RTL and the layout
+needed after the first placement, which were reviewed in the same way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 9 30 23
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - The free test of the merge buffer sees the hold count that U lowers in
+       the same cycle. With two entries, misses for QPs 0, 2 and 1 come on
+       consecutive cycles, the first one counting. The third allocation takes
+       the entry of QP 0 in the cycle in which U writes it, and the count of
+       QP 0 is lost.
+     - serious
+     - The free test uses the hold count and ``dirty`` as they stand at the
+       start of the cycle, as the RTL does.
+     - ``make model``, ``+test=directed`` (planned, every other entry dirty,
+       three back-to-back misses, the first counting, the third waiting at A)
+   * - 2
+     - A header read and a pipeline read meet on one bank. QP 0 is due, and
+       its entry is written back and taken by QP 1. In one cycle H1 reads
+       QP 0 from bank 0 and a decision for QP 0 misses at A on bank 0. If
+       both used the port, H3 would build the header from the pipeline's read
+       data. The design gave the header priority, but the interface named
+       only a full merge buffer as a reason for ``dec_ready`` to fall.
+     - minor
+     - A waits a cycle, as it also does behind a write-back that has waited
+       32 cycles. The interface specification lists both stalls.
+     - ``make model``, ``+test=directed`` (planned, ``hdr_ready`` low, QP 8
+       due, ``MERGE_DEPTH`` + 1 other QPs, then decisions for QP 8 and
+       another QP of bank 0 over a range of offsets), ``+test=random``
+   * - 3
+     - A set of a ready bit wins over the clear of a pick in the same cycle.
+       The header already picked reads the update at H1, and a second header
+       follows for the same due.
+     - serious
+     - The clear wins.
+     - ``make model``, ``+test=directed`` (lone decision in each bank)
+   * - 4
+     - An in-order READ that kept the stored syndrome would send a NAK for a
+       PSN never sent. A NAK result (code 2) at PSN 0 is made due, the
+       requester sends the READ at 0 again and it is accepted, and the waiting
+       NAK is then built with PSN 2.
+     - serious
+     - None needed. The in-order READ already stores syndrome 0x40, which
+       drops a waiting NAK as well as a waiting ACK, and the specification
+       now says so.
+     - ``make model``, ``+test=directed`` (planned, NAK at 100, READ_LAST at
+       100 for 2 PSNs, then a SEND at 102 with ``ack_req``)
+   * - 5
+     - The interface gave the READ count as bits 47:38 with ``code`` high, but
+       ``code`` is bits 42:38. Read as one number, a READ of 40 PSNs
+       (``code`` 1, ``credits`` 7) would count 226.
+     - serious
+     - The interface specification gives the count less one as ``code * 32
+       + credits``, with that example.
+     - the reference model tests, ``+test=directed`` (READ of 1,024 PSNs)
+   * - 6
+     - The responses of a READ leave after a later header of the same QP. A
+       READ at PSN 0 for 2 PSNs is accepted, a SEND at 2 gets an RNR result,
+       and the RNR NAK for PSN 2 reaches the requester before the READ data.
+       An ACK for a later SEND with ``ack_req`` does the same. The 0x40 rule
+       cannot help, because the later header is due for its own reason.
+     - serious
+     - None in the block. The transmit path must send the responses of a
+       READ ahead of any later header of the QP, as the integration notes
+       require.
+     - ``make model``, which assumes that order, and the chip's test of the
+       transmit path
+   * - 7
+     - A lost READ response is never repaired. The requester sends the READ
+       again, the duplicate makes nothing due in the block, also while
+       ``nak_sent`` is 1, and if the transmit path ignored it too, the
+       message could never complete.
+     - serious
+     - None in the block. The transmit path must carry out a duplicate READ
+       again, as the integration notes require.
+     - ``make model`` (liveness)
+   * - 8
+     - A CTX_LOAD written while BIST runs would have its state load
+       overwritten by the init pass, and the QP would run from the idle state
+       with a loaded context. A load held back until CONTROL bit 0 is set
+       would make contexts impossible to load with the link closed.
+     - serious
+     - The load waits until the init pass has ended and enters whatever
+       CONTROL bit 0 says. BIST start is itself a ring request, so it never
+       meets a load half done.
+     - ``+test=bist`` (planned, a CTX_LOAD written during BIST), not
+       model-checked
+   * - 9
+     - A header does not clear the count. A sequence-error NAK is due, the
+       in-order packet then arrives without ``ack_req``, the header carries
+       an ACK for that PSN, and after AGE sweep steps a second ACK for the
+       same PSN leaves.
+     - none
+     - None. The requester drops a repeated ACK, and the scoreboard must
+       accept it.
+     - ``+test=directed`` (planned, packet at 102, then 100 without
+       ``ack_req``, expecting two ACKs for PSN 100)
+   * - 10
+     - The U bypass looked necessary for two operations on one QP a cycle
+       apart.
+     - none
+     - None. The pipeline model gives the same results without it, so it is
+       a timing path only. Both sources must give the same value, and no
+       bench run can tell them apart.
+     - ``make model``
+   * - 11
+     - A pick waits in the pick register while ``hdr_ready`` is low, and a
+       later decision for the same QP makes a response due and sets its bit
+       again. The header of the waiting pick already includes that update,
+       and a second header with the same state follows.
+     - minor
+     - A set for the QP in the pick register is dropped. The pipeline model
+       lets the set stand, which the interface allows.
+     - ``+test=directed`` (planned, a second due for the waiting QP with
+       ``hdr_ready`` low, expecting one header)
+   * - 12
+     - A context write starves. Headers for QPs of one context bank (QPs 0,
+       4, 8 and so on) are due back to back, and a header read takes that
+       bank every cycle. The context write of a CTX_LOAD never gets the port,
+       and the ring request is never answered.
+     - serious
+     - After 32 cycles of waiting, control stops new picks until the write
+       has gone.
+     - ``+test=ring`` (planned, a CTX_LOAD under headers for one context
+       bank)
+   * - 13
+     - The merge loop, the A stage and H3 were over their budgets at the first
+       placement.
+     - serious
+     - The tags are compared a cycle early into registered match vectors, the
+       expected PSN add moved from U to R, and the header got a select per
+       byte lane and a borrow chain for the PSN decrement. Outputs stay the
+       same in every cycle.
+     - the sign-off timing check at the slow corner, ``+test=random``
+   * - 14
+     - With the tags compared a cycle early, a decision for QP 5 misses and
+       allocates entry 3 at A in the cycle in which the route stage loads a
+       second decision for QP 5. The match vector, formed from the old tags,
+       misses entry 3, and the second decision allocates another entry for
+       QP 5.
+     - serious
+     - An entry allocated in that cycle is matched against the QP that it
+       takes. The header lookup does the same, and an entry that U writes in
+       S2 counts as filled at H1.
+     - ``+test=directed`` (same QP one to four cycles apart),
+       ``+test=random``
+   * - 15
+     - Abutting state banks short. The access wire of the top pin of a bank
+       reaches 72 nm past the macro edge and touches the M4 supply rail of
+       the bank above.
+     - serious
+     - The banks of a column stand 0.192 um apart.
+     - the sign-off DRC and LVS checks
+   * - 16
+     - Held at the east edge, the header builder overflowed the global routes
+       out of the spine, because its lookup reads every merge buffer entry
+       there.
+     - serious
+     - Only the scheduler is held beside the keep-out, and the header is
+       placed freely.
+     - the global routing of every run
+   * - 17
+     - Clock gates with buffers behind them reach their clock pins about
+       100 ps ahead of their registers, which alone breaks the skew limit of
+       80 ps. A separate SRAM tree would clock the macros well ahead of the
+       registers and leave the gap to hold repair at every macro input.
+     - serious
+     - Each clock gate is copied for every group of at most 12 of its
+       registers, and each SRAM clock pin hangs on its own copy of a leaf
+       buffer of typical depth.
+     - ``make check-clock`` at both corners

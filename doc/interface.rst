@@ -196,6 +196,10 @@ that made it due and may include later updates. A header whose state has
 syndrome ``0x40`` is not sent. Headers of different QPs leave in an order that
 the block chooses. Headers of one QP leave in the order of their updates.
 
+The transmit path must send the responses of a READ ahead of any later header
+of the same QP, and must carry out a duplicate READ again, also while a NAK is
+outstanding, because the block makes nothing due for either.
+
 With decisions spread over at least two of the eight banks (QP bits 2:0), the
 block takes one decision and sends one header per cycle. While some QP has a
 count above 0 and decisions arrive every cycle, the sweep takes one cycle in
@@ -241,7 +245,10 @@ Address Name         Access Reset          Fields
 With CONTROL bit 0 clear, ``dec_ready`` is low. Headers already made due still
 leave.
 
-A write to CTX_LOAD writes the remote QPN and destination index into the QP's
+Reading CTX_LOAD returns 0 with no error. A write to a read-only register is
+ignored and answered without error. A context load goes ahead whatever CONTROL
+bit 0 says, and one written while BIST runs waits until the init pass after it
+has ended. A write to CTX_LOAD writes the remote QPN and destination index into the QP's
 context and sends a state load down the update pipeline, which sets epsn and
 msn from CTX_EPSN and CTX_MSN, syndrome to ``0x40``, and count, age and
 nak_sent to 0. Its response returns once both have happened. A decision for
@@ -286,7 +293,7 @@ holds it.
 
 For its own request the node returns a response word with ``response`` 1,
 ``hops`` 0, the same tag, address and write bit, the read data (or the write
-data for a write) and the error bit. An unknown address gives ``error`` 1 and
+data for a write), the error bit, and bits 63:55 at 0. An unknown address gives ``error`` 1 and
 data 0. Only one own request is handled at a time: while one is in progress,
 ``ring_in_ready`` stays low when the next word is an own request. When a
 response and a passed word are ready together, the response leaves first.

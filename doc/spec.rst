@@ -24,7 +24,7 @@ laid out, clocked, powered and timed.
 Data flow
 ---------
 
-A decision enters a two-entry skid buffer at the west edge, is routed to its
+A decision from the west edge enters a two-entry skid buffer, is routed to its
 bank, and goes down one in-order update pipeline. The pipeline looks the QP up
 in the merge buffer, reads the state bank on a miss, and applies the decision
 in the update stage (U). The updated state word is written into the merge
@@ -121,16 +121,17 @@ decision. An ordinary sweep step takes a cycle that has no other operation.
    * - t1
      - route
      - operation chosen, bank decoded (QP bits 2:0), operation sent to the
-       spine
+       spine, merge buffer tags compared with its QP into a registered match
+       vector
    * - t2
      - A
-     - merge buffer lookup and allocation, hold count raised, state bank
+     - hit or allocation from the match vector, hold count raised, state bank
        port request, macro inputs driven on a miss (the macro captures them
-       at the end of t2)
+       at the end of t2), PSN count and upper PSN bits plus one worked out
    * - t3
      - R
      - macro read, ``rd_out`` registered beside the macro, the merge entry
-       read by index and registered
+       read by index and registered, next expected PSN added
    * - t4
      - U
      - merge loop, merge entry written, hold count lowered, ready bit set when
@@ -141,11 +142,12 @@ decision. An ordinary sweep step takes a cycle that has no other operation.
    * - t6
      - S2
      - pick among the groups, QP registered, its ready bit cleared, the same
-       QP masked from S1 in this cycle
+       QP masked from S1 in this cycle, merge buffer tags compared with the
+       pick into a registered match vector
    * - t7
      - H1
-     - merge buffer lookup, context bank inputs driven, state bank inputs
-       driven on a miss
+     - hit from the match vector, context bank inputs driven, state bank
+       inputs driven on a miss
    * - t8
      - H2
      - context and state read data registered beside the macros, looked-up
@@ -180,9 +182,9 @@ U takes the old state of its QP from one of three sources, in this order:
 #. the read data registered at R.
 
 It then compares the PSN with the expected PSN modulo 2\ :sup:`24` (ahead, in
-order or duplicate, within half the PSN space), adds one or the PSN count of a
-READ, updates the MSN, count, age, syndrome and ``nak_sent``, decides whether
-a response is due, and writes the entry. The rules are those of the interface
+order or duplicate, within half the PSN space), sets the new expected PSN,
+updates the MSN, count, age, syndrome and ``nak_sent``, decides whether a
+response is due, and writes the entry. The rules are those of the interface
 specification, section Decision rules.
 
 The three sources cover any spacing of operations on one QP. Two operations
@@ -190,9 +192,22 @@ one cycle apart meet in the bypass, because the second reads the entry at R in
 the same cycle in which the first writes it at U. Two or more cycles apart,
 the entry is already filled when R reads it. A decision that follows a miss
 one cycle later hits the entry that the miss allocated. It reads no bank and
-takes the bypass at U. The loop (source select, 24-bit compare and add, count
-and syndrome select, entry write) must fit 900 ps at the slow corner with OCV,
-and the first placement must show that.
+takes the bypass at U. The bypass is needed only because the entry is read a
+cycle early, at R, to keep the entry mux out of the loop. Read at U, the entry
+would already hold the same value, and the pipeline model, which reads it
+there, gives the same results without a bypass. The two sources must
+therefore give the same value, and no bench test can tell them apart.
+
+The loop (source select, 24-bit compare, count and syndrome select, entry
+write) must fit 900 ps at the slow corner with OCV. The expected PSN is kept
+out of it. An in-order operation sets the expected PSN to its own PSN plus
+its PSN count, which does not depend on the old state. A keeps the count (1,
+or the READ count) and the upper 13 PSN bits plus one in registers. R adds
+the count to the lower 11 bits, and the carry of that add selects one of the
+two registered upper halves. U then takes the new expected PSN from a
+register and only selects it. Synthesis folds the select back into a 24-bit
+ripple unless both upper halves come from registers, which is why the
+increment is registered at A rather than formed in R.
 
 Merge buffer
 ~~~~~~~~~~~~
@@ -233,12 +248,26 @@ and one write-back port. The following rules keep it coherent.
   entry that an operation has hit therefore stays with its QP until the update
   of that operation is in. One QP cannot hold two entries, because A sees an
   allocation at once.
+* The free test uses the hold count and ``dirty`` as they stand at the start
+  of the cycle. If it saw the decrement that U makes in the same cycle, an
+  entry that U is filling for a miss (clean, hold 1) would go to the next
+  miss at A, and the update of U would be lost. The pipeline model finds this
+  with two entries and misses for QPs 0, 2 and 1 on consecutive cycles, the
+  first one counting. The third allocation then takes the entry of QP 0 in
+  the cycle in which U writes it.
 * The header lookup at H1 hits only a filled entry. On a miss, the state bank
   holds the newest state, since an entry is clean before it can be given to
   another QP.
 * One dirty entry is written back a cycle, to a bank whose port is free. The
   write-back clears ``dirty`` at the end of that cycle, unless U writes the
   same entry in the same cycle, in which case the entry stays dirty.
+* The tags are compared one cycle early, in the route stage, against the QP
+  that the route stage loads, and A uses the registered match vector. An
+  entry that A allocates in that same cycle is matched against the QP that it
+  takes, so an operation right behind a miss on the same QP hits the new
+  entry. Without that correction it would miss and allocate a second entry for
+  the QP. The header lookup works the same way. The tags are compared with
+  the pick in S2, and an entry that U writes in S2 counts as filled at H1.
 * An operation that needs an entry when none is free waits at A. The route
   stage and the intake stop, and R and U go on. That is the only stall that
   the merge buffer causes. It always ends, because the stalled pipeline makes
@@ -258,8 +287,8 @@ spread over at least two banks. With 32 entries we absorb a burst of about
 twenty new QPs in one bank before the intake sees it. The depth is the main
 lever on the cell count. The first synthesis at 16 entries gave 27,698 cells,
 far below the plan's estimate of 50,000, and 32 entries gave 32,010, so the
-depth is set to 32, the end of the range nearest that estimate. The cells are
-counted by unit in the run record of the first synthesis.
+depth is set to 32, the end of the range nearest that estimate. Nothing else
+is added to reach a size.
 
 Bank ports
 ~~~~~~~~~~
@@ -281,26 +310,63 @@ requester, by fixed priority.
 
 The header read is above the pipeline read because the header pipeline cannot
 stall once a pick enters H1, while the pipeline can wait at A. A miss whose
-bank port is taken by a header read waits at A for that cycle. A write-back
-that has waited 32 cycles goes ahead of the pipeline read once, so a stream of
-decisions to one bank can't starve it. A ring write waits for a cycle in which
-no header reads its context bank. The init pass after a reset or BIST writes
-all eight state banks in parallel, one row a cycle, for 128 cycles.
+bank port is taken by a header read waits at A for that cycle, and so does a
+miss whose port is taken by a write-back that has waited 32 cycles. The
+write-back then goes ahead of the pipeline read once, so a stream of decisions
+to one bank can't starve it. Like a full merge buffer, both stalls show at
+``dec_ready``, and the interface specification lists them. The pipeline
+model shows why the header must win. QP 0 is due, and its entry is written
+back and then taken by QP 1. In one cycle H1 reads QP 0 from bank 0, and a
+decision for QP 0 misses at A and reads bank 0 as well. If both used the
+port, H3 would see the read data of the pipeline. The stall needs a header
+miss, so it is rare and costs one cycle.
+
+A ring write of a context load waits for a cycle in which no header reads its
+context bank. Headers for QPs of one context bank (equal QP bits 1:0) can
+come every cycle, so when the write has waited 32 cycles, control stops new
+picks until it has gone. The header reads already under way pass, and the
+write takes the first cycle after them. The state load of a context load enters the
+pipeline whenever the block runs, whatever CONTROL bit 0 says, so contexts
+can be loaded while the decision link is closed. A CTX_LOAD written during
+BIST or the init pass waits until the init pass has ended, because the init
+pass would overwrite its state load. A flush never meets a load half done.
+The BIST start is itself a ring request, and the node serves one own request
+at a time.
+
+The init pass after a reset or BIST writes all eight state banks in parallel,
+one row a cycle, for 128 cycles.
 
 Scheduler
 ---------
 
 The ready bitmap holds 1,024 bits in eight groups of 128. Bit q is in group
-q[2:0] at index q[9:3], and the groups follow the state banks. In S1 the
-rotating priority encoder of each group finds its next ready bit, and the
-results are registered. In S2 a rotating pick chooses one group, registers the
-QP, and clears its bit. The encoder of a group searches with its current
-candidate masked out, so the QP that S2 takes in a cycle is not offered again
-by the S1 result loaded in that cycle. Without the mask, a lone ready QP would
-be registered again by S1 before its bit is cleared and picked twice. When U
-sets a bit in the same cycle in which S2 clears it, the bit ends clear. This
-is safe because the header read of the pick comes after that update and
-includes it.
+q[2:0] at index q[9:3], and the groups follow the state banks. Each group
+holds one candidate in a register. In S1 the rotating priority encoder of the
+group searches for the next ready bit after the candidate, first above it and
+then wrapped. In S2 a rotating pick chooses one group, registers the QP and
+clears its bit. A candidate stays until it is granted, and only then, or when
+the group has none, is the search result loaded. A bit set in the meantime
+waits its turn and cannot push the candidate aside.
+
+The encoder searches with its own valid candidate masked out, so the result
+loaded at a grant never repeats the granted QP. Without the mask, a lone ready
+QP would be loaded again by S1 before its bit is cleared and picked twice. Two
+rules cover an update that meets a pick of the same QP.
+
+* When U sets a bit in the same cycle in which S2 clears it, the clear wins
+  and the bit ends clear. The header read of the pick comes after that update
+  and includes it. If the set won, a second header would follow for the same
+  due, which the pipeline model reports.
+* A set for the QP that waits in the pick register (no credit for it, as when
+  ``hdr_ready`` is held low) is dropped, for the same reason. Its header read
+  has not started, so it will include the update. Without this rule a stalled header
+  port sends the same state twice. The interface allows that second header,
+  but it costs an output slot and the requester gains nothing from it.
+
+Each group of the bitmap has its own clock gate, opened by a set or a grant in
+the group and by reset and flush, because the clear is synchronous. In the
+virus run a group is written about one cycle in four, and an idle group holds
+still.
 
 The header pipeline accepts a pick only when a credit shows that the output
 register and its four-entry queue have room for that header and all headers
@@ -340,16 +406,31 @@ later. The snapshot therefore contains the update that made the response due
 and may contain later ones. A snapshot with syndrome 0x40 is dropped at H3 or
 H4 and takes no output slot.
 
+Building a header leaves the state word as it is, and in particular does not
+clear the count. For example, QP 7 expects PSN 100, and a packet at 102 makes
+a sequence-error NAK due. Before the header is built, the packet at 100
+arrives without ``ack_req``, and the header then carries an ACK for PSN 100
+instead of the NAK. The count is still 1, so after AGE sweep steps a second
+ACK for PSN 100 leaves. The requester drops a repeated ACK, so we accept this,
+and the scoreboard of the testbench must accept it too.
+
 Only 96 of the 128 bits under the CRC can change: P_Key, destination QPN, PSN,
 syndrome and MSN. The opcode, the other constant BTH bytes and the masked byte
 4 fold into the seed, and the CRC is a fixed XOR matrix plus a constant. The
 CRC is linear, so we split it by field rather than by tree level. The PSN of
 an ACK needs a 24-bit decrement (see the interface specification, section
-Header word), which follows the eight-bank mux in H3. The other 72 bits go
-straight from the mux into their part of the matrix (each output bit XORs
-about 36 of them, six levels of two-input XOR), in parallel with the
-decrement. H4 XORs the share of the 24 PSN bits into the H3 result, about five
-levels.
+Header word), which follows the eight-bank mux in H3. It is built as a borrow
+chain, in which a bit flips when every bit below it is 0, rather than as a
+subtractor. The other 72 bits go straight from the mux into their part of the
+matrix (each output bit XORs about 36 of them, six levels of two-input XOR),
+in parallel with the decrement. H4 XORs the share of the 24 PSN bits into the
+H3 result, about five levels.
+
+The one-hot select of the eight-bank mux (eight banks and the merge buffer
+entry) is registered at H2 once for each byte lane, seven copies for the 56
+state bits that the header uses and five for the 34 context bits. Each copy
+then drives eight bits of the mux, and the select reaches no wide buffer tree
+at the start of H3.
 
 Clocks, resets and modes
 ------------------------
@@ -471,99 +552,156 @@ Scan
 Each flip-flop is a scan flop on one of 16 chains, from ``scan_in[i]`` to
 ``scan_out[i]``. The chains are stitched by location after the first global
 placement and balanced so that the longest is at most 1.05 times the shortest.
-We expect about 5,000 flops, or about 310 a chain, and the balance then allows
-a difference of about 15 flops. The ASAP7 scan flop has only an inverted
-output. The data inverts at each stage of a chain, and the scan order records
-the polarity at each position.
+With 32 merge buffer entries the design has about 7,000 flops, or about 436 a
+chain, and the balance then allows a difference of about 21 flops. The ASAP7
+scan flop (SDFH) has only an inverted output, so the data inverts at each
+stage. The integration notes, section Scan, give the polarity rule and the
+format of the scan order.
 
-A lockup latch (DLLx1) sits wherever a chain passes between the ``clk`` and
-``ring_clk`` domains, and the ``ring_clk`` flops are kept together at a chain
-end. No chain ends on the first stage of a synchronizer. Clock gates take
-``scan_en`` on their test enable, and ``scan_en`` gets a buffer tree. The SRAM
-read data is 0 in test mode, and no chain captures an unknown value. A shift
-simulation flushes all chains of the final netlist.
+The chains take the ``clk`` flops first and the ``ring_clk`` flops after
+them, so the ``ring_clk`` flops form the tail of the last chain, and one
+lockup latch (DLLx1) serves the only place where a chain passes between the
+two domains. The latch is clocked like the flop before it and is open in the
+low phase, which gives the next flop half a cycle of hold margin. No chain
+ends on the first stage of a synchronizer. Clock gates take ``scan_en`` on
+their test enable, and ``scan_en`` gets a buffer tree. The SRAM read data is 0
+in test mode, and no chain captures an unknown value. A shift simulation
+flushes all chains of the final netlist.
 
 Floorplan
 ---------
 
-The die is about 176 x 126 um. Starting utilization is the area of the
-standard cells (scan flops and taps included) and macros at the start of
-placement, over the core area less the keep-out, and it is 53%. At about 0.14
-um\ :sup:`2` a cell (a scan flop is 0.36, most gates 0.04 to 0.13), 50,000
-cells are about 7,000 um\ :sup:`2`. The eight state banks add 2,890
-um\ :sup:`2` and the four context banks 1,500, for about 11,400 in all. At 53%
-that needs 21,500 um\ :sup:`2`, plus 576 for the keep-out, and a 1.4:1
-rectangle of 22,100 um\ :sup:`2` is 176 x 126 um. The final outline follows
-from the cell area measured at the first synthesis. The core margin is small
-and is left out of this estimate.
+Starting utilization is the area of the standard cells (scan flops and taps
+included) and macros at the start of placement, over the core area less the
+keep-out, and it is 53%. The plan sized the die at about 176 x 126 um from
+50,000 cells at about 0.14 um\ :sup:`2` each. The design came out smaller, and
+the outline now follows from the synthesized netlist.
+
+.. list-table:: Outline
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Item
+     - Value
+   * - standard cells, every flop counted as its scan twin
+     - 5,160 um\ :sup:`2`
+   * - eight state banks and four context banks
+     - 4,390 um\ :sup:`2`
+   * - at 53%, with 0.7% of the core for taps and end caps
+     - 18,260 um\ :sup:`2`
+   * - with the 576 um\ :sup:`2` keep-out
+     - 18,830 um\ :sup:`2`
+   * - core, 1.4:1, in steps of 2.16 um
+     - 162.00 x 116.64 um
+   * - die, with a 2.16 um margin on each side
+     - 166.32 x 120.96 um
+
+A step of 2.16 um is a whole number of rows, sites and M4 and M5 tracks, and
+the rounding leaves the die at 1.375:1. The cell area is read from the
+netlist at each run, so these figures move with the design.
 
 .. code-block:: text
 
-                north: clk rst_n scan_en test_mode scan_in scan_out
-        +-----------------------------------------------------------+
-        |        |S0|             |S4|   sched   +------+          |
-        |        |  |   spine:    |  |   and     |  KO  |  header  |
-     W  | intake |S1|   route, A, |S5|   encoders+------+  and CRC | E
-   dec_*|        |  |   U, merge  |S6|                     output  | hdr_*
-        |        |S2|   buffer,   |  |    C0 C1 C2 C3              |
-        |        |S3|   header    |S7|    ring node, crossing,     |
-        |        |  |   read, mux |  |    registers, BIST          |
-        +-----------------------------------------------------------+
-                south: ring_clk ring_rst_n ring_in_* ring_out_*
+              north: clk rst_n above the spine, then the test ports
+    +------------------------------------------------------------------------+
+    |                                                                        |
+    |           +-------+              +-------+   scheduler                 |
+    |           |  S0   |              |  S4   |       +----------+          |
+    |           +-------+   spine      +-------+       |          |          |
+ W  |  merge    |  S1   |   route, A,  |  S5   |       |    KO    |          | E
+    |  buffer   +-------+   R, U,      +-------+       |          |  header  |
+    |  entries  |  S2   |   merge      |  S6   |       +----------+  output  |
+    |           +-------+   buffer     +-------+    header build,    queue   |
+    |           |  S3   |              |  S7   |    CRC                      |
+    |           +-------+              +-------+  +--+ +--+ +--+ +--+        |
+    |                       intake                |C0| |C1| |C2| |C3|        |
+    |                   ring node, BIST           |  | |  | |  | |  |        |
+    +------------------------------------------------------------------------+
+              south: ring_clk ring_rst_n ring_in_* ring_out_*
 
-The state banks stand in two columns of four, abutting, with the west column
-mirrored so that the pins of both columns (which the macros have on one edge
-only) face a central spine. A column is 16.72 um wide and 86.4 um tall. The
-spine holds the route and A stages, U, the merge buffer, the header read and
-the eight-bank mux. The read data of each bank then travels about the same
-short distance, and the merge loop stays inside the spine. With each column
-centred between two bump columns (see Power grid and IR drop), the spine is
-about 23 um wide and 126 um tall, about 2,900 um\ :sup:`2`, which holds the
-12,000 or so cells of those stages at about 60% local density. The columns can
-move within their gaps between bump columns, and their final position is set
-at the first placement from the congestion in the spine.
+The state banks stand in two columns of four, with the west column mirrored
+so that the pins of both columns (which the macros have on one edge only)
+face a central spine. The spine holds the route and A stages, U, the merge
+buffer and the header lookup. The read data of each bank then travels about
+the same short distance, and the merge loop stays inside the spine. The
+merge buffer, the update stage, the bank logic, the tree buffers and the hold
+cells of the spine take about 1,400 um\ :sup:`2`. We keep it near 40% density, because the inputs and read data
+of all eight banks are wired in it, and over the core height of 116.64 um
+that makes it 32 um wide.
 
-The scheduler sits just east of the east column, and the header and CRC
-builder beside the east edge. The context banks stand east of the spine and
-south of the scheduler, with their pins facing east toward the header builder
-and room on each pin side for the hold cells and read-data register. The ring
-node, crossing, registers and BIST take the south-east corner near the ring
-pins.
+The banks of a column stand 0.192 um (four M4 tracks) apart rather than
+abutting as planned. The access wire of the top pin of a bank reaches 72 nm
+past the macro edge, and with abutting banks it shorted the M4 supply rail of
+the bank above. A column is then 16.72 um wide and 87.0 um tall. The west
+column stands 4 um east of the first bump column, so that the bump that feeds
+it has supply on both sides and no bank sits at the die edge. The east column
+follows one spine width later, between the second and third bump columns.
 
-The 24 x 24 um keep-out for the voltage and thermal monitor of the chip lies
-between the scheduler and the header builder, where the encoders and CRC trees
-surround it. It is a placement blockage with routing blocked on M1 to M7, and
-the power grid below M8 stops at its edge as well. Its position is set by the
-bump grid. A 40 um bump cell with 16 um pads at its corners leaves a gap of 24
-um between pads (8 + 24 + 8 = 40 um). The keep-out is centred in one bump cell
-and clears the four pads around it. For example, on a 176 x 126 um die with
-the 4 x 3 bump array centred, the bumps are at x = 28, 68, 108 and 148 um and
-y = 23, 63 and 103 um, and the keep-out is centred at (128, 83), 40 um east
-and 20 um north of the die centre.
+The context banks stand in a row along the south edge east of the spine, flush
+with the core so that no short rows lie below them, and mirrored so that their
+pins face the header builder. The channels of 5.4 um between them carry the
+pin wiring only.
 
-Port pins sit in bit order, centred on their edges. East and west pins are on
-M4 and north and south pins on M5.
+The top level wants the monitor among our hottest logic, so the scheduler and
+its encoders are held in a region from the east bank column to the east side
+of the keep-out, above the context banks. Only the scheduler is held. The
+plan also held the header and CRC builder at the east edge, but its lookup
+reads every merge buffer entry in the spine, and held there those wires
+overflowed the global routes out of the spine. Left free, the placer puts the
+header build and CRC trees between the context banks and the keep-out, the
+output register and queue beside the east pins, and the merge buffer entries
+in the spine and in the strip west of the west column. The ring node and the
+BIST settle near the ring pins in the south.
+
+The 24 x 24 um keep-out for the voltage and thermal monitor of the chip is a
+placement blockage with routing blocked on M1 to M7, and the power grid below
+M8 stops at its edge as well. The rows that cross it are cut at its edges, so
+no M1 or M2 rail enters it. Its position is set by the bump grid. A 40 um
+bump cell with 16 um pads at its corners leaves a gap of 24 um between pads
+(8 + 24 + 8 = 40 um), and the keep-out is centred in one bump cell, 40 um east
+and 20 um north of the die centre, where it clears the four pads around it.
+On the present die the bump columns are at x = 23.16, 63.16, 103.16 and
+143.16 um, the rows at y = 20.48, 60.48 and 100.48 um, and the keep-out is
+centred at (123.16, 80.48).
+
+The west, east and south pins sit in bit order, centred on their edges. The
+north pins follow the clock entry instead: ``clk`` and ``rst_n`` sit above the
+spine, and the test ports follow in bit order, centred 15 um further east.
 
 .. list-table:: Pins by edge
    :header-rows: 1
-   :widths: 12 68 20
+   :widths: 10 50 8 10 22
 
    * - Edge
-     - Ports
+     - Ports, in order
      - Pins
+     - Layer
+     - Pitch
    * - west
-     - decision link
+     - ``dec_valid``, ``dec_ready``, ``dec_data[0]`` to ``[47]``, from south
+       to north
      - 50
+     - M4
+     - 0.576 um
    * - east
-     - header link
+     - ``hdr_valid``, ``hdr_ready``, ``hdr_data[0]`` to ``[169]``, from south
+       to north
      - 172
+     - M4
+     - 0.384 um
    * - south
-     - ``ring_clk``, ``ring_rst_n``, both ring links
+     - ``ring_clk``, ``ring_rst_n``, ``ring_in_valid``, ``ring_in_ready``,
+       ``ring_in_data``, ``ring_out_valid``, ``ring_out_ready``,
+       ``ring_out_data``, from west to east
      - 134
+     - M5
+     - 0.384 um
    * - north
-     - ``clk``, ``rst_n``, ``scan_en``, ``test_mode``, ``scan_in``,
-       ``scan_out``
+     - ``clk``, ``rst_n``, then ``scan_en``, ``test_mode``, ``scan_in``,
+       ``scan_out``, from west to east
      - 36
+     - M5
+     - 0.576 um
 
 Power grid and IR drop
 ----------------------
@@ -576,20 +714,31 @@ Power grid and IR drop
      - Use
    * - M1, M2
      - standard-cell rails
-   * - M5, M6, M7
-     - straps at a pitch that IR sets, sparse over the routes from the intake
-       to the spine, M5 full over the SRAMs
+   * - M5, M6
+     - straps at a pitch of 5.4 um, M6 thinned between the west edge and the
+       spine
+   * - M7
+     - straps at a pitch of 10.8 um
+   * - M5 over the SRAMs
+     - straps at a pitch of 1.08 um, connected to the M4 rails of the macro
    * - M8, M9
-     - a wide mesh, power only
+     - a mesh of 1.6 um straps at a pitch of 6.4 um, power only
+   * - hot spots
+     - M5 to M7 at three times the core density, with via stacks from the
+       rails up to M8
    * - bumps
      - 40 um grid, VDD and VSS in a checkerboard, 16 um pads given to sign-off
        as feed points on the M9 straps under them, none over the keep-out
 
 The SRAMs take their supply only through V4 from M5 to their M4 pins, and M5
 stays full over each macro. Over a macro M6 is the only horizontal routing
-layer, and thinning M5 or M7 there would free nothing. Signals are routed on
-M2 to M7, and a denser grid everywhere would take tracks that the bank router
-needs, so the extra metal goes only where the IR map asks for it.
+layer, and thinning M5 or M7 there would free nothing. Between the west edge
+and the spine every second M6 pair is left out, because the routes of the
+intake cross the west bank column there on M6. Signals are routed on M2 to
+M7, and a denser grid everywhere would take tracks that the bank router needs,
+so the extra metal goes only where the IR map asks for it. At a mesh pitch of
+6.4 um at least two M9 straps of its own net pass under each 16 um pad, and
+each pad is given to sign-off as three feed points along each of them.
 
 The limit of the specification is a static drop of 3% per rail at 1.25 times
 the power of the virus run, with each SRAM counted at 3 mW. Static drop is
@@ -626,24 +775,49 @@ west column and the intake. At 28 mA and 21 mV, the effective resistance from
 that bump to the worst point of its region must stay under about 0.75 ohm,
 where the average bump would allow 1.26 ohm. The grid is therefore sized for
 the worst bump region, with the current of each SRAM placed at its macro, and
-the bank columns stand between bump columns, not at the die edge. Static IR is
-run on the grid of the floorplan with the real feed points before the strap
-pitch is fixed.
+no bank column stands at the die edge. The west column stands just east of
+the first bump column, so that its bump feeds it from both sides. Static IR
+is run on the placed design with the real feed points (``make ir``) before
+the strap pitch is fixed.
 
-The hot spots are the encoders, the CRC trees and the clock root buffers. They
-get local M5 to M7 straps and via stacks, and the root buffers are spread out
-rather than clustered. The virus run is analysed on the plain grid and on the
-reinforced one, and both IR maps are handed over.
+The hot spots are the encoders of the scheduler, the two CRC trees with the
+header queue behind them, and the first two levels of the core clock tree.
+After the clock tree, the core is cut into tiles of 10.8 um. A tile is hot
+where encoder or CRC cells cover 30% of it or where a root buffer stands,
+and tiles over a macro or the keep-out stay plain. The hot tiles get M5 to M7
+straps on the tracks of the core grid at three times its density, with via
+stacks down to the rails and up to M8. The virus run is analysed on the plain
+grid (``GRID=plain``) and on the reinforced one, and both IR maps are handed
+over.
 
 Clock tree
 ----------
 
-``clk`` enters on the north edge above the spine. Its root buffers are spread,
-and the tree is built with a skew bound. The SRAM clock pins hang on the
-register tree rather than on a separate macro tree. The launching flops and
-the macros they drive are then balanced, which keeps hold repair at the SRAM
-pins to the cells counted above. ``ring_clk`` enters on the south edge and
-feeds only the ring node and its side of the crossing.
+``clk`` enters on the north edge above the spine. The tree is built from the
+clock ports with a skew bound, in clusters of at most 24 sinks within 40 um,
+from BUFx4 to BUFx12 buffers with the clock wires on M5. ``ring_clk`` enters
+on the south edge and feeds only the ring node and its side of the crossing.
+
+Two sets of sinks would break the skew target if the tree builder handled
+them as it does by default.
+
+* A clock gate with buffers behind it reaches its clock pin a gate and a
+  buffer ahead of its registers, about 100 ps, which alone is over the limit.
+  Before the tree is built, every clock gate is therefore copied once for each
+  group of at most 12 of its registers that lie together. Each copy stands
+  among its group and drives it with no buffer between, and the tree treats
+  the copy as one sink.
+* The tree builder would give the SRAMs a macro tree of their own, clocked
+  well ahead of the registers, and hold repair would then pay for the gap at
+  every macro input. The SRAM clock pins are taken off the net while the tree
+  is built. Each SRAM then gets a buffer of its own beside its clock pin, the
+  same cell as a leaf buffer and driven from the same net as the nearest leaf
+  buffer of typical depth. A leaf whose input arrives more than 10 ps from the
+  median is passed over, because the leaf nearest a macro is often one that
+  the tree hung high up near the root.
+
+The launching flops and the macros they drive are then balanced, which keeps
+hold repair at the SRAM pins to the cells counted above.
 
 .. list-table:: Clock tree targets for ``clk``, at the slow and fast corners
    :header-rows: 1
@@ -659,8 +833,8 @@ feeds only the ring node and its side of the crossing.
 The port budgets below count from the mean clock arrival at the registers, so
 the insertion delay does not shorten them. It does cost margin through the 5%
 derates, up to about 35 ps between launch and capture at 350 ps of insertion,
-less the common part of the tree. We expect about 300 ps with the clock wires
-on M5. A script of the project measures both figures.
+less the common part of the tree. A script of the project measures both
+figures over every sink, SRAM clock pins included, at both corners.
 
 Timing budgets
 --------------
@@ -681,7 +855,7 @@ setup, skew and the growth from placement to routing.
    * - merge loop, U to U
      - 900 ps
      - 315 ps left after uncertainty
-   * - A stage, lookup to SRAM input pins, hold cells included
+   * - A stage, match vector to SRAM input pins, hold cells included
      - 900 ps
      - 265 ps left after uncertainty and the SRAM setup of 50 ps
    * - SRAM read data to its register
@@ -710,9 +884,18 @@ the skid buffer registers. ``hdr_ready`` has the same budget to the output
 buffer. The header link needs its outputs 625 ps before the next edge, so
 1,250 - 625 - 35 = 590 ps remain from the output register to the pin, which
 includes the reset gate on ``hdr_valid``. The ring gets 4.5 ns each way of its
-10 ns period, which leaves about 5.5 ns. The ring budget is easy to meet, and
-the skid buffer and output register are placed at their edges to meet the
-other two.
+10 ns period, which leaves about 5.5 ns. The ring budget is easy to meet. The
+output register and its queue sit beside the east pins. The skid buffer is
+not held at the west edge, and the placer puts it in the south of the spine,
+so its 715 ps must cover the wire from the west pins across the bank column.
+
+At the first placement the merge loop, the A stage and H3 were over their
+budgets at the slow corner. Three changes brought them back, each without
+changing what the block does in any cycle: the tag compares of A and H1 moved
+a cycle earlier into registered match vectors, the expected PSN add moved out
+of U (see Merge loop), and the header got its select per byte lane and the
+borrow chain for the PSN decrement (see Header read and build). The measured
+figures are in the README.
 
 The two clocks are asynchronous, and a path between them has no meaningful
 setup check. Each such path goes through the handshake crossing or a
@@ -725,7 +908,7 @@ A flat block
 ------------
 
 ACKGEN is one flat level. The top module and the sign-off level are both named
-``ackgen``, and it has no hardened partitions. At about 50,000 cells a
+``ackgen``, and it has no hardened partitions. At about 32,000 cells a
 partition would buy nothing, and a flat database keeps timing, scan and IR in
 one place. Flat timing across a hierarchy does not apply to the block, and the
 IR limit is not shared between levels inside it. The chip times the two copies
@@ -761,3 +944,110 @@ are 1,000 times the count over the cycles of a steady window. It also gives
 the activity for the power and IR analysis. The latency run sends uncontended
 decisions with ``ack_req`` set into an idle block and reports the longest
 latency it saw, counted as in the interface specification, section Headers.
+
+Models
+------
+
+The ordering and replay rules between a requester and this responder are a
+main job of the block, so they are model-checked. ``make model`` checks two
+Murphi models with rumur, each within five minutes. A reference model in
+Python, with its own tests, covers the decision table, the sweep step, the
+state load, the header bytes and CRC, the registers and the ring words. Each
+check of the two Murphi models was
+also shown to fail on a copy of the model with the matching rule taken out.
+
+The protocol model runs the responder against one RC requester over two lossy
+links. It checks the following.
+
+* The requester gets no ACK or NAK for a PSN that it has not sent.
+* The MSN of a header equals the number of messages that end at or before its
+  PSN.
+* No ACK or NAK covers a READ whose responses were not sent.
+* There is one sequence-error NAK for each expected PSN.
+* A due NAK or RNR NAK is not replaced before it is sent unless the expected
+  PSN has moved.
+* The responder does not run ahead of the requester.
+* Each state can reach one with no message outstanding.
+
+It leaves out the following.
+
+* PSNs have 3 bits with the half-space rule (ahead for 1 to 3), and the MSN
+  counts modulo 4. At most 2 messages and 3 PSNs are outstanding.
+* A message is one SEND packet, two SEND packets (ACCEPTED, then LAST) or a
+  READ of 2 PSNs. The receive path may give any result to any packet, RNR
+  only for SEND packets, and it splits only a 2-PSN READ, whose two decisions
+  follow each other with only sweep steps and header builds between them.
+* Both links are queues of depth 2 that may lose any word and drop a word when
+  full. The requester goes back to its oldest unacknowledged PSN on a timeout
+  at any time, on a sequence-error NAK and on an RNR NAK, and the RNR wait is
+  not timed. A NAK result ends the connection, and both sides start again once
+  the links are empty. That restart can also end a stall, so the liveness
+  check is a little weaker than it looks.
+* COALESCE is 2 and AGE is 1. Credits and NAK codes are not modelled.
+* The header is built at once when its ready bit is taken, so the timing of
+  the pipeline is left to the pipeline model.
+* The transmit path is assumed to send the responses of a READ ahead of any
+  later header of the QP and to carry out a duplicate READ again, as the
+  integration notes, section Transmit path, require.
+
+The pipeline model runs the update pipeline, merge buffer, write-back, bank
+ports, ready bitmap, header read, sweep and BIST flush cycle by cycle. It
+checks the following.
+
+* One QP holds at most one entry, and hold counts equal the updates between A
+  and U. An update in flight owns its entry.
+* U reads the newest state, and the H1 snapshot is the newest state. H3 uses
+  the read data of its own access.
+* A pick is made only for a due not yet picked.
+* The banks and the merge buffer together hold the newest state, and the
+  pending-QP count is exact.
+* No header leaves during the march or the init pass.
+* An operation waits at A for at most 8 cycles. BIST can clear any stall, so
+  this bound is what finds a deadlock.
+
+It leaves out the following.
+
+* There are 2 banks, 3 QPs (0 and 2 in bank 0) and 2 merge buffer entries.
+* A state word is reduced to whether it is the newest and whether its count
+  is above 0. The decision rules are left to the protocol model, and U keeps
+  the word, counts or makes a response due, chosen freely, so a READ that
+  clears the count with nothing due is not covered.
+* Operations come in bursts of at most 4, and the next burst starts once the
+  pipeline and header path are empty. Dirty entries and counts carry over.
+* There is no skid buffer or route stage, and H4, the output register and the
+  queue are one slot, so one header is in flight at a time. Header reads
+  count against the pick credit while in H2 and H3.
+* A write-back may go ahead of the pipeline read in any cycle, not only after
+  waiting 32. A sweep step may take any free cycle and any QP while the
+  pending count is above 0, so the sweep order and ``SWEEP_WAIT`` are not
+  checked. S1 and S2 use fixed priority, so fairness is not checked.
+* Context banks and context loads are left out. The march takes one cycle
+  and the init pass another.
+* Allocation takes an invalid entry first, then the lowest clean entry with
+  hold 0. The write-back takes the lowest dirty entry. U fills the entry even
+  when nothing changes and sets ``dirty`` only on a change.
+
+BIST and context loads were therefore decided rather than checked, as
+described in Bank ports.
+
+The models confirmed the rules of the design review and decided a few more,
+which the sections above carry: the timing of the free test (Merge buffer),
+the stall of A behind a header read (Bank ports), the clear that wins over a
+same-cycle set (Scheduler), the bypass as a timing path only (Merge loop) and
+the repeated ACK after a snapshot (Header read and build). Two further
+results concern the rules of the interface specification.
+
+* The PSN count of a READ is ``code * 32 + credits`` plus one, with ``code``
+  as the upper five bits although it lies below ``credits`` in the decision
+  word. Bits 47:38 read as one number would put the credits on top.
+* An in-order READ stores syndrome 0x40, and this drops a waiting NAK as well
+  as a waiting ACK. For example, a NAK result (code 2) at PSN 0 is made due,
+  the requester sends the READ at PSN 0 again and it is accepted. If the NAK
+  kept its syndrome, it would then be built with PSN 2, which the requester
+  has not sent.
+
+Where the interface specification is silent, the reference model decides as
+follows, and the RTL does the same: a response that the node builds has bits
+63:55 zero, a write to an unknown address is answered with data 0 and
+``error`` 1, a read of CTX_LOAD returns 0 with no error, and STATUS bit 0
+equals CONTROL bit 0 while no BIST or init pass runs.
