@@ -85,23 +85,23 @@ Header fields are in wire order. Byte ``i`` of the header occupies bits
 ``8*i+7`` down to ``8*i``, with the byte's most significant bit at ``8*i+7``.
 Bytes 0 to 11 are the BTH and bytes 12 to 15 the AETH.
 
-========= =========== ======== =====================================================
-Bits      Field       Bytes    Value
-========= =========== ======== =====================================================
-7:0       OpCode      0        ``0x11``, RC Acknowledge
-15:8      SE, M,      1        ``0x00`` (SE 0, MigReq 0, PadCnt 0, TVer 0)
-          PadCnt, TVer
-31:16     P_Key       2, 3     the P_KEY register, most significant byte in byte 2
-39:32     FECN, BECN, 4        ``0x00``
+========= ============== ======== ====================================================
+Bits      Field          Bytes    Value
+========= ============== ======== ====================================================
+7:0       OpCode         0        ``0x11``, RC Acknowledge
+15:8      SE, M, PadCnt, 1        ``0x00`` (SE 0, MigReq 0, PadCnt 0, TVer 0)
+          TVer
+31:16     P_Key          2, 3     the P_KEY register, most significant byte in byte 2
+39:32     FECN, BECN,    4        ``0x00``
           Resv6
-63:40     DestQP      5 to 7   remote QPN from the QP's context
-71:64     A, Resv7    8        ``0x00``
-95:72     PSN         9 to 11  PSN of the response (rule below)
-103:96    Syndrome    12       AETH syndrome
-127:104   MSN         13 to 15 MSN of the QP
-159:128   CRC         (none)   partial CRC-32 over bytes 0 to 15 (rule below)
-169:160   dest        (none)   destination index from the QP's context
-========= =========== ======== =====================================================
+63:40     DestQP         5 to 7   remote QPN from the QP's context
+71:64     A, Resv7       8        ``0x00``
+95:72     PSN            9 to 11  PSN of the response (rule below)
+103:96    Syndrome       12       AETH syndrome
+127:104   MSN            13 to 15 MSN of the QP
+159:128   CRC            (none)   partial CRC-32 over bytes 0 to 15 (rule below)
+169:160   dest           (none)   destination index from the QP's context
+========= ============== ======== ====================================================
 
 Multi-byte fields are big-endian across their bytes, as on the wire. For
 example, a PSN of ``0x123456`` puts ``0x12`` in bits 79:72, ``0x34`` in bits
