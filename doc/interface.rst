@@ -294,8 +294,11 @@ holds it.
 For its own request the node returns a response word with ``response`` 1,
 ``hops`` 0, the same tag, address and write bit, the read data (or the write
 data for a write), the error bit, and bits 63:55 at 0. An unknown address gives ``error`` 1 and
-data 0. Only one own request is handled at a time: while one is in progress,
-``ring_in_ready`` stays low when the next word is an own request. When a
+data 0. Only one own request is handled at a time. A word that can't go on at once
+(an own request while another is in progress, or a passed word while the
+output holds two words) waits in a one-word input register, and
+``ring_in_ready`` is low while that register is full. ``ring_in_ready`` never
+depends on ``ring_in_data`` in the same cycle. When a
 response and a passed word are ready together, the response leaves first.
 
 Resets
