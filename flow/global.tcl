@@ -27,6 +27,10 @@ global_placement -density 0.62 -skip_io
 source [file join [file dirname [info script]] scan_stitch.tcl]
 global_connect
 
+# Global placement does not honour the keep-out's blockage on its own, so the cells are legalized before the
+# database is judged against the floorplan
+detailed_placement
+
 save_stage global
 
 # Netlist for the equivalence check, without the taps, which have no logic view

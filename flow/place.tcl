@@ -4,6 +4,9 @@ source [file join [file dirname [info script]] reports.tcl]
 open_stage global
 set_dont_use $::env(PNR_DONT_USE)
 
+# A buffer at every port, so that no port meets logic directly
+buffer_ports -inputs -outputs
+
 # Timing-driven placement from the stitched netlist
 global_placement -timing_driven -incremental -density 0.62
 

@@ -229,10 +229,11 @@ dict for {clock clock_units} $units {
   }
   lappend domains [list $clock $count]
 }
-set domains [lsort -integer -decreasing -index 1 $domains]
+set domains [lsort -integer -increasing -index 1 $domains]
 
-# Domains follow one another by size, so the ring_clk flops form the
-# tail of the last chains and a single lockup latch serves the crossing.
+# The smaller domain goes first, so the ring_clk flops form the head of the
+# first chain and a single lockup latch serves the crossing. Every chain then
+# ends on a clk flop, and no scan output is driven from the ring domain.
 set sequence {}
 foreach domain $domains {
   set clock [lindex $domain 0]
