@@ -298,8 +298,15 @@ data 0. Only one own request is handled at a time. A word that can't go on at on
 (an own request while another is in progress, or a passed word while the
 output holds two words) waits in a one-word input register, and
 ``ring_in_ready`` is low while that register is full. ``ring_in_ready`` never
-depends on ``ring_in_data`` in the same cycle. When a
-response and a passed word are ready together, the response leaves first.
+depends on ``ring_in_data`` in the same cycle.
+
+The node's output holds two words. A passed word enters it in the ring cycle
+in which it is taken, and a response enters it in the first ring cycle after
+the core's answer has crossed back, so words leave in the order in which they
+entered. When a response and a passed word would enter in the same cycle, the
+response enters first. For example, with the output held full by two passed
+words, an own request answered, and a third passed word waiting in the input
+register, the response leaves third and the waiting word fourth.
 
 Resets
 ------
