@@ -152,6 +152,9 @@ estimate_parasitics -placement
 report_clock_skew
 report_clock_latency
 
+# The gate copies hang new test-enable pins on scan_en, whose tree was built before them
+repair_design -case_ports
+
 # Timing and hold
 # The HB delay cells, which the platform bars, are freed here for the 50 ps of hold at the SRAM inputs.
 unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
