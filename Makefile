@@ -135,7 +135,8 @@ ci-flow:
 	$(MAKE) BUILD=$(CI_BUILD) $(CI_BUILD)/global.odb
 	$(MAKE) BUILD=$(CI_BUILD) ci-checks
 	$(call equivalence,$(CI_BUILD)/global.v,$(CI_BUILD)/synth_stages,$(CI_BUILD)/equivalence)
-	signoff run signoff/$(TOP).toml --early $(CI_BUILD)/global.def
+	$(MAKE) BUILD=$(CI_BUILD) check-floorplan
+	signoff run signoff/$(TOP).toml --early $(CI_BUILD)/global.def --out $(CI_BUILD)/early
 
 # Each mode's constraints are checked on their own
 .PHONY: ci-checks ci-checks-func ci-checks-shift
@@ -145,6 +146,27 @@ ci-checks-func ci-checks-shift: ci-checks-%:
 	$(call layout,flow/checks.tcl,$(LOGS)/checks_$*.log) || (grep "^checks:" $(LOGS)/checks_$*.log; exit 1)
 	grep "^checks:" $(LOGS)/checks_$*.log
 	$(call unmatched_constraints,$(LOGS)/checks_$*.log)
+
+# The test command of every landing
+.PHONY: ci signoff
+ci:
+	scripts/ci.sh
+
+# Whole sign-off from a clean checkout
+# The reinforced grid is the design. The plain grid is built and judged for power and drop only, to give the
+# IR map before the hot-spot straps.
+SIGNOFF_OUT := build/signoff/$(TOP)
+signoff:
+	$(MAKE) gds handoff
+	$(MAKE) GRID=plain gds
+	signoff run signoff/$(TOP).toml --out $(SIGNOFF_OUT); echo "signoff exit $$?" > $(SIGNOFF_OUT).status
+	signoff run signoff/$(TOP).toml -D layout=$(TOP)_plain --only power,ir --out $(SIGNOFF_OUT)_plain
+	$(MAKE) ir-maps SIGNOFF_RUN=$(SIGNOFF_OUT) IR_MAPS=$(BUILD)/ir_maps/reinforced
+	$(MAKE) ir-maps SIGNOFF_RUN=$(SIGNOFF_OUT)_plain IR_MAPS=$(BUILD)/ir_maps/plain \
+	    IR_DEF=build/$(TOP)_plain/final.def
+	$(MAKE) -k checks check-scan SIGNOFF_RUN=$(SIGNOFF_OUT)
+	cat $(SIGNOFF_OUT).status
+	grep -qx "signoff exit 0" $(SIGNOFF_OUT).status
 
 clean:
 	rm -rf $(BUILD)

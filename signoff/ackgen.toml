@@ -2,10 +2,14 @@ include = ["signoff/ackgen.limits.toml", "signoff/bumps.toml"]
 design = "design.json"
 patience = 3
 
+# The plain-grid layout is judged with -D layout=ackgen_plain, for the IR map before the hot-spot straps
+[vars]
+layout = "ackgen"
+
 [files]
-synth = "build/ackgen/synth.v"
-def = "build/ackgen/final.def"
-gds = "build/ackgen/final.gds"
+synth = "build/$layout/synth.v"
+def = "build/$layout/final.def"
+gds = "build/$layout/final.gds"
 
 [[mode]]
 name = "func"
@@ -67,3 +71,8 @@ reason = "answer fields are loaded with the answer's rise and held until the req
 what = "constant_output"
 names = ["hdr_data[0]", "hdr_data[1]", "hdr_data[2]", "hdr_data[3]", "hdr_data[4]", "hdr_data[5]", "hdr_data[6]", "hdr_data[7]", "hdr_data[8]", "hdr_data[9]", "hdr_data[10]", "hdr_data[11]", "hdr_data[12]", "hdr_data[13]", "hdr_data[14]", "hdr_data[15]", "hdr_data[32]", "hdr_data[33]", "hdr_data[34]", "hdr_data[35]", "hdr_data[36]", "hdr_data[37]", "hdr_data[38]", "hdr_data[39]", "hdr_data[64]", "hdr_data[65]", "hdr_data[66]", "hdr_data[67]", "hdr_data[68]", "hdr_data[69]", "hdr_data[70]", "hdr_data[71]"]
 reason = "constant BTH fields of an RC Acknowledge: OpCode 0x11, SE, MigReq, PadCnt and TVer 0, FECN, BECN and Resv6 0, AckReq and Resv7 0"
+
+# Power of the virus run over its steady window, after the contexts are loaded
+[power]
+from_ns = "window_start_ns"
+to_ns = "window_end_ns"

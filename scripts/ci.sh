@@ -1,0 +1,29 @@
+#!/bin/bash
+# Each CI step runs to the end; the summary line counts them.
+passed=0
+failed=0
+failed_steps=""
+
+step() {
+  local name=$1
+  shift
+  echo "=== $name: $*"
+  local start=$SECONDS
+  if "$@"; then
+    passed=$((passed + 1))
+    echo "=== $name: pass ($((SECONDS - start)) s)"
+  else
+    failed=$((failed + 1))
+    failed_steps="$failed_steps $name"
+    echo "=== $name: FAIL ($((SECONDS - start)) s)"
+  fi
+}
+
+step model python3 -m pytest -q model
+step check-cases make --no-print-directory check-cases check-scan-cases
+step signoff-function signoff run signoff/ackgen.toml --only lock,design,bench,mutants --out build/ci-signoff
+step flow make --no-print-directory ci-flow
+
+[ -n "$failed_steps" ] && echo "failed steps:$failed_steps"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
