@@ -46,6 +46,7 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] [[$inst getMaster] getName]
 }
 
+set_routing_layers -signal M2-M7 -clock M2-M7
 global_route -start_incremental
 if {$limits} {
     repair_design
