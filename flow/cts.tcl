@@ -153,7 +153,7 @@ report_clock_skew
 report_clock_latency
 
 # The gate copies hang new test-enable pins on scan_en, whose tree was built before them
-repair_design -case_ports
+repair_design_all_ports
 
 # Timing and hold
 # The HB delay cells, which the platform bars, are freed here for the 50 ps of hold at the SRAM inputs.

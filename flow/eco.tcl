@@ -49,7 +49,7 @@ foreach inst [$block getInsts] {
 set_routing_layers -signal M2-M7 -clock M2-M7
 global_route -start_incremental
 if {$limits} {
-    repair_design
+    repair_design_all_ports
 }
 if {$setup < 0} {
     repair_timing -setup -skip_cell_moves

@@ -13,7 +13,7 @@ global_placement -timing_driven -incremental -density 0.62
 # scan_en and test_mode sit under case analysis in this mode but still fan out to every flop and wrapper,
 # so repair_design is told to buffer them as well
 estimate_parasitics -placement
-repair_design -case_ports
+repair_design_all_ports
 detailed_placement
 check_placement -verbose
 

@@ -22,7 +22,7 @@ report_stage global_route
 # Repair on the global routes
 # Extracted slews came out up to 8% above the global-route estimate, so slew and capacitance keep a margin.
 global_route -start_incremental
-repair_design -slew_margin 15 -cap_margin 15
+repair_design_all_ports -slew_margin 15 -cap_margin 15
 repair_timing -setup
 repair_timing -hold -hold_margin 15
 detailed_placement
