@@ -8,10 +8,11 @@ set db [ord::get_db]
 
 # Clock gates
 # A gate with buffers behind it reaches its clock pin a gate and a buffer ahead of its registers, about
-# 100 ps, and that alone broke the skew limit. The gate is copied for every group of at most 12 of its
+# 100 ps, and that alone broke the skew limit. The gate is copied for every group of at most 10 of its
 # registers that lie together, and each copy stands among its group and drives it with no buffer between.
+# Groups of 12 left one clock pin at 60.1 ps slew at TT against the limit of 60.
 set gate_master [$db findMaster ICGx4_ASAP7_75t_L]
-set group_size 12
+set group_size 10
 
 proc split_by_location {sinks size} {
     if {[llength $sinks] <= $size} {

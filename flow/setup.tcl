@@ -18,6 +18,10 @@ foreach corner $corners {
 
 proc read_constraints {} {
     read_sdc $::env(SDC)
+
+    # The test inputs are left free in the layout, so that the scan_en tree is repaired like any other net
+    # and the shift paths get hold repair. Sign-off holds them by case analysis in each mode.
+    unset_case_analysis [get_ports {scan_en test_mode}]
     source $::platform/setRC.tcl
     if {[info exists ::env(PNR_HOOKS)]} {
         source $::env(PNR_HOOKS)
