@@ -28,8 +28,9 @@ set_timing_derate -early 1.0
 set_timing_derate -late 1.0
 
 # Sinks of the core clock
-# Register clock pins, the clock pins of the clock gates and the SRAM clock pins. A gate's pin counts as a
-# sink of its own, because the gate's enable is timed against it.
+# Register and SRAM clock pins are the sinks. A clock gate is a cell of the tree, one cell ahead of the
+# registers that it drives, so its clock pin is listed apart and left out of the skew. Its enable is timed
+# against that pin by the clock-gating checks of sign-off.
 set sinks [dict create]
 foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
@@ -47,21 +48,23 @@ foreach pin [get_pins [all_registers -clock clk -clock_pins]] {
 }
 
 # Latency at each corner
-# Without derates and with one path to every sink, the latest arrival over both corners is the slow one and
+# Without derates and with one path to every pin, the latest arrival over both corners is the slow one and
 # the earliest is the fast one.
 foreach corner {slow fast} {
     set property [expr {$corner eq "slow" ? "arrival_max_rise" : "arrival_min_rise"}]
-    set all {}
     set kinds [dict create]
     dict for {name kind} $sinks {
         set arrival [get_property [get_pins $name] $property]
-        lappend all [list $arrival $name]
         dict lappend kinds $kind [list $arrival $name]
     }
     dict for {kind arrivals} $kinds {
         set arrivals [lsort -real -index 0 $arrivals]
         puts [format "clock: %-8s %5d sinks, %6.1f to %6.1f ps at %s, earliest %s, latest %s" $kind [llength $arrivals] \
             [lindex $arrivals 0 0] [lindex $arrivals end 0] $corner [lindex $arrivals 0 1] [lindex $arrivals end 1]]
+    }
+    set all {}
+    foreach kind {register sram} {
+        lappend all {*}[dict get $kinds $kind]
     }
     set all [lsort -real -index 0 $all]
     set earliest [lindex $all 0 0]
