@@ -8,32 +8,25 @@ equivalence, power (41.86 mW) and IR drop (1.16% worst, against 2.4%), and
 functional timing at every corner (setup +222 ps at SS, hold +2.2 ps at FF).
 It failed on the following items.
 
-============ ================================================ =========================================
-Check        Report line                                      Cause and fix
-============ ================================================ =========================================
-slack        output_setup/shift/SS: -0.266 ns,                 A combinational path from the ring data
-             ring_in_data[53] to ring_in_ready                 to the ring's ready. The shift budgets
-                                                               (5 ns in, 5 ns out, 10 ns period) leave
-                                                               nothing for it. The ring node now has a
-                                                               one-word input register and a registered
-                                                               ready (commit 2a75432).
-slack        hold/shift/SS: -0.108 ns, 155 endpoints,          All on the ring request word into core
-             u_ring.u_node.request to the request synchronizer registers. Every flop loads its scan
-                                                               input while shifting, so the crossing's
-                                                               bounds now apply in shift as in func.
-electrical   port_buffers: 17 ports meet logic with no buffer  The flow never buffered ports; placement
-                                                               now runs buffer_ports.
-crossings    unlisted: u_ring.u_node.head_data[33] to          The ring_clk flops formed the tail of the
-             scan_out[15]                                      last chain. They now head the first chain,
-                                                               so every chain ends in clk.
-structure    32 constant outputs: hdr_data[0] and 31 more      The constant BTH fields of an RC
-                                                               Acknowledge, now listed with that reason.
-bench        run test=ring: ring output order                  The interface left the order of a passed
-                                                               word and a response ambiguous. It now says
-                                                               words leave in the order they entered the
-                                                               output, and the run was rewritten to it.
-record       no row in runs/signoff.csv                        Recorded after the second whole run.
-============ ================================================ =========================================
+* slack, ``output_setup/shift/SS: -0.266 ns, ring_in_data[53] to
+  ring_in_ready``. A combinational path from the ring data to the ring's
+  ready, which the shift budgets (5 ns in, 5 ns out, 10 ns period) leave
+  nothing for. The ring node now has a one-word input register and a
+  registered ready (commit 2a75432).
+* slack, ``hold/shift/SS: -0.108 ns``, 155 endpoints, all on the ring request
+  word into core registers. Every flop loads its scan input while shifting, so
+  the crossing's bounds now apply in shift as in func.
+* electrical, ``port_buffers: 17 ports meet logic with no buffer``. The flow
+  never buffered ports, and placement now runs buffer_ports.
+* crossings, ``unlisted: u_ring.u_node.head_data[33] to scan_out[15]``. The
+  ring_clk flops formed the tail of the last chain. They now head the first
+  chain, so every chain ends in clk.
+* structure, ``32 constant outputs: hdr_data[0] and 31 more``. These are the
+  constant BTH fields of an RC Acknowledge, now listed with that reason.
+* bench, ``run test=ring: ring output order``. The interface left the order of
+  a passed word and a response ambiguous. It now says that words leave in the
+  order in which they entered the output, and the run was rewritten to it.
+* record, ``no row in runs/signoff.csv``. Recorded from the third whole run.
 
 A partial run (slack, electrical, crossings, structure) on the rebuilt layout
 then passed slack in both modes at every corner (setup +256 ps, hold +10.5 ps),
