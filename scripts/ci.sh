@@ -21,7 +21,7 @@ step() {
 
 step model python3 -m pytest -q model
 step check-cases make --no-print-directory check-cases check-scan-cases
-step signoff-function signoff run signoff/ackgen.toml --only lock,design,bench,mutants --out build/ci-signoff
+step signoff-function signoff run signoff/ackgen.toml --only lock,design,bench,mutants,coverage --out build/ci-signoff
 step flow make --no-print-directory ci-flow
 
 [ -n "$failed_steps" ] && echo "failed steps:$failed_steps"

@@ -63,6 +63,9 @@ What is still open:
   write-back wait counter (priority timing only), the flush term of one
   bitmap clock-gate enable (clock power only), and the context-load done flag
   stuck at 1 (hidden by the crossing's delay).
+* Seven testbench cases drawn from the models' counterexamples are marked
+  (planned) in the review table and are not in the bench yet. The models
+  themselves cover those cases.
 * The whole `make signoff` has not been run from a clean checkout in one go.
   The signed-off layout was built stage by stage with `make gds` from
   committed files, and the sign-off run was started on it by hand.
@@ -84,7 +87,7 @@ What is still open:
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model tests, the own checks' bad inputs, the sign-off command's lock, design, bench and mutant checks, the flow through global placement with the floorplan check, equivalence and the early checks |
+| `make ci` | the test command: model tests, the own checks' bad inputs, the sign-off command's lock, design, bench, mutant and coverage checks, the flow through global placement with the floorplan check, equivalence and the early checks |
 | `make signoff` | every stage to GDS on both grids, the whole sign-off run, the plain grid's power and drop, both IR maps, the project's own checks |
 | `make gds`, `make handoff` | the layout to GDS, then the hand-off views in `build/ackgen/handoff/` |
 | `make model` | the two Murphi models (outside CI; installs rumur if missing) |
