@@ -57,12 +57,15 @@ which at 53% utilization and 1.4:1 give the 168.48 x 120.96 um die.
 
 What is still open:
 
-* Six mutants survive, within the bars: a merge-buffer free bit stuck at 0
-  (one entry never used, which costs only depth), two BIST fail-flag and
-  compare bits (the testbench has no faulty memory to show them), bit 4 of the
-  write-back wait counter (priority timing only), the flush term of one
-  bitmap clock-gate enable (clock power only), and the context-load done flag
-  stuck at 1 (hidden by the crossing's delay).
+* Five mutants survive, within the bars: two BIST fail-flag and compare bits
+  (the testbench has no faulty memory to show them), bit 4 of the context
+  write's wait counter (the interface gives no timing for a context load
+  against a header stream, so no port check can tell), the flush term of one
+  bitmap clock-gate enable, and the context-load done flag stuck at 1 (a
+  decision right after the answer can't show it, because a waiting load goes
+  first in the route stage). The third whole run had a sixth, a merge-buffer
+  free bit stuck at 0, which a bench case added after it now catches: the
+  bench and mutant checks on commit 1e0c3f4 give 27 of 30 and 18 of 20.
 * Seven testbench cases drawn from the models' counterexamples are marked
   (planned) in the review table and are not in the bench yet. The models
   themselves cover those cases.
