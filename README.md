@@ -65,7 +65,7 @@ What is still open:
   decision right after the answer can't show it, because a waiting load goes
   first in the route stage). The third whole run had a sixth, a merge-buffer
   free bit stuck at 0, which a bench case added after it now catches: the
-  bench and mutant checks on commit 1e0c3f4 give 27 of 30 and 18 of 20.
+  bench and mutant checks with the bench of commit d3d661d give 27 of 30 and 18 of 20.
 * Seven testbench cases drawn from the models' counterexamples are marked
   (planned) in the review table and are not in the bench yet. The models
   themselves cover those cases.
