@@ -259,6 +259,33 @@ signoff:
 	cat $(SIGNOFF_OUT).status
 	grep -qx "signoff exit 0" $(SIGNOFF_OUT).status
 
+# Functional ECO of release 1.1
+# The release 1.0 sources stay as they are. The ECO's RTL, bench and model are the release's with the patches
+# in eco/ applied, in a copy of their own, and its layout is the release 1.0 database edited by flow/functional_eco.tcl.
+ECO_BUILD := build/$(TOP)_eco
+ECO_SOURCES := $(ECO_BUILD)/src
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_RTL := $(addprefix $(ECO_SOURCES)/,$(RTL))
+INPUTS_eco_sources := design.json $(RTL) $(wildcard tb/*.sv sim/*.sv model/*.py) $(ECO_PATCHES)
+INPUTS_eco_synth := $(ECO_SOURCES)/design.json $(ECO_RTL) $(FUNC_SDC) tools/synth.tcl tools/tools.mk
+$(STAMPS)/eco_synth.sum: $(ECO_SOURCES)/design.json
+
+.PHONY: eco-sources eco-synth
+eco-sources: $(ECO_SOURCES)/design.json
+eco-synth: $(ECO_BUILD)/synth.v
+
+$(ECO_SOURCES)/design.json: $(STAMPS)/eco_sources.sum
+	rm -rf $(ECO_SOURCES) && mkdir -p $(ECO_SOURCES)
+	cp -r rtl tb sim model $(ECO_SOURCES)/
+	for patch in $(ECO_PATCHES); do patch --quiet --no-backup-if-mismatch -p1 -d $(ECO_SOURCES) < $$patch || exit 1; done
+	python3 scripts/eco_design.py design.json $(ECO_SOURCES) > $@
+
+$(ECO_BUILD)/synth.v: RTL = $(ECO_RTL)
+$(ECO_BUILD)/synth.v: $(STAMPS)/eco_synth.sum
+	$(call synthesize,$@,$(ECO_BUILD)/synth_stages,$(LOGS)/eco_synth.log,$(ECO_BUILD)/synth_cells.rpt)
+	grep -E "FLOW-040|^worst slack" $(LOGS)/eco_synth.log
+	tail -1 $(ECO_BUILD)/synth_cells.rpt
+
 clean:
 	rm -rf $(BUILD)
 

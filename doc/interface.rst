@@ -226,8 +226,9 @@ reset value.
 ======= ============ ====== ============== =================================================
 Address Name         Access Reset          Fields
 ======= ============ ====== ============== =================================================
-0x00    ID           RO     ``0x41434B01`` block identifier
-0x01    CONTROL      RW     ``0x00000001`` bit 0 enable, bit 1 start BIST (reads 0)
+0x00    ID           RO     ``0x41434B02`` block identifier
+0x01    CONTROL      RW     ``0x00000001`` bit 0 enable, bit 1 start BIST (reads 0),
+                                           bit 2 credit_invalid
 0x02    COALESCE     RW     8              bits 3:0 coalescing limit
 0x03    AGE          RW     4              bits 2:0 age limit
 0x04    SWEEP_WAIT   RW     64             bits 7:0 cycles a sweep step may wait
@@ -246,6 +247,29 @@ Address Name         Access Reset          Fields
 
 With CONTROL bit 0 clear, ``dec_ready`` is low. Headers already made due still
 leave.
+
+With CONTROL bit 2 (``credit_invalid``) set, every ACK header (syndrome class
+``0x00``) carries credit count 31, syndrome ``0x1F``, which is the AETH value
+for an invalid credit count, in place of the decision's credits, and its CRC
+is computed over that value. RNR NAK and NAK headers are unchanged. The QP
+state keeps the decisions' credits, so once the bit is cleared, later ACK
+headers carry them again. Every write to CONTROL writes bits 0 and 2 together.
+
+The core takes a CONTROL write in one core cycle, the same cycle in which it
+loads the write's answer. A header reads ``credit_invalid`` in the cycle in
+which it is built (H3, two cycles after its pick), so every header built after
+that cycle carries the new setting. Headers built earlier and not yet sent
+(at most five, in the last build stage, the output register and the header
+queue) keep the old setting. Seen at the header port, this means:
+
+* no ACK header that leaves before the ring node takes the CONTROL write carries
+  the new setting,
+* once one ACK header carries the new setting, every later ACK header does,
+  until the next CONTROL write,
+* at most five ACK headers with the old setting leave after the core has
+  answered the write, and none after the response has left the ring node
+  if ``hdr_ready`` stayed high in between,
+* every header's CRC is computed over the credit field that it carries.
 
 Reading CTX_LOAD returns 0 with no error. A write to a read-only register is
 ignored and answered without error. A context load goes ahead whatever CONTROL
@@ -355,7 +379,7 @@ overwritten by the init pass anyway.
 
 A ring reset alone (``ring_rst_n``) empties the ring node and holds
 ``ring_in_ready`` and ``ring_out_valid`` low. The core keeps running, with its
-registers. A request that has already crossed to the core is either carried out
+registers, ``credit_invalid`` included. A request that has already crossed to the core is either carried out
 whole or not at all, and its response is lost.
 
 Test
