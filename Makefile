@@ -265,8 +265,9 @@ signoff:
 ECO_BUILD := build/$(TOP)_eco
 ECO_SOURCES := $(ECO_BUILD)/src
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_BENCH_RUNS := +test=credit
 ECO_RTL := $(addprefix $(ECO_SOURCES)/,$(RTL))
-INPUTS_eco_sources := design.json $(RTL) $(wildcard tb/*.sv sim/*.sv model/*.py) $(ECO_PATCHES)
+INPUTS_eco_sources := design.json $(RTL) $(wildcard tb/*.sv sim/*.sv model/*.py) $(ECO_PATCHES) scripts/eco_design.py Makefile
 INPUTS_eco_synth := $(ECO_SOURCES)/design.json $(ECO_RTL) $(FUNC_SDC) tools/synth.tcl tools/tools.mk
 $(STAMPS)/eco_synth.sum: $(ECO_SOURCES)/design.json
 
@@ -278,7 +279,7 @@ $(ECO_SOURCES)/design.json: $(STAMPS)/eco_sources.sum
 	rm -rf $(ECO_SOURCES) && mkdir -p $(ECO_SOURCES)
 	cp -r rtl tb sim model $(ECO_SOURCES)/
 	for patch in $(ECO_PATCHES); do patch --quiet --no-backup-if-mismatch -p1 -d $(ECO_SOURCES) < $$patch || exit 1; done
-	python3 scripts/eco_design.py design.json $(ECO_SOURCES) > $@
+	python3 scripts/eco_design.py design.json $(ECO_SOURCES) $(foreach run,$(ECO_BENCH_RUNS),--run "$(run)") > $@
 
 $(ECO_BUILD)/synth.v: RTL = $(ECO_RTL)
 $(ECO_BUILD)/synth.v: $(STAMPS)/eco_synth.sum

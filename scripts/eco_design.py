@@ -6,6 +6,7 @@ import json
 parser = argparse.ArgumentParser()
 parser.add_argument("design")
 parser.add_argument("sources", help="folder that holds the patched copy, relative to the project's root")
+parser.add_argument("--run", action="append", default=[], help="bench run that the ECO adds, as its plusargs")
 arguments = parser.parse_args()
 
 with open(arguments.design) as file:
@@ -18,5 +19,6 @@ def moved(path):
 
 design["files"] = [moved(path) for path in design["files"]]
 design["bench"]["files"] = [moved(path) for path in design["bench"]["files"]]
+design["bench"]["plusargs"] += arguments.run
 design["model"] = moved(design["model"])
 print(json.dumps(design, indent=2))
