@@ -6,6 +6,7 @@ THREADS ?= 4
 # Power grid: reinforced adds local straps over the hot spots after the clock tree, plain leaves the core grid
 GRID ?= reinforced
 BUILD ?= build/$(TOP)$(if $(filter plain,$(GRID)),_plain)
+ECO_BUILD := build/$(TOP)_eco
 
 include tools/tools.mk
 
@@ -77,6 +78,8 @@ $(STAMPS)/eco.sum: $(BUILD)/route.odb
 $(STAMPS)/final.sum: $(BUILD)/eco.odb
 
 # Stages
+# With BUILD set to the ECO's folder, as its checks and hand-off do, the ECO's own rules make these files.
+ifneq ($(BUILD),$(ECO_BUILD))
 $(BUILD)/synth.v: $(STAMPS)/synth.sum
 	$(call synthesize,$@,$(BUILD)/synth_stages,$(LOGS)/synth.log,$(BUILD)/synth_cells.rpt)
 	grep -E "FLOW-040|^worst slack" $(LOGS)/synth.log
@@ -90,6 +93,7 @@ $(BUILD)/%.odb: $(STAMPS)/%.sum
 $(BUILD)/final.gds: $(BUILD)/final.odb flow/merge_gds.py
 	$(PYTHON_EXE) flow/merge_gds.py $(BUILD)/final.def $@ > $(LOGS)/gds.log 2>&1
 	tail -1 $(LOGS)/gds.log
+endif
 
 # Static IR estimate on the placed design, with the bumps as feed points
 ir: $(BUILD)/place.odb
@@ -255,37 +259,90 @@ signoff:
 	    BEFORE_LABEL="plain grid" AFTER_LABEL="reinforced grid"
 	$(MAKE) hot-spots GRID=plain
 	$(MAKE) hot-spots
-	$(MAKE) -k handoff checks check-scan handoff-check SIGNOFF_RUN=$(SIGNOFF_OUT)
-	cat $(SIGNOFF_OUT).status
+	$(MAKE) -k checks check-scan SIGNOFF_RUN=$(SIGNOFF_OUT)
+	$(MAKE) eco-signoff
+	cat $(SIGNOFF_OUT).status $(ECO_SIGNOFF_OUT).status
 	grep -qx "signoff exit 0" $(SIGNOFF_OUT).status
+	grep -qx "signoff exit 0" $(ECO_SIGNOFF_OUT).status
 
 # Functional ECO of release 1.1
 # The release 1.0 sources stay as they are. The ECO's RTL, bench and model are the release's with the patches
 # in eco/ applied, in a copy of their own, and its layout is the release 1.0 database edited by flow/functional_eco.tcl.
-ECO_BUILD := build/$(TOP)_eco
 ECO_SOURCES := $(ECO_BUILD)/src
+ECO_LOGS := $(ECO_BUILD)/logs
+RELEASE_BUILD := build/$(TOP)
+
+# The ECO's stamps stay in the release build, so that its targets read the same ones whatever BUILD is
+ECO_STAMPS := $(RELEASE_BUILD)/stamps
+$(ECO_STAMPS)/eco_%.sum: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(INPUTS_eco_$*) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 ECO_BENCH_RUNS := +test=credit
 ECO_RTL := $(addprefix $(ECO_SOURCES)/,$(RTL))
 INPUTS_eco_sources := design.json $(RTL) $(wildcard tb/*.sv sim/*.sv model/*.py) $(ECO_PATCHES) scripts/eco_design.py Makefile
 INPUTS_eco_synth := $(ECO_SOURCES)/design.json $(ECO_RTL) $(FUNC_SDC) tools/synth.tcl tools/tools.mk
-$(STAMPS)/eco_synth.sum: $(ECO_SOURCES)/design.json
+$(ECO_STAMPS)/eco_synth.sum: $(ECO_SOURCES)/design.json
 
 .PHONY: eco-sources eco-synth
 eco-sources: $(ECO_SOURCES)/design.json
 eco-synth: $(ECO_BUILD)/synth.v
 
-$(ECO_SOURCES)/design.json: $(STAMPS)/eco_sources.sum
+$(ECO_SOURCES)/design.json: $(ECO_STAMPS)/eco_sources.sum
 	rm -rf $(ECO_SOURCES) && mkdir -p $(ECO_SOURCES)
 	cp -r rtl tb sim model $(ECO_SOURCES)/
 	for patch in $(ECO_PATCHES); do patch --quiet --no-backup-if-mismatch -p1 -d $(ECO_SOURCES) < $$patch || exit 1; done
 	python3 scripts/eco_design.py design.json $(ECO_SOURCES) $(foreach run,$(ECO_BENCH_RUNS),--run "$(run)") > $@
 
 $(ECO_BUILD)/synth.v: RTL = $(ECO_RTL)
-$(ECO_BUILD)/synth.v: $(STAMPS)/eco_synth.sum
-	$(call synthesize,$@,$(ECO_BUILD)/synth_stages,$(LOGS)/eco_synth.log,$(ECO_BUILD)/synth_cells.rpt)
-	grep -E "FLOW-040|^worst slack" $(LOGS)/eco_synth.log
+$(ECO_BUILD)/synth.v: $(ECO_STAMPS)/eco_synth.sum
+	$(call synthesize,$@,$(ECO_BUILD)/synth_stages,$(ECO_LOGS)/synth.log,$(ECO_BUILD)/synth_cells.rpt)
+	grep -E "FLOW-040|^worst slack" $(ECO_LOGS)/synth.log
 	tail -1 $(ECO_BUILD)/synth_cells.rpt
+
+# The ECO's layout: the release 1.0 routed database, edited
+INPUTS_eco_layout := $(RELEASE_BUILD)/final.odb $(RELEASE_BUILD)/final.v $(RELEASE_BUILD)/scan_order.txt \
+    $(ECO_BUILD)/synth.v flow/functional_eco.tcl flow/functional_eco_nets.py flow/functional_eco_cones.py $(FLOW_COMMON)
+$(ECO_STAMPS)/eco_layout.sum: $(RELEASE_BUILD)/final.odb $(ECO_BUILD)/synth.v
+
+.PHONY: eco eco-gds
+eco: $(ECO_BUILD)/final.odb
+eco-gds: $(ECO_BUILD)/final.gds
+
+$(ECO_BUILD)/final.odb: $(ECO_STAMPS)/eco_layout.sum
+	mkdir -p $(ECO_LOGS)
+	python3 flow/functional_eco_nets.py $(RELEASE_BUILD)/final.v --liberty $(SLOW_LIBS) \
+	    --output $(ECO_BUILD)/nets.tcl > $(ECO_LOGS)/functional_eco_nets.log
+	cat $(ECO_LOGS)/functional_eco_nets.log
+	BUILD_DIR=$(ECO_BUILD) ECO_START=$(RELEASE_BUILD)/final.odb ECO_NETS=$(ECO_BUILD)/nets.tcl \
+	    ECO_SYNTH=$(ECO_BUILD)/synth.v ECO_SCAN_ORDER=$(RELEASE_BUILD)/scan_order.txt $(LAYOUT) flow/functional_eco.tcl \
+	    > $(ECO_LOGS)/functional_eco.log 2>&1
+	grep -E "^eco:|^cells: all|^worst slack|^tns" $(ECO_LOGS)/functional_eco.log
+
+$(ECO_BUILD)/final.gds: $(ECO_BUILD)/final.odb flow/merge_gds.py
+	$(PYTHON_EXE) flow/merge_gds.py $(ECO_BUILD)/final.def $@ > $(ECO_LOGS)/gds.log 2>&1
+	tail -1 $(ECO_LOGS)/gds.log
+
+# The ECO's sign-off, its project checks and the hand-off views, all from its layout
+# Its start of placement is the release's, so the starting utilization is judged there, with the ECO's chains.
+ECO_SIGNOFF_OUT := build/signoff/$(TOP)_eco
+ECO_CHECKS := BUILD=$(ECO_BUILD) SIGNOFF_RUN=$(ECO_SIGNOFF_OUT) RTL="$(ECO_RTL)" HOT_SPOTS_RUN=$(ECO_SIGNOFF_OUT)
+.PHONY: eco-signoff eco-checks
+eco-signoff: $(ECO_BUILD)/final.gds $(ECO_BUILD)/synth.v
+	signoff run signoff/$(TOP)_eco.toml $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF_OUT); \
+	    echo "signoff exit $$?" > $(ECO_SIGNOFF_OUT).status
+	$(MAKE) ir-maps $(ECO_CHECKS) IR_MAPS=$(ECO_BUILD)/ir_maps/eco
+	$(MAKE) ir-compare $(ECO_CHECKS) BEFORE=$(SIGNOFF_OUT)_plain AFTER=$(ECO_SIGNOFF_OUT) \
+	    IR_COMPARE=$(ECO_BUILD)/ir_maps/compare BEFORE_LABEL="plain grid" AFTER_LABEL="reinforced grid, release 1.1"
+	$(MAKE) hot-spots $(ECO_CHECKS)
+	$(MAKE) -k eco-checks handoff handoff-check $(ECO_CHECKS)
+
+eco-checks:
+	$(MAKE) -k checks check-scan FLOORPLAN_DESIGN=$(RELEASE_BUILD)/global.odb
+	$(MAKE) check-floorplan CHECK_ITEMS="keepout bumps pins macros" FLOORPLAN_DESIGN=$(ECO_BUILD)/final.odb \
+	    CHECK_WORK=$(ECO_BUILD)/checks/routed
 
 clean:
 	rm -rf $(BUILD)

@@ -426,6 +426,17 @@ matrix (each output bit XORs about 36 of them, six levels of two-input XOR),
 in parallel with the decrement. H4 XORs the share of the 24 PSN bits into the
 H3 result, about five levels.
 
+Since release 1.1, CONTROL bit 2 (``credit_invalid``) forces the credit field
+of ACK headers to 31 in H3. The five credit bits of the chosen state word are
+set where the eight-bank mux ends, ahead of both the H3 CRC tree and the H4
+field register, so a header's field and CRC always change in the same stage.
+The force is ``credit_invalid`` and a syndrome class of 0, and the response
+drop at 0x40 can't see a forced word, since a forced word has class 0. The
+register sits in the core registers beside CONTROL bit 0, so a header built
+in the cycle after the core takes the write already sees the new value. On the
+release 1.0 database these paths had 378 ps of slack at SS, so the extra gate
+costs nothing that matters (see Functional ECO below).
+
 The one-hot select of the eight-bank mux (eight banks and the merge buffer
 entry) is registered at H2 once for each byte lane, seven copies for the 56
 state bits that the header uses and five for the 34 context bits. Each copy
@@ -563,7 +574,9 @@ them, so the ``ring_clk`` flops form the head of chain 0, every chain ends on
 a ``clk`` flop, and one lockup latch (DLLx1) serves the only place where a
 chain passes between the two domains. The latch is clocked like the flop before it and is open in the
 low phase, which gives the next flop half a cycle of hold margin. No chain
-ends on the first stage of a synchronizer. Clock gates take ``scan_en`` on
+ends on the first stage of a synchronizer. Release 1.1 adds the
+``credit_invalid`` register to chain 13 between two flops of its own clock
+leaf, which brings that chain from 439 to 440 flops. Clock gates take ``scan_en`` on
 their test enable, and ``scan_en`` gets a buffer tree. The SRAM read data is 0
 in test mode, and no chain captures an unknown value. A shift simulation
 flushes all chains of the final netlist.

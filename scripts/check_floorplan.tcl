@@ -24,8 +24,16 @@ proc judge {name passed figure limit} {
     }
 }
 
+# CHECK_ITEMS, where it is set, names the items that are judged on this design. A routed design has no
+# starting utilization, for example, so it is judged on its own start of placement.
+set items [expr {[info exists ::env(CHECK_ITEMS)] ? $::env(CHECK_ITEMS) : ""}]
+
 # An item that stops on an error fails with the error as its reason
 proc item {name body} {
+    if {[llength $::items] && [lsearch -exact $::items $name] < 0} {
+        puts "  $name: not judged on this design"
+        return
+    }
     if {[catch {uplevel 1 $body} message]} {
         puts "check $name: FAIL cannot run ($message)"
         incr ::failures

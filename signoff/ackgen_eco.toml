@@ -7,13 +7,32 @@ synth = "build/ackgen_eco/synth.v"
 def = "build/ackgen_eco/final.def"
 gds = "build/ackgen_eco/final.gds"
 
-# The release 1.0 layout is the start. Only the ECO's cells are added, the removed cells are the ones whose
-# logic the patch replaces, and the clock tree gains the new register alone.
+# The release 1.0 layout is the start. The clock tree gains the new register alone. The removed cells are the
+# start's parity gates of h4_crc_first[18] and [29], whose cones the ECO copies from the synthesized netlist of
+# the patched RTL, as flow/functional_eco.tcl prints them.
 [frozen]
 start = "build/ackgen/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = []
-reason = "functional ECO of release 1.1 on the routed release 1.0 database"
+except = [
+    "u_ring.u_regs.cfg_credit_invalid$_SDFFE_PP0P_",
+    "u_header._07760_",
+    "u_header._07761_",
+    "u_header._07762_",
+    "u_header._07763_",
+    "u_header._07765_",
+    "u_header._07766_",
+    "u_header._07767_",
+    "u_header._07769_",
+    "u_header._07851_",
+    "u_header._07852_",
+    "u_header._07853_",
+    "u_header._07854_",
+    "u_header._07855_",
+    "u_header._07856_",
+    "u_header._07857_",
+    "u_header._07859_",
+]
+reason = "functional ECO of release 1.1: the credit_invalid register joins the clock tree, and the start's gates of two copied CRC cones are removed"
 
 [[goal]]
 figure = "cells_moved"
