@@ -326,7 +326,7 @@ $(ECO_BUILD)/final.gds: $(ECO_BUILD)/final.odb flow/merge_gds.py
 	tail -1 $(ECO_LOGS)/gds.log
 
 # The ECO's sign-off, its project checks and the hand-off views, all from its layout
-# Its start of placement is the release's, so the starting utilization is judged there, with the ECO's chains.
+# Its start of placement is the release's, so the starting utilization and outline are judged there.
 ECO_SIGNOFF_OUT := build/signoff/$(TOP)_eco
 ECO_CHECKS := BUILD=$(ECO_BUILD) SIGNOFF_RUN=$(ECO_SIGNOFF_OUT) RTL="$(ECO_RTL)" HOT_SPOTS_RUN=$(ECO_SIGNOFF_OUT)
 .PHONY: eco-signoff eco-checks
@@ -339,10 +339,13 @@ eco-signoff: $(ECO_BUILD)/final.gds $(ECO_BUILD)/synth.v
 	$(MAKE) hot-spots $(ECO_CHECKS)
 	$(MAKE) -k eco-checks handoff handoff-check $(ECO_CHECKS)
 
-eco-checks:
-	$(MAKE) -k checks check-scan FLOORPLAN_DESIGN=$(RELEASE_BUILD)/global.odb
-	$(MAKE) check-floorplan CHECK_ITEMS="keepout bumps pins macros" FLOORPLAN_DESIGN=$(ECO_BUILD)/final.odb \
-	    CHECK_WORK=$(ECO_BUILD)/checks/routed
+.PHONY: eco-checks-layout eco-checks-start
+eco-checks: eco-checks-layout eco-checks-start
+eco-checks-layout:
+	$(MAKE) -k checks check-scan FLOORPLAN_DESIGN=$(ECO_BUILD)/final.odb CHECK_ITEMS="keepout bumps pins macros scan"
+eco-checks-start:
+	$(MAKE) check-floorplan FLOORPLAN_DESIGN=$(RELEASE_BUILD)/global.odb CHECK_ITEMS="keepout utilization aspect layers" \
+	    CHECK_WORK=$(ECO_BUILD)/checks/start
 
 clean:
 	rm -rf $(BUILD)

@@ -7,7 +7,8 @@ budgets. Each finding below comes with the case that fails, worked through
 the plan, and the fix that the specification now carries. The interface
 specification then had a second review, and its six cases follow in a second
 table. The protocol and pipeline models, and the changes that the RTL and the
-layout needed later, gave the third.
+layout needed later, gave the third. The plan of the functional ECO of release
+1.1 had a review of its own, in the fourth table.
 
 Bench runs are named by their ``+test=`` argument, with the part of the run in
 parentheses. ``make model`` runs the protocol and pipeline models.
@@ -441,3 +442,53 @@ needed after the first placement, which were reviewed in the same way.
        context banks, with via stacks to M8, and straps in the tiles that
        the flow's own drop map names.
      - the sign-off IR check on both grids, ``make ir-compare``
+
+Review of the functional ECO plan
+---------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 9 30 23
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 20
+     - No edit point meets both a 60-cell bound and the setup bound. With
+       ``credit_invalid`` set, an ACK with syndrome 0x05 must leave as 0x1F
+       with the CRC of 0x1F. The credit bits reach all 32 CRC bits in the H3
+       tree, so forcing ``h4_fields.syndrome`` alone sends a wrong CRC, a
+       CRC correction after H4 costs about 62 cells, and forcing at the tree
+       inputs adds 40 to 60 ps on H3 paths whose slack was never recorded.
+     - serious
+     - The slack from the credit bits to ``h4_crc_first`` and
+       ``h4_fields.syndrome`` was measured on the release database first
+       (+378.3 and +439.4 ps at SS), so the bits are forced where the bank
+       mux ends, the RTL patch forces them at the same point, and field and
+       CRC change in H3 together. The cell bound is 100.
+     - the ECO record's slack before and after, sign-off ``equiv`` and
+       ``rtl`` on the ECO, ``+test=credit`` (the bit switched while headers
+       are in H3 and H4)
+   * - 21
+     - The new scan flop's shift paths miss the hold goal. The worst hold
+       paths are already scan hops between leaves at +10.2 to +11.7 ps. A new
+       flop stitched across leaves can land near +8 ps, and one stitched by
+       location beside the ring node lands in the ``ring_clk`` part of chain
+       0, about 60 ps short at FF.
+     - serious
+     - The flop goes into the ``clk`` part of a 439-flop chain, between two
+       flops of its own clock leaf, and a new path below +15 ps at FF on
+       the flow's extraction gets a delay cell as a new cell.
+     - sign-off hold at FF in both modes on the ECO, ``make check-scan`` and
+       the flush on the ECO layout
+   * - 22
+     - A resized start cell moves. Upsizing a CRC gate from XOR2xp5 to XOR2x2
+       needs two more sites, and where a locked cell holds them, legalization
+       moves the resized cell, which breaks frozen placement.
+     - minor
+     - No start cell is resized or moved. Every new cell takes the place of
+       fill cells only, and a gate that needs strength gets a buffer as a
+       new cell.
+     - sign-off ``frozen`` and the ``cells_moved`` goal

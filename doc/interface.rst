@@ -379,8 +379,8 @@ overwritten by the init pass anyway.
 
 A ring reset alone (``ring_rst_n``) empties the ring node and holds
 ``ring_in_ready`` and ``ring_out_valid`` low. The core keeps running, with its
-registers, ``credit_invalid`` included. A request that has already crossed to the core is either carried out
-whole or not at all, and its response is lost.
+registers, ``credit_invalid`` included. A request that has already crossed to
+the core is either carried out whole or not at all, and its response is lost.
 
 Test
 ----
@@ -389,3 +389,12 @@ In test mode (``test_mode`` 1) the memories' read data is forced to 0 and no
 memory access is made while ``scan_en`` is 1. There are 16 scan chains from
 ``scan_in[i]`` to ``scan_out[i]``, balanced within 5%. The scan order is
 delivered with the layout.
+
+Changes since release 1.0
+-------------------------
+
+Release 1.1 adds CONTROL bit 2 (``credit_invalid``) with its effect on ACK
+headers, described under Registers, and the ID register reads ``0x41434B02``
+in place of ``0x41434B01``. Ports, pins, timing at the ports and everything
+else are as in release 1.0.
+

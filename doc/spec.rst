@@ -1010,6 +1010,37 @@ the activity for the power and IR analysis. The latency run sends uncontended
 decisions with ``ack_req`` set into an idle block and reports the longest
 latency it saw, counted as in the interface specification, section Headers.
 
+Functional ECO
+--------------
+
+Release 1.1 is release 1.0 with a functional ECO. The release 1.0 sources stay
+as they are, and ``make`` still builds the release 1.0 database from them. The
+RTL, bench and model changes are patches in eco/, which ``make eco-sources``
+applies to a copy under build/ackgen_eco/src, and ``make eco-synth``
+synthesizes the patched RTL for equivalence. ``make eco`` then edits the
+routed release 1.0 database:
+
+#. The nets that the edit cuts are found by their function in the start
+   netlist (``flow/functional_eco_nets.py``), registers by name.
+#. The new register, its next-state logic, the ID and read-back gates and
+   the credit force are added as new cells, and the register is stitched
+   into the shortest chain between two flops of its own clock leaf.
+#. Registers whose next state equivalence can't decide against the
+   start's logic get their cone copied from the synthesized netlist above
+   the nets that both share, and the start's gates that then drive nothing
+   are removed (``flow/functional_eco_cones.py``).
+#. Each new cell takes the place of fill cells only, so no start cell moves.
+   Only the nets whose pins changed lose their wires before the incremental
+   global route and the detailed route.
+#. A new path into a register that keeps less than 15 ps of hold at FF on
+   the flow's extraction gets a delay cell as a new cell.
+
+The ECO's sign-off configuration holds ports, pins, pin order, outline,
+placement and clock tree to the start, with the removed gates and the new
+register's clock pin listed as exceptions, and sets goals of no moved cell,
+at most 100 added and 30 removed logic cells, setup at SS no more than 10 ps
+below release 1.0's +179.1 ps, and hold at FF of at least +10 ps.
+
 Models
 ------
 

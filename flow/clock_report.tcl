@@ -8,7 +8,7 @@ open_stage $stage
 # Sign-off's own extraction where a run has left one, else the routed wires of the flow, else the placement
 # estimate before routing.
 set spef ""
-foreach candidate [list $build/signoff.spef $build/eco.spef $build/route.spef] {
+foreach candidate [list $build/signoff.spef $build/final.spef $build/eco.spef $build/route.spef] {
     if {[file exists $candidate]} {
         set spef $candidate
         break

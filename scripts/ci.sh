@@ -23,6 +23,9 @@ step model python3 -m pytest -q model
 step check-cases make --no-print-directory check-cases check-scan-cases
 step signoff-function signoff run signoff/ackgen.toml --only lock,design,bench,mutants,coverage --out build/ci-signoff
 step flow make --no-print-directory ci-flow
+step eco-sources make --no-print-directory eco-sources
+step eco-model python3 -m pytest -q build/ackgen_eco/src/model
+step eco-signoff-function signoff run signoff/ackgen_eco.toml --only lock,design,bench,mutants --out build/ci-signoff-eco
 
 [ -n "$failed_steps" ] && echo "failed steps:$failed_steps"
 echo "$passed passed, $failed failed"
