@@ -25,6 +25,9 @@ record that area.
    "clock cells in the region (timing, power, IR)", before c1b664d, sign-off partial, +179.1, 0, +10.6, 0, 0, not recorded, not recorded, IR hot spots and the monitor
    whole sign-off of the new floorplan (PASS), 1fb4c80, sign-off, +179.1, 0, +10.6, 0, 0, "40,893", "5,888.2", IR hot spots and the monitor
    release run (PASS with the release bars), d0abb62, sign-off, +179.1, 0, +10.6, 0, 0, "40,893", "5,888.2", release run
+   "ECO, first edit (frozen, equiv, rtl)", before 3cd2aad, ECO sign-off partial, +159.5 (flow), 0, +10.9 (flow), 0, 0, "40,911", not recorded, functional ECO
+   "ECO with two copied cones (frozen, equiv, rtl PASS)", 3cd2aad, ECO sign-off partial, +159.5 (flow), 0, +10.9 (flow), 0, 0, "40,938", not recorded, functional ECO
+   "ECO, physical checks (old bench)", 3cd2aad, ECO sign-off partial, +179.1, 0, +10.6, 0, 0, "40,938", "5,893.7", functional ECO
 
 The first whole sign-off met timing in the functional mode (+222 ps setup,
 +2.2 ps hold) and failed only in shift mode, on a combinational ring port path
