@@ -280,7 +280,8 @@ $(ECO_STAMPS)/eco_%.sum: FORCE
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-ECO_BENCH_RUNS := +test=credit
+# The sign-off command takes at most 12 bench runs, so the ECO's cases follow the ring run rather than adding one
+ECO_BENCH_EXTEND := --extend "+test=ring" "+credit"
 ECO_RTL := $(addprefix $(ECO_SOURCES)/,$(RTL))
 INPUTS_eco_sources := design.json $(RTL) $(wildcard tb/*.sv sim/*.sv model/*.py) $(ECO_PATCHES) scripts/eco_design.py Makefile
 INPUTS_eco_synth := $(ECO_SOURCES)/design.json $(ECO_RTL) $(FUNC_SDC) tools/synth.tcl tools/tools.mk
@@ -294,7 +295,7 @@ $(ECO_SOURCES)/design.json: $(ECO_STAMPS)/eco_sources.sum
 	rm -rf $(ECO_SOURCES) && mkdir -p $(ECO_SOURCES)
 	cp -r rtl tb sim model $(ECO_SOURCES)/
 	for patch in $(ECO_PATCHES); do patch --quiet --no-backup-if-mismatch -p1 -d $(ECO_SOURCES) < $$patch || exit 1; done
-	python3 scripts/eco_design.py design.json $(ECO_SOURCES) $(foreach run,$(ECO_BENCH_RUNS),--run "$(run)") > $@
+	python3 scripts/eco_design.py design.json $(ECO_SOURCES) $(ECO_BENCH_EXTEND) > $@
 
 $(ECO_BUILD)/synth.v: RTL = $(ECO_RTL)
 $(ECO_BUILD)/synth.v: $(ECO_STAMPS)/eco_synth.sum

@@ -17,9 +17,10 @@ against the latest results.
 Hand-off views
 --------------
 
-``make handoff`` writes the views of the final layout to
-``build/ackgen/handoff/``. ``make signoff`` writes them after the sign-off
-run, because the IR maps come from it.
+The views of release 1.1 come from the ECO's layout. ``make signoff`` writes
+them to ``build/ackgen_eco/handoff/`` after the ECO's sign-off run, because the
+IR maps come from it, and ``make handoff`` with ``BUILD=build/ackgen_eco``
+writes them again.
 
 .. list-table::
    :header-rows: 1
@@ -490,9 +491,10 @@ Scan
 
 In test mode (``test_mode`` 1) the SRAM outputs are forced to 0, and while
 ``scan_en`` is 1 no SRAM is accessed, so no chain captures an unknown. All
-7,037 flops are on 16 chains from ``scan_in[i]`` to ``scan_out[i]``, 13 of
-440 flops and three (chains 2, 8 and 13) of 439, which keeps them within 5%
-for the chip's compressor. Shift runs with ``scan_en`` and ``test_mode`` at 1
+7,038 flops are on 16 chains from ``scan_in[i]`` to ``scan_out[i]``, 14 of
+440 flops and two (chains 2 and 8) of 439, which keeps them within 5% for the
+chip's compressor. Release 1.1 added the ``credit_invalid`` register to chain
+13 at position 399, so that chain went from 439 to 440 flops. Shift runs with ``scan_en`` and ``test_mode`` at 1
 and both clock pins driven at 10 ns in phase. Clock gates are held open by
 ``scan_en``. At-speed capture uses the functional paths and is covered by the
 functional timing.
@@ -500,8 +502,9 @@ functional timing.
 The scan flops are SDFH cells, which have only an inverted output. The data
 therefore inverts at each stage. A flop at an odd position holds the inverse
 of the bit that was shifted in, and a chain of odd length inverts from
-``scan_in`` to ``scan_out``, so chains 2, 8 and 13 invert and the others do
-not.
+``scan_in`` to ``scan_out``, so chains 2 and 8 invert and the others do not.
+Chain 13 inverted in release 1.0 and no longer does, so patterns for release
+1.0 don't fit release 1.1.
 
 The 251 ``ring_clk`` flops, the ring's reset synchronizer first, form the
 head of chain 0. One lockup latch (DLLx1, ``scan_lockup_0_251``) stands
@@ -555,6 +558,10 @@ in the same way, or the two copies would be addressed wrongly. A passed word
 costs one ring cycle in each copy. Each copy handles one own request at a
 time. The word format is in the interface specification, section Register
 ring.
+
+Software can tell the releases apart by the ID register, ``0x41434B01`` in
+release 1.0 and ``0x41434B02`` in release 1.1, which adds CONTROL bit 2
+(``credit_invalid``, see the interface specification, section Registers).
 
 After power-up, the contexts of the QPs in use must be loaded through the
 ring before traffic starts, and again after each BIST run, because BIST

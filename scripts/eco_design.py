@@ -6,7 +6,8 @@ import json
 parser = argparse.ArgumentParser()
 parser.add_argument("design")
 parser.add_argument("sources", help="folder that holds the patched copy, relative to the project's root")
-parser.add_argument("--run", action="append", default=[], help="bench run that the ECO adds, as its plusargs")
+parser.add_argument("--extend", nargs=2, action="append", default=[], metavar=("RUN", "PLUSARGS"),
+                    help="plusargs that the ECO adds to one of the bench's runs")
 arguments = parser.parse_args()
 
 with open(arguments.design) as file:
@@ -19,6 +20,10 @@ def moved(path):
 
 design["files"] = [moved(path) for path in design["files"]]
 design["bench"]["files"] = [moved(path) for path in design["bench"]["files"]]
-design["bench"]["plusargs"] += arguments.run
+runs = design["bench"]["plusargs"]
+for run, plusargs in arguments.extend:
+    if run not in runs:
+        parser.error(f"the bench has no run {run}")
+    runs[runs.index(run)] = f"{run} {plusargs}"
 design["model"] = moved(design["model"])
 print(json.dumps(design, indent=2))
