@@ -329,7 +329,7 @@ $(ECO_BUILD)/final.gds: $(ECO_BUILD)/final.odb flow/merge_gds.py
 # The ECO's sign-off, its project checks and the hand-off views, all from its layout
 # Its start of placement is the release's, so the starting utilization and outline are judged there.
 ECO_SIGNOFF_OUT := build/signoff/$(TOP)_eco
-ECO_CHECKS := BUILD=$(ECO_BUILD) SIGNOFF_RUN=$(ECO_SIGNOFF_OUT) RTL="$(ECO_RTL)" HOT_SPOTS_RUN=$(ECO_SIGNOFF_OUT)
+ECO_CHECKS := BUILD=$(ECO_BUILD) SIGNOFF_RUN=$(ECO_SIGNOFF_OUT) RESET_RTL="$(ECO_RTL)" HOT_SPOTS_RUN=$(ECO_SIGNOFF_OUT)
 .PHONY: eco-signoff eco-checks
 eco-signoff: $(ECO_BUILD)/final.gds $(ECO_BUILD)/synth.v
 	signoff run signoff/$(TOP)_eco.toml $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF_OUT); \

@@ -17,3 +17,21 @@ ackgen,setup_slack_ns,0.179071
 ackgen,synth_cells,34435
 ackgen,timed_endpoints,30398
 ackgen,wire_length_um,328943
+ackgen_eco,bench_decisions_per_kcycle,1000
+ackgen_eco,bench_headers_per_kcycle,1000
+ackgen_eco,bench_latency_cycles,11
+ackgen_eco,bench_window_end_ns,45748
+ackgen_eco,bench_window_start_ns,41996
+ackgen_eco,cell_area_um2,5893.73
+ackgen_eco,core_area_um2,19147.6
+ackgen_eco,die_area_um2,20379.3
+ackgen_eco,excepted_endpoints,916
+ackgen_eco,exceptions,12
+ackgen_eco,hold_slack_ns,0.010638
+ackgen_eco,max_delays_ns,1.25
+ackgen_eco,period_ns,1.25
+ackgen_eco,power_mw,44.8713
+ackgen_eco,setup_slack_ns,0.17908
+ackgen_eco,synth_cells,33457
+ackgen_eco,timed_endpoints,30402
+ackgen_eco,wire_length_um,329535

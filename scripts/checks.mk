@@ -5,6 +5,7 @@ CHECK_WORK ?= $(BUILD)/checks
 CELL_MODELS ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 MACRO_MODELS ?= sim/fakeram7_128x64.sv sim/fakeram7_256x34.sv
 RESET_SIMULATE ?= $(SCAN_SIMULATE)
+RESET_RTL ?= $(RTL)
 
 FLOORPLAN_DESIGN ?= $(BUILD)/global.odb
 FLOORPLAN_BUMPS ?= $(firstword $(wildcard signoff/bumps.toml) $(BUILD)/power_sources.toml)
@@ -59,7 +60,7 @@ define reset_check
 endef
 
 check-reset:
-	$(call reset_check,reset-rtl,$(CHECK_WORK)/reset_rtl,$(RTL))
+	$(call reset_check,reset-rtl,$(CHECK_WORK)/reset_rtl,$(RESET_RTL))
 	$(call reset_check,reset-netlist,$(CHECK_WORK)/reset_netlist,$(FINAL_NETLIST))
 
 check-sram-power:
