@@ -9,10 +9,13 @@ south edge. Clock, reset and scan enter on the north edge. What is seen at
 the ports and registers is given in the interface specification, and the
 design itself in the block specification.
 
-The figures in these notes come from the whole sign-off run of commit 1fb4c80
-and from ``make handoff`` and ``make handoff-check`` on the final database of
-that run. The release run of commit d0abb62 built the same layout. A later layout changes them, and the README keeps the targets
-against the latest results.
+Release 1.1 is release 1.0 with a functional ECO (CONTROL bit 2 and the ID
+value, see the interface specification, section Changes since release 1.0).
+The ECO kept every port, pin, outline, placed cell and clock buffer of release
+1.0 and added 61 cells. The figures in these notes come from the ECO's whole
+sign-off run on commit 4904936 and from ``make handoff`` and
+``make handoff-check`` on its database. The README keeps the targets against
+the latest results.
 
 Hand-off views
 --------------
@@ -326,16 +329,16 @@ even without derates.
      - SRAM clock pins, latest
    * - ``clk``
      - SS
-     - 6,786
-     - 182.2 to 222.0 ps
-     - 201.0 ps
-     - 222.8 ps
+     - 6,787
+     - 182.3 to 222.0 ps
+     - 201.1 ps
+     - 222.9 ps
    * - ``clk``
      - FF
-     - 6,786
-     - 106.5 to 134.9 ps
+     - 6,787
+     - 106.5 to 135.0 ps
      - 119.0 ps
-     - 132.6 ps
+     - 132.7 ps
    * - ``ring_clk``
      - SS
      - 252
@@ -351,7 +354,7 @@ even without derates.
 
 The timing models carry the same figures as their clock tree arcs. With the
 BUFx4 that the block's constraints put on each clock pin, sign-off measured a
-mean arrival at the port registers of 218.8 ps (SS) and 127.2 ps (FF) for
+mean arrival at the port registers of 218.9 ps (SS) and 127.2 ps (FF) for
 ``clk``, and 102.6 ps and 60.9 ps for ``ring_clk``. The port delays below
 count from a register at about that mean.
 
@@ -405,7 +408,7 @@ that register d ps after the block's clock pin adds d to each input figure
 and takes d from each output figure. For example, a register that launches
 ``dec_data`` must see its clock at least 68.7 ps after the block's ``clk``
 pin at FF, or the path needs that much more delay, while a register that
-captures ``hdr_data`` may see its clock up to 148.5 ps late.
+captures ``hdr_data`` may see its clock up to 148.6 ps late.
 
 .. list-table::
    :header-rows: 1
@@ -430,7 +433,7 @@ captures ``hdr_data`` may see its clock up to 148.5 ps late.
    * - ``hdr_ready``
      - in
      - -40.3 ps
-     - -40.3 ps
+     - -40.2 ps
    * - ``dec_valid``
      - in
      - -38.2 ps
@@ -465,20 +468,20 @@ captures ``hdr_data`` may see its clock up to 148.5 ps late.
      - 118.5 ps
    * - ``hdr_data``
      - out
-     - 148.5 ps
      - 148.6 ps
+     - 148.7 ps
    * - ``scan_out``
      - out
      - 153.3 ps
-     - 153.3 ps
+     - 153.4 ps
    * - ``dec_ready``
      - out
      - 169.2 ps
      - 169.9 ps
    * - ``hdr_valid``
      - out
-     - 227.7 ps
-     - 227.4 ps
+     - 227.6 ps
+     - 227.3 ps
 
 The chip register in the hand-off check is a DFFHQNx1 with the 5% OCV and
 10 ps hold uncertainty of the block. Of the ``hdr_data`` bits, the 32 that
@@ -605,7 +608,7 @@ The drop from the chip's supply to our bumps (package, bumps and the chip's
 own grid) comes on top of the block's. The chip's grid and package must
 therefore keep their own drop, at the same power, within what is left of the
 chip budget after the block's 3%. The block does not use its whole share. At
-the run's own power of 44.86 mW, sign-off measured 0.86% on VDD and 0.77% on
+the run's own power of 44.87 mW, sign-off measured 0.86% on VDD and 0.77% on
 VSS, which is 1.07% and 0.96% at 1.25 times the power, since static drop is
 linear in current. Without the supply reinforcement over the banks and the
 hot tiles (the plain grid) the same run gives 1.11% and 1.08%. The feed points
