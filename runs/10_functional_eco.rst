@@ -253,6 +253,21 @@ allows, because the bench takes the answer as late as 12 core cycles after
 the node takes the write. Gate-level simulation of the ECO's synthesized and
 final netlists passed all 24 runs in sign-off.
 
+Release run
+-----------
+
+The release run was one ``make signoff SIGNOFF_FLAGS=--release`` in a fresh
+clone of commit 1316a7c with an empty build folder, started by no hand after
+that, 44 minutes on 15 cores. It rebuilt the release 1.0 layout from the
+locked sources and signed it off (``SIGNOFF PASS ackgen: 29 passed``, record 20
+of 20), then built the ECO and signed it off (``SIGNOFF PASS ackgen_eco: 30
+passed``, record 20 of 20 within 2% of the ``--record`` run above), ran every
+project check on both layouts, and wrote and read back the hand-off views
+from the ECO's database. Every figure of the ECO equals that of the
+``--record`` run but the mutant score, which at a release counts the design's
+own bench alone (28 of 30, bar 26). Excerpt:
+runs/signoff_release11_excerpt.txt.
+
 Still open
 ----------
 

@@ -28,6 +28,8 @@ record that area.
    "ECO, first edit (frozen, equiv, rtl)", before 3cd2aad, ECO sign-off partial, +159.5 (flow), 0, +10.9 (flow), 0, 0, "40,911", not recorded, functional ECO
    "ECO with two copied cones (frozen, equiv, rtl PASS)", 3cd2aad, ECO sign-off partial, +159.5 (flow), 0, +10.9 (flow), 0, 0, "40,938", not recorded, functional ECO
    "ECO, physical checks (old bench)", 3cd2aad, ECO sign-off partial, +179.1, 0, +10.6, 0, 0, "40,938", "5,893.7", functional ECO
+   "ECO whole sign-off, --record (PASS)", 4904936, ECO sign-off, +179.1, 0, +10.6, 0, 0, "40,938", "5,893.7", functional ECO
+   "release 1.1 run: release 1.0 and ECO sign-off (both PASS with the release bars)", 1316a7c, sign-off, +179.1, 0, +10.6, 0, 0, "40,938", "5,893.7", functional ECO
 
 The first whole sign-off met timing in the functional mode (+222 ps setup,
 +2.2 ps hold) and failed only in shift mode, on a combinational ring port path
