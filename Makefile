@@ -3,16 +3,44 @@
 TOP := ackgen
 THREADS ?= 4
 
+# Speed grade: empty for the 800 MHz release, 1g for the 1 GHz grade of release 1.1
+GRADE ?=
+LEVEL := $(TOP)$(if $(GRADE),_$(GRADE))
+
 # Power grid: reinforced adds local straps over the hot spots after the clock tree, plain leaves the core grid
 GRID ?= reinforced
-BUILD ?= build/$(TOP)$(if $(filter plain,$(GRID)),_plain)
+BUILD ?= build/$(LEVEL)$(if $(filter plain,$(GRID)),_plain)
 ECO_BUILD := build/$(TOP)_eco
 
 include tools/tools.mk
 
-RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+RELEASE_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+ECO_SOURCES := $(ECO_BUILD)/src
+ECO_RTL := $(addprefix $(ECO_SOURCES)/,$(RELEASE_RTL))
+
+# The grade takes release 1.1's sources, the release RTL with the ECO's patches, and constraints of its own.
+# Its hold margin covers the 15 ps that it must keep at sign-off, and its base layers carry spare cells.
+ifeq ($(GRADE),1g)
+RTL ?= $(ECO_RTL)
+DESIGN_FILE := $(ECO_SOURCES)/design_1g.json
+FUNC_SDC := constraints/func_1g.sdc
+SHIFT_SDC := constraints/shift_1g.sdc
+HOLD_MARGIN := 25
+HOLD_GOAL := 15
+SPARE_CELLS := 1
+SKID_AT_WEST_EDGE := 1
+else ifeq ($(GRADE),)
+RTL ?= $(RELEASE_RTL)
+DESIGN_FILE := design.json
 FUNC_SDC := constraints/func.sdc
 SHIFT_SDC := constraints/shift.sdc
+HOLD_MARGIN := 15
+HOLD_GOAL := 0
+SPARE_CELLS := 0
+SKID_AT_WEST_EDGE := 0
+else
+$(error GRADE is empty or 1g)
+endif
 
 # Kit views
 PLATFORM := $(FLOW_HOME)/platforms/asap7
@@ -34,7 +62,7 @@ SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL*
 PNR_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQ* DHL* DLL* SDFL*
 
 export PLATFORM_DIR := $(PLATFORM)
-export LEF_FILES SLOW_LIBS FAST_LIBS THREADS PNR_DONT_USE GRID
+export LEF_FILES SLOW_LIBS FAST_LIBS THREADS PNR_DONT_USE GRID HOLD_MARGIN HOLD_GOAL SPARE_CELLS SKID_AT_WEST_EDGE
 export BUILD_DIR := $(BUILD)
 export SDC := $(FUNC_SDC)
 export SCAN_ORDER_FILE := $(BUILD)/scan_order.txt
@@ -51,14 +79,16 @@ gds: $(BUILD)/final.gds
 picture: $(BUILD)/place.png
 
 # Content stamps
-# A stage is redone when the sum of its inputs changes, not when their dates do.
+# A stage is redone when the sum of its inputs or the grade's settings change, not when their dates do.
+FLOW_SETTINGS = GRID=$(GRID) HOLD_MARGIN=$(HOLD_MARGIN) HOLD_GOAL=$(HOLD_GOAL) SPARE_CELLS=$(SPARE_CELLS) \
+    SKID_AT_WEST_EDGE=$(SKID_AT_WEST_EDGE)
 $(STAMPS)/%.sum: FORCE
 	@mkdir -p $(@D)
-	@sha256sum $(INPUTS_$*) > $@.new
+	@{ sha256sum $(INPUTS_$*) && echo "settings $(FLOW_SETTINGS)"; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 FLOW_COMMON := flow/setup.tcl tools/tools.mk $(PNR_HOOKS) $(FUNC_SDC)
-INPUTS_synth := design.json $(RTL) $(FUNC_SDC) tools/synth.tcl tools/tools.mk
+INPUTS_synth := $(DESIGN_FILE) $(RTL) $(FUNC_SDC) tools/synth.tcl tools/tools.mk
 INPUTS_floorplan := $(BUILD)/synth.v flow/floorplan.tcl $(FLOW_COMMON)
 INPUTS_pdn := $(BUILD)/floorplan.odb flow/pdn.tcl $(FLOW_COMMON)
 INPUTS_global := $(BUILD)/pdn.odb flow/global.tcl flow/scan_swap.tcl flow/scan_stitch.tcl $(FLOW_COMMON)
@@ -68,6 +98,7 @@ INPUTS_route := $(BUILD)/cts.odb flow/route.tcl flow/straps.tcl flow/reports.tcl
 INPUTS_eco := $(BUILD)/route.odb flow/eco.tcl flow/reports.tcl $(FLOW_COMMON)
 INPUTS_final := $(BUILD)/eco.odb flow/final.tcl $(FLOW_COMMON)
 
+$(STAMPS)/synth.sum: $(if $(GRADE),$(ECO_SOURCES)/design.json)
 $(STAMPS)/floorplan.sum: $(BUILD)/synth.v
 $(STAMPS)/pdn.sum: $(BUILD)/floorplan.odb
 $(STAMPS)/global.sum: $(BUILD)/pdn.odb
@@ -220,7 +251,7 @@ ci-flow:
 	$(MAKE) BUILD=$(CI_BUILD) ci-checks
 	$(call equivalence,$(CI_BUILD)/global.v,$(CI_BUILD)/synth_stages,$(CI_BUILD)/equivalence)
 	$(MAKE) BUILD=$(CI_BUILD) check-floorplan
-	signoff run signoff/$(TOP).toml --early $(CI_BUILD)/global.def --out $(CI_BUILD)/early
+	signoff run signoff/$(LEVEL).toml --early $(CI_BUILD)/global.def --out $(CI_BUILD)/early
 
 # Each mode's constraints are checked on their own
 .PHONY: ci-checks ci-checks-func ci-checks-shift
@@ -237,38 +268,49 @@ ci:
 	scripts/ci.sh
 
 # Whole sign-off from a clean checkout
-# The reinforced grid is the design. The plain grid is built and judged for power and drop only, to give the
-# IR map before the hot-spot straps.
-# The two layouts are built side by side, each on its own threads. SIGNOFF_FLAGS takes --record or --release.
-SIGNOFF_OUT := build/signoff/$(TOP)
+# For each grade the reinforced grid is the design. The plain grid is built and judged for power and drop only,
+# to give the IR map before the hot-spot straps. The four layouts are built side by side, each on its own
+# threads, and the ECO starts from the release's. SIGNOFF_FLAGS takes --record or --release.
+SIGNOFF_OUT := build/signoff/$(LEVEL)
 SIGNOFF_FLAGS ?=
-.PHONY: layout-reinforced layout-plain
+LAYOUTS := layout-reinforced layout-plain layout-1g-reinforced layout-1g-plain
+.PHONY: $(LAYOUTS) level-signoff
 layout-reinforced:
-	$(MAKE) gds
+	$(MAKE) GRADE= gds
 layout-plain:
-	$(MAKE) GRID=plain gds
+	$(MAKE) GRADE= GRID=plain gds
+layout-1g-reinforced:
+	$(MAKE) GRADE=1g gds
+layout-1g-plain:
+	$(MAKE) GRADE=1g GRID=plain gds
 
 signoff:
-	$(MAKE) -j2 layout-reinforced layout-plain
-	signoff run signoff/$(TOP).toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT); echo "signoff exit $$?" > $(SIGNOFF_OUT).status
-	signoff run signoff/$(TOP).toml -D layout=$(TOP)_plain --only power,ir --out $(SIGNOFF_OUT)_plain
+	$(MAKE) -j4 $(LAYOUTS)
+	$(MAKE) GRADE= level-signoff
+	$(MAKE) GRADE= eco-signoff
+	$(MAKE) GRADE=1g level-signoff
+	cat build/signoff/$(TOP).status $(ECO_SIGNOFF_OUT).status build/signoff/$(TOP)_1g.status
+	grep -qx "signoff exit 0" build/signoff/$(TOP).status
+	grep -qx "signoff exit 0" $(ECO_SIGNOFF_OUT).status
+	grep -qx "signoff exit 0" build/signoff/$(TOP)_1g.status
+
+# One grade's sign-off, its IR maps before and after the hot-spot straps and its project checks. The release's
+# hand-off views come from the ECO's database, the grade's from its own.
+level-signoff: $(BUILD)/final.gds
+	signoff run signoff/$(LEVEL).toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT); echo "signoff exit $$?" > $(SIGNOFF_OUT).status
+	signoff run signoff/$(LEVEL).toml -D layout=$(LEVEL)_plain --only power,ir --out $(SIGNOFF_OUT)_plain
 	$(MAKE) ir-maps SIGNOFF_RUN=$(SIGNOFF_OUT) IR_MAPS=$(BUILD)/ir_maps/reinforced
 	$(MAKE) ir-maps SIGNOFF_RUN=$(SIGNOFF_OUT)_plain IR_MAPS=$(BUILD)/ir_maps/plain \
-	    IR_DEF=build/$(TOP)_plain/final.def
+	    IR_DEF=build/$(LEVEL)_plain/final.def
 	$(MAKE) ir-compare BEFORE=$(SIGNOFF_OUT)_plain AFTER=$(SIGNOFF_OUT) IR_COMPARE=$(BUILD)/ir_maps/compare \
 	    BEFORE_LABEL="plain grid" AFTER_LABEL="reinforced grid"
 	$(MAKE) hot-spots GRID=plain
 	$(MAKE) hot-spots
-	$(MAKE) -k checks check-scan SIGNOFF_RUN=$(SIGNOFF_OUT)
-	$(MAKE) eco-signoff
-	cat $(SIGNOFF_OUT).status $(ECO_SIGNOFF_OUT).status
-	grep -qx "signoff exit 0" $(SIGNOFF_OUT).status
-	grep -qx "signoff exit 0" $(ECO_SIGNOFF_OUT).status
+	$(MAKE) -k checks check-scan SIGNOFF_RUN=$(SIGNOFF_OUT) $(if $(GRADE),handoff handoff-check)
 
 # Functional ECO of release 1.1
 # The release 1.0 sources stay as they are. The ECO's RTL, bench and model are the release's with the patches
 # in eco/ applied, in a copy of their own, and its layout is the release 1.0 database edited by flow/functional_eco.tcl.
-ECO_SOURCES := $(ECO_BUILD)/src
 ECO_LOGS := $(ECO_BUILD)/logs
 RELEASE_BUILD := build/$(TOP)
 
@@ -282,8 +324,7 @@ $(ECO_STAMPS)/eco_%.sum: FORCE
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 # The sign-off command takes at most 12 bench runs, so the ECO's cases follow the ring run rather than adding one
 ECO_BENCH_EXTEND := --extend "+test=ring" "+credit"
-ECO_RTL := $(addprefix $(ECO_SOURCES)/,$(RTL))
-INPUTS_eco_sources := design.json $(RTL) $(wildcard tb/*.sv sim/*.sv model/*.py) $(ECO_PATCHES) scripts/eco_design.py Makefile
+INPUTS_eco_sources := design.json $(RELEASE_RTL) $(wildcard tb/*.sv sim/*.sv model/*.py) $(ECO_PATCHES) scripts/eco_design.py Makefile
 INPUTS_eco_synth := $(ECO_SOURCES)/design.json $(ECO_RTL) $(FUNC_SDC) tools/synth.tcl tools/tools.mk
 $(ECO_STAMPS)/eco_synth.sum: $(ECO_SOURCES)/design.json
 
@@ -295,7 +336,10 @@ $(ECO_SOURCES)/design.json: $(ECO_STAMPS)/eco_sources.sum
 	rm -rf $(ECO_SOURCES) && mkdir -p $(ECO_SOURCES)
 	cp -r rtl tb sim model $(ECO_SOURCES)/
 	for patch in $(ECO_PATCHES); do patch --quiet --no-backup-if-mismatch -p1 -d $(ECO_SOURCES) < $$patch || exit 1; done
-	python3 scripts/eco_design.py design.json $(ECO_SOURCES) $(ECO_BENCH_EXTEND) > $@
+	python3 scripts/eco_design.py design.json $(ECO_SOURCES) $(ECO_BENCH_EXTEND) > $@.new
+	python3 scripts/eco_design.py design.json $(ECO_SOURCES) $(ECO_BENCH_EXTEND) --clock clk 1.0 \
+	    --sdc constraints/func_1g.sdc > $(ECO_SOURCES)/design_1g.json
+	mv $@.new $@
 
 $(ECO_BUILD)/synth.v: RTL = $(ECO_RTL)
 $(ECO_BUILD)/synth.v: $(ECO_STAMPS)/eco_synth.sum

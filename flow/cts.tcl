@@ -262,7 +262,7 @@ repair_design_all_ports
 # The HB delay cells, which the platform bars, are freed here for the 50 ps of hold at the SRAM inputs.
 unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
 repair_timing -setup
-repair_timing -hold -hold_margin 15
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement
 check_placement -verbose
 

@@ -21,13 +21,15 @@ puts "eco: parasitics from $spef"
 report_stage extracted
 
 # What fails
+# Hold must reach the grade's goal, which is 0 where sign-off asks for no more than the uncertainty.
+set hold_goal $::env(HOLD_GOAL)
 set setup [worst_slack -max]
 set hold [worst_slack -min]
 set limits [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
-puts [format "eco: setup %.1f ps, hold %.1f ps, slew and capacitance violations %d" $setup $hold $limits]
+puts [format "eco: setup %.1f ps, hold %.1f ps against %.1f ps, slew and capacitance violations %d" $setup $hold $hold_goal $limits]
 
 # Nothing fails, so the routed database goes on unchanged.
-if {$setup >= 0 && $hold >= 0 && $limits == 0} {
+if {$setup >= 0 && $hold >= $hold_goal && $limits == 0} {
     puts "eco: nothing to repair"
     if {$spef ne "$build/eco.spef"} {
         file copy -force $spef $build/eco.spef
@@ -38,8 +40,8 @@ if {$setup >= 0 && $hold >= 0 && $limits == 0} {
 
 # Repair
 # Cells that the repair adds or resizes may move, and no other. The repair itself takes the wires off every
-# net that it changes, so only those are routed again. The margins are 0, because padding paths that pass
-# would turn this step into a second hold repair.
+# net that it changes, so only those are routed again. The hold margin is the goal alone, because padding
+# paths that pass would turn this step into a second hold repair.
 remove_fillers
 set before [dict create]
 foreach inst [$block getInsts] {
@@ -54,7 +56,7 @@ if {$limits} {
 if {$setup < 0} {
     repair_timing -setup -skip_cell_moves
 }
-repair_timing -hold -hold_margin 0 -skip_cell_moves
+repair_timing -hold -hold_margin $hold_goal -skip_cell_moves
 
 set locked {}
 foreach inst [$block getInsts] {

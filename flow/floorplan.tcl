@@ -140,6 +140,29 @@ foreach inst [$block getInsts] {
     }
 }
 
+# Skid buffer at the west edge
+# At 1 GHz the decision inputs have 465 ps from pin to skid buffer, so the grade holds the buffer's words
+# between the decision pins and the west bank column. Its count and ready flag stay with the route stage,
+# because the merge loop ends there.
+if {$::env(SKID_AT_WEST_EDGE)} {
+    set skid_half_height 16.0
+    set skid_box [list [expr {[$core_box xMin] / double($dbu)}] [expr {$centre_y - $skid_half_height}] \
+        [expr {$west_x - 1.0}] [expr {$centre_y + $skid_half_height}]]
+    set region [odb::dbRegion_create $block u_intake_skid]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region {*}[lmap value $skid_box {expr {round($value * $dbu)}}]
+    set group [odb::dbGroup_create $region u_intake_skid]
+    set skid_words 0
+    foreach inst [$block getInsts] {
+        if {[string match u_intake.slot* [$inst getName]]} {
+            $group addInst $inst
+            incr skid_words
+        }
+    }
+    puts [format "floorplan: %d skid buffer registers in %.1f x %.1f um at the west edge" $skid_words \
+        [expr {[lindex $skid_box 2] - [lindex $skid_box 0]}] [expr {2 * $skid_half_height}]]
+}
+
 # Rows and taps
 # tapcell cuts rows only around macros, so the rows through the keep-out are split here, or their M1 and M2
 # rails would cross it.

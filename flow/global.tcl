@@ -27,6 +27,12 @@ global_placement -density 0.62 -skip_io
 source [file join [file dirname [info script]] scan_stitch.tcl]
 global_connect
 
+# Spare cells for later metal-only changes, on the free sites that global placement left
+if {$::env(SPARE_CELLS)} {
+    source [file join [file dirname [info script]] spares.tcl]
+    global_connect
+}
+
 # Global placement does not honour the keep-out's blockage on its own, so the cells are legalized before the
 # database is judged against the floorplan
 detailed_placement

@@ -77,12 +77,16 @@ proc report_timing_groups {} {
         }
     }
     set registers [all_registers -edge_triggered]
-    report_budget merge_loop 900 [get_cells -quiet u_update.*] [get_cells -quiet u_update.*]
+
+    # Internal budgets scale with the core period, port budgets keep the chip's interface delays
+    set period [get_property [get_clocks clk] period]
+    set scale [expr {$period / 1250.0}]
+    report_budget merge_loop [expr {900 * $scale}] [get_cells -quiet u_update.*] [get_cells -quiet u_update.*]
     report_budget sram_read 390 $macros $registers
-    report_budget sram_inputs 900 $registers [get_pins -of_objects $macros -filter "direction == input"]
-    report_budget header 1000 [get_cells -quiet u_header.*] [get_cells -quiet u_header.*]
-    report_budget decision_input 715 [get_ports {dec_valid dec_data[*]}] $registers 500
-    report_budget header_output 590 $registers [get_ports {hdr_valid hdr_data[*]}]
+    report_budget sram_inputs [expr {900 * $scale}] $registers [get_pins -of_objects $macros -filter "direction == input"]
+    report_budget header [expr {1000 * $scale}] [get_cells -quiet u_header.*] [get_cells -quiet u_header.*]
+    report_budget decision_input [expr {$period - 535}] [get_ports {dec_valid dec_data[*]}] $registers 500
+    report_budget header_output [expr {$period - 660}] $registers [get_ports {hdr_valid hdr_data[*]}]
     report_budget ring_input 5500 [get_ports {ring_in_valid ring_in_data[*] ring_out_ready}] $registers 4500
     report_budget ring_output 5500 $registers [get_ports {ring_in_ready ring_out_valid ring_out_data[*]}]
 

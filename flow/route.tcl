@@ -24,7 +24,7 @@ report_stage global_route
 global_route -start_incremental
 repair_design_all_ports -slew_margin 15 -cap_margin 15
 repair_timing -setup
-repair_timing -hold -hold_margin 15
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement
 global_route -end_incremental
 

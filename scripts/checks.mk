@@ -13,7 +13,7 @@ FLOORPLAN_SCAN_ORDER ?= $(BUILD)/scan_order.txt
 FLOORPLAN_FLOW_FILES ?= $(wildcard flow/*.tcl)
 CLOCK_STAGE ?= final
 FINAL_NETLIST ?= $(BUILD)/final.v
-SIGNOFF_RUN ?= build/signoff/$(TOP)
+SIGNOFF_RUN ?= build/signoff/$(LEVEL)
 SRAM_POWER_TABLE ?= $(SIGNOFF_RUN)/power/instances.tsv
 IR_MAPS ?= $(BUILD)/ir_maps
 IR_DEF ?= $(BUILD)/final.def
@@ -22,7 +22,7 @@ HOT_SPOTS_CELLS ?= $(HOT_SPOTS)/cells.tsv
 HOT_SPOTS_RUN ?= build/signoff/$(notdir $(BUILD))
 HOT_SPOTS_LABEL ?= virus run $(HOT_SPOTS_RUN) on $(BUILD)
 MONITOR_POWER_TABLE ?= $(SIGNOFF_RUN)/power/instances.tsv
-BEFORE ?= build/signoff/$(TOP)_plain
+BEFORE ?= build/signoff/$(LEVEL)_plain
 AFTER ?= $(SIGNOFF_RUN)
 BEFORE_LABEL ?= $(BEFORE)
 AFTER_LABEL ?= $(AFTER)
@@ -64,7 +64,7 @@ check-reset:
 	$(call reset_check,reset-netlist,$(CHECK_WORK)/reset_netlist,$(FINAL_NETLIST))
 
 check-sram-power:
-	@python3 scripts/check_sram_power.py $(SRAM_POWER_TABLE) --config signoff/$(TOP).toml
+	@python3 scripts/check_sram_power.py $(SRAM_POWER_TABLE) --config signoff/$(LEVEL).toml
 
 # Sign-off judges the drop itself, so the maps only report the worst point of each rail.
 ir_maps = QT_QPA_PLATFORM=offscreen $(PYTHON_EXE) scripts/ir_maps.py $(1) $(2) --def $(3) --bumps $(4)

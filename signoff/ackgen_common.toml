@@ -1,12 +1,4 @@
-# Modes, macros, scan, crossings and power of ackgen, shared by the release 1.0 layout and its functional ECO
-
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
+# Macros, scan, crossings and power of ackgen, shared by the release 1.0 layout, its functional ECO and the 1 GHz grade
 
 [[macro]]
 name = "fakeram7_128x64"

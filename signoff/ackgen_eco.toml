@@ -1,4 +1,4 @@
-include = ["signoff/ackgen.limits.toml", "signoff/bumps.toml", "signoff/ackgen_common.toml"]
+include = ["signoff/ackgen.limits.toml", "signoff/bumps.toml", "signoff/ackgen_common.toml", "signoff/ackgen_modes.toml"]
 design = "build/ackgen_eco/src/design.json"
 patience = 3
 
