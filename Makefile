@@ -25,19 +25,25 @@ RTL ?= $(ECO_RTL)
 DESIGN_FILE := $(ECO_SOURCES)/design_1g.json
 FUNC_SDC := constraints/func_1g.sdc
 SHIFT_SDC := constraints/shift_1g.sdc
+SETUP_MARGIN := 30
 HOLD_MARGIN := 25
 HOLD_GOAL := 15
 SPARE_CELLS := 1
 SKID_AT_WEST_EDGE := 1
+VT_RECOVERY_FLOOR := 50
+GATE_GROUP_SPAN := 60
 else ifeq ($(GRADE),)
 RTL ?= $(RELEASE_RTL)
 DESIGN_FILE := design.json
 FUNC_SDC := constraints/func.sdc
 SHIFT_SDC := constraints/shift.sdc
+SETUP_MARGIN := 0
 HOLD_MARGIN := 15
 HOLD_GOAL := 0
 SPARE_CELLS := 0
 SKID_AT_WEST_EDGE := 0
+VT_RECOVERY_FLOOR :=
+GATE_GROUP_SPAN :=
 else
 $(error GRADE is empty or 1g)
 endif
@@ -62,7 +68,7 @@ SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL*
 PNR_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQ* DHL* DLL* SDFL*
 
 export PLATFORM_DIR := $(PLATFORM)
-export LEF_FILES SLOW_LIBS FAST_LIBS THREADS PNR_DONT_USE GRID HOLD_MARGIN HOLD_GOAL SPARE_CELLS SKID_AT_WEST_EDGE
+export LEF_FILES SLOW_LIBS FAST_LIBS THREADS PNR_DONT_USE GRID SETUP_MARGIN HOLD_MARGIN HOLD_GOAL SPARE_CELLS SKID_AT_WEST_EDGE VT_RECOVERY_FLOOR GATE_GROUP_SPAN
 export BUILD_DIR := $(BUILD)
 export SDC := $(FUNC_SDC)
 export SCAN_ORDER_FILE := $(BUILD)/scan_order.txt
@@ -71,6 +77,7 @@ STAMPS := $(BUILD)/stamps
 LOGS := $(BUILD)/logs
 
 .PHONY: all synth floorplan pdn global place cts route eco final gds picture ir clocks bumps handoff ci-flow clean FORCE
+.PHONY: closure-endpoints
 all: $(BUILD)/final.gds
 
 synth: $(BUILD)/synth.v
@@ -80,8 +87,9 @@ picture: $(BUILD)/place.png
 
 # Content stamps
 # A stage is redone when the sum of its inputs or the grade's settings change, not when their dates do.
-FLOW_SETTINGS = GRID=$(GRID) HOLD_MARGIN=$(HOLD_MARGIN) HOLD_GOAL=$(HOLD_GOAL) SPARE_CELLS=$(SPARE_CELLS) \
-    SKID_AT_WEST_EDGE=$(SKID_AT_WEST_EDGE)
+FLOW_SETTINGS = GRID=$(GRID) SETUP_MARGIN=$(SETUP_MARGIN) HOLD_MARGIN=$(HOLD_MARGIN) HOLD_GOAL=$(HOLD_GOAL) SPARE_CELLS=$(SPARE_CELLS) \
+    SKID_AT_WEST_EDGE=$(SKID_AT_WEST_EDGE) VT_RECOVERY_FLOOR=$(VT_RECOVERY_FLOOR) \
+    GATE_GROUP_SPAN=$(GATE_GROUP_SPAN)
 $(STAMPS)/%.sum: FORCE
 	@mkdir -p $(@D)
 	@{ sha256sum $(INPUTS_$*) && echo "settings $(FLOW_SETTINGS)"; } > $@.new
@@ -91,7 +99,7 @@ FLOW_COMMON := flow/setup.tcl tools/tools.mk $(PNR_HOOKS) $(FUNC_SDC)
 INPUTS_synth := $(DESIGN_FILE) $(RTL) $(FUNC_SDC) tools/synth.tcl tools/tools.mk
 INPUTS_floorplan := $(BUILD)/synth.v flow/floorplan.tcl $(FLOW_COMMON)
 INPUTS_pdn := $(BUILD)/floorplan.odb flow/pdn.tcl $(FLOW_COMMON)
-INPUTS_global := $(BUILD)/pdn.odb flow/global.tcl flow/scan_swap.tcl flow/scan_stitch.tcl $(FLOW_COMMON)
+INPUTS_global := $(BUILD)/pdn.odb flow/global.tcl flow/scan_swap.tcl flow/scan_stitch.tcl flow/spares.tcl $(FLOW_COMMON)
 INPUTS_place := $(BUILD)/global.odb flow/place.tcl flow/reports.tcl $(FLOW_COMMON)
 INPUTS_cts := $(BUILD)/place.odb flow/cts.tcl flow/reports.tcl $(FLOW_COMMON)
 INPUTS_route := $(BUILD)/cts.odb flow/route.tcl flow/straps.tcl flow/reports.tcl $(FLOW_COMMON)
@@ -136,6 +144,15 @@ clocks: $(BUILD)/final.odb
 	CLOCK_STAGE=final $(LAYOUT) flow/clock_report.tcl > $(LOGS)/clocks.log 2>&1
 	grep -E "^clock" $(LOGS)/clocks.log
 
+# Endpoints that had less than +250 ps at release 1.0, by group, with their slack on a stage of this build
+CLOSURE_STAGE ?= place
+CLOSURE_REFERENCE ?= build/signoff/$(TOP)/timing/func/SS/sta.tsv
+closure-endpoints: $(BUILD)/$(CLOSURE_STAGE).odb
+	CLOSURE_STAGE=$(CLOSURE_STAGE) CLOSURE_REFERENCE=$(CLOSURE_REFERENCE) $(LAYOUT) flow/closure_endpoints.tcl \
+	    > $(LOGS)/closure_$(CLOSURE_STAGE).log 2>&1; status=$$?; \
+	grep "^closure:" $(LOGS)/closure_$(CLOSURE_STAGE).log || echo "closure: cannot run, see $(LOGS)/closure_$(CLOSURE_STAGE).log"; \
+	exit $$status
+
 # Bump feed points for sign-off, kept in signoff/ so that its configuration can include them
 bumps: $(BUILD)/pdn.odb
 	cp $(BUILD)/bumps.toml signoff/bumps.toml
@@ -156,7 +173,8 @@ handoff: $(BUILD)/final.gds
 	grep -v "^set_driving_cell" $(FUNC_SDC) > $(HANDOFF)/$(TOP).sdc
 	CORNERS=slow $(LAYOUT) flow/handoff.tcl > $(LOGS)/handoff_slow.log 2>&1
 	CORNERS=fast $(LAYOUT) flow/handoff.tcl > $(LOGS)/handoff_fast.log 2>&1
-	grep -h "^handoff:" $(LOGS)/handoff_slow.log $(LOGS)/handoff_fast.log
+	SPARE_LIST=$(HANDOFF)/spares.txt $(LAYOUT) flow/spare_list.tcl > $(LOGS)/handoff_spares.log 2>&1
+	grep -h "^handoff:" $(LOGS)/handoff_slow.log $(LOGS)/handoff_fast.log $(LOGS)/handoff_spares.log
 	@for net in VDD VSS; do \
 	    for map in $${net}_before $$net $${net}_difference; do \
 	        [ -f $(HANDOFF_IR_MAPS)/$$map.png ] || { echo "handoff: no IR map $(HANDOFF_IR_MAPS)/$$map.png"; exit 1; }; \
@@ -181,8 +199,8 @@ handoff: $(BUILD)/final.gds
 # and an item whose tool run ends before that line fails.
 HANDOFF_WORK := $(BUILD)/handoff_check
 HANDOFF_OPTIMISM_PS := 5
-.PHONY: handoff-check handoff-views handoff-pins handoff-timing handoff-sdc handoff-scan
-handoff-check: handoff-views handoff-pins handoff-timing handoff-sdc handoff-scan
+.PHONY: handoff-check handoff-views handoff-pins handoff-timing handoff-sdc handoff-scan handoff-spares
+handoff-check: handoff-views handoff-pins handoff-timing handoff-sdc handoff-scan handoff-spares
 
 # handoff_views <views> <top> <final DEF>
 handoff_views = $(PYTHON_EXE) scripts/handoff_views.py $(1) --top $(2) --def $(3)
@@ -235,6 +253,17 @@ handoff-sdc:
 
 handoff-scan:
 	@$(call handoff_scan,$(HANDOFF)/$(TOP).v,$(HANDOFF)/scan_order.txt,$(TOP))
+
+# Spare-cell list against the final layout, with their ties, open outputs and clocks
+# handoff_spares <spare list> <final DEF>
+handoff_spares = HANDOFF_SPARES=$(1) HANDOFF_DEF=$(2) $(LAYOUT) scripts/handoff_spares.tcl
+handoff-spares:
+	@mkdir -p $(HANDOFF_WORK)
+	@$(call handoff_spares,$(HANDOFF)/spares.txt,$(BUILD)/final.def) > $(HANDOFF_WORK)/spares.log 2>&1; status=$$?; \
+	grep "^  " $(HANDOFF_WORK)/spares.log; \
+	grep "^check handoff-spares:" $(HANDOFF_WORK)/spares.log || \
+	    { echo "check handoff-spares: FAIL cannot run, see $(HANDOFF_WORK)/spares.log"; status=1; }; \
+	exit $$status
 
 # Picture of the placed design, drawn by OpenROAD from the DEF
 $(BUILD)/%.png: $(BUILD)/%.odb
@@ -307,6 +336,7 @@ level-signoff: $(BUILD)/final.gds
 	$(MAKE) hot-spots GRID=plain
 	$(MAKE) hot-spots
 	$(MAKE) -k checks check-scan SIGNOFF_RUN=$(SIGNOFF_OUT) $(if $(GRADE),handoff handoff-check)
+	$(if $(GRADE),$(MAKE) closure-endpoints CLOSURE_STAGE=place && $(MAKE) closure-endpoints CLOSURE_STAGE=final)
 
 # Functional ECO of release 1.1
 # The release 1.0 sources stay as they are. The ECO's RTL, bench and model are the release's with the patches

@@ -42,14 +42,17 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 foreach pin [get_pins [all_registers -clock clk -clock_pins]] {
     set name [get_full_name $pin]
-    if {![dict exists $sinks $name]} {
+    if {[regexp {^spare_\d+_\d+_\w+/} $name]} {
+        dict set sinks $name spare
+    } elseif {![dict exists $sinks $name]} {
         dict set sinks $name register
     }
 }
 
 # Latency at each corner
 # Without derates and with one path to every pin, the latest arrival over both corners is the slow one and
-# the earliest is the fast one.
+# the earliest is the fast one. Spare flops are sinks like the registers, and their count and latest
+# arrival are printed apart.
 foreach corner {slow fast} {
     set property [expr {$corner eq "slow" ? "arrival_max_rise" : "arrival_min_rise"}]
     set kinds [dict create]
@@ -63,11 +66,17 @@ foreach corner {slow fast} {
             [lindex $arrivals 0 0] [lindex $arrivals end 0] $corner [lindex $arrivals 0 1] [lindex $arrivals end 1]]
     }
     set all {}
-    foreach kind {register sram} {
-        lappend all {*}[dict get $kinds $kind]
+    foreach kind {register sram spare} {
+        if {[dict exists $kinds $kind]} {
+            lappend all {*}[dict get $kinds $kind]
+        }
     }
     set all [lsort -real -index 0 $all]
     set earliest [lindex $all 0 0]
     set latest [lindex $all end 0]
     puts [format "clock: skew_ps %.1f latency_ps %.1f corner %s" [expr {$latest - $earliest}] $latest $corner]
+    if {[dict exists $kinds spare]} {
+        set spares [lsort -real -index 0 [dict get $kinds spare]]
+        puts [format "clock: spare_sinks %d latest_ps %.1f corner %s" [llength $spares] [lindex $spares end 0] $corner]
+    }
 }

@@ -10,12 +10,20 @@ set db [ord::get_db]
 # A gate with buffers behind it reaches its clock pin a gate and a buffer ahead of its registers, about
 # 100 ps, and that alone broke the skew limit. The gate is copied for every group of at most 10 of its
 # registers that lie together, and each copy stands among its group and drives it with no buffer between.
-# Groups of 12 left one clock pin at 60.1 ps slew at TT against the limit of 60.
+# Groups of 12 left one clock pin at 60.1 ps slew at TT against the limit of 60, and so did a group of 8 whose
+# registers spread over 111 um of half perimeter in the grade, so a grade can also bound a group's span.
 set gate_master [$db findMaster ICGx4_ASAP7_75t_L]
 set group_size 10
+set group_span [expr {$::env(GATE_GROUP_SPAN) eq "" ? "inf" : round($::env(GATE_GROUP_SPAN) * [[ord::get_db_tech] getDbUnitsPerMicron])}]
+
+proc span_of {sinks} {
+    set xs [lmap sink $sinks {lindex [[$sink getInst] getLocation] 0}]
+    set ys [lmap sink $sinks {lindex [[$sink getInst] getLocation] 1}]
+    expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}
+}
 
 proc split_by_location {sinks size} {
-    if {[llength $sinks] <= $size} {
+    if {[llength $sinks] <= $size && ([llength $sinks] < 2 || [span_of $sinks] <= $::group_span)} {
         return [list $sinks]
     }
     set xs [lmap sink $sinks {lindex [[$sink getInst] getLocation] 0}]
@@ -261,7 +269,7 @@ repair_design_all_ports
 # Timing and hold
 # The HB delay cells, which the platform bars, are freed here for the 50 ps of hold at the SRAM inputs.
 unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
-repair_timing -setup
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement
 check_placement -verbose

@@ -20,6 +20,59 @@ read_spef $spef
 puts "eco: parasitics from $spef"
 report_stage extracted
 
+# Vt recovery
+# A grade that sets a floor keeps SLVT only where a path needs it. Each SLVT cell, from the one with the most
+# slack through it, takes its LVT twin, and goes back if the worst slack through it falls below the floor.
+# The twins share footprint and pins, so no wire changes.
+proc output_slack {inst} {
+    set worst ""
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal]} {
+            continue
+        }
+        set pin [get_pins -quiet "[string map {\\ {}} [$inst getName]]/[[$iterm getMTerm] getName]"]
+        if {![llength $pin]} {
+            continue
+        }
+        set slack [get_property $pin slack_max]
+        if {$slack ne "" && ($worst eq "" || $slack < $worst)} {
+            set worst $slack
+        }
+    }
+    return $worst
+}
+
+if {$::env(VT_RECOVERY_FLOOR) ne ""} {
+    set floor $::env(VT_RECOVERY_FLOOR)
+    set setup_before [worst_slack -max]
+    set candidates {}
+    foreach inst [$block getInsts] {
+        set master [[$inst getMaster] getName]
+        if {![string match *_ASAP7_75t_SL $master] || [string match FILLER* $master]} {
+            continue
+        }
+        set twin [[ord::get_db] findMaster [regsub {_SL$} $master _L]]
+        set slack [output_slack $inst]
+        if {$twin ne "NULL" && $slack ne ""} {
+            lappend candidates [list $inst $twin $slack]
+        }
+    }
+    set swapped 0
+    foreach candidate [lsort -real -decreasing -index 2 $candidates] {
+        lassign $candidate inst twin
+        set master [$inst getMaster]
+        $inst swapMaster $twin
+        if {[output_slack $inst] < $floor} {
+            $inst swapMaster $master
+        } else {
+            incr swapped
+        }
+    }
+    puts [format "eco: Vt recovery to a %.0f ps floor, %d of %d SLVT cells to LVT, setup %.1f -> %.1f ps" \
+        $floor $swapped [llength $candidates] $setup_before [worst_slack -max]]
+    report_stage recovered
+}
+
 # What fails
 # Hold must reach the grade's goal, which is 0 where sign-off asks for no more than the uncertainty.
 set hold_goal $::env(HOLD_GOAL)

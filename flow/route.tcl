@@ -23,7 +23,7 @@ report_stage global_route
 # Extracted slews came out up to 8% above the global-route estimate, so slew and capacitance keep a margin.
 global_route -start_incremental
 repair_design_all_ports -slew_margin 15 -cap_margin 15
-repair_timing -setup
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement
 global_route -end_incremental

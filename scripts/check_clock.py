@@ -10,6 +10,7 @@ INSERTION_LIMIT_PS = 350.0
 CORNERS = ("SS", "FF")
 CORNER_NAMES = {"slow": "SS", "fast": "FF", "ss": "SS", "ff": "FF"}
 LINE = re.compile(r"^clock: skew_ps (\S+) latency_ps (\S+) corner (\S+)\s*$")
+SPARE_LINE = re.compile(r"^clock: spare_sinks (\d+) latest_ps (\S+) corner (\S+)\s*$")
 
 parser = argparse.ArgumentParser(description=__doc__)
 parser.add_argument("log")
@@ -17,24 +18,36 @@ parser.add_argument("--status", type=int, default=0, help="exit status of the ru
 arguments = parser.parse_args()
 
 # Figures by corner
+# Spare flops are sinks like any other register, so their latest arrival can never lie beyond the insertion
+# delay of all sinks. A log where it does was written without them.
 figures = {}
+spares = {}
 problems = []
 try:
     with open(arguments.log) as log:
         for line in log:
-            if not line.startswith("clock: skew_ps"):
+            if line.startswith("clock: spare_sinks"):
+                match = SPARE_LINE.match(line)
+                target = spares
+            elif line.startswith("clock: skew_ps"):
+                match = LINE.match(line)
+                target = figures
+            else:
                 continue
-            match = LINE.match(line)
             if not match:
                 problems.append(f"unreadable line '{line.strip()}'")
                 continue
             corner = CORNER_NAMES.get(match[3].lower(), match[3].upper())
             try:
-                figures[corner] = (float(match[1]), float(match[2]))
+                target[corner] = (float(match[1]), float(match[2]))
             except ValueError:
                 problems.append(f"unreadable line '{line.strip()}'")
 except OSError as error:
     problems.append(str(error))
+for corner, (count, latest) in spares.items():
+    if corner in figures and latest > figures[corner][1] + 0.05:
+        problems.append(f"{int(count)} spare flops reach {latest:.1f} ps at {corner}, after the insertion delay "
+                        f"of {figures[corner][1]:.1f} ps over all sinks")
 if arguments.status:
     problems.append(f"the clock report ended with status {arguments.status}, see {arguments.log}")
 for corner in CORNERS:
@@ -51,7 +64,10 @@ if problems:
 # Worst corner of each
 for corner in CORNERS:
     skew, insertion = figures[corner]
-    print(f"  clock: {corner} skew {skew:.1f} ps, insertion {insertion:.1f} ps")
+    line = f"  clock: {corner} skew {skew:.1f} ps, insertion {insertion:.1f} ps"
+    if corner in spares:
+        line += f", spare flops {int(spares[corner][0])} up to {spares[corner][1]:.1f} ps"
+    print(line)
 skew = max(figures[corner][0] for corner in CORNERS)
 insertion = max(figures[corner][1] for corner in CORNERS)
 skew_passed = skew <= SKEW_LIMIT_PS

@@ -54,6 +54,10 @@ proc box_of {rect} {
     list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]
 }
 
+proc is_spare {inst} {
+    regexp {^spare_\d+_\d+_\w+$} [$inst getName]
+}
+
 proc show {name problems} {
     foreach problem [lrange $problems 0 9] {
         puts "  $name: $problem"
@@ -249,21 +253,71 @@ item bumps {
 }
 
 # Utilization at the start of placement
+# Spare cells are judged with the rest, and their share is printed apart.
 item utilization {
     if {$keepout eq ""} {
         error "no keep-out"
     }
     set used 0.0
+    set spare_area 0.0
+    set spares 0
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
-        if {[$master getType] ne "CORE_SPACER"} {
-            set used [expr {$used + [$master getWidth] * double([$master getHeight])}]
+        if {[$master getType] eq "CORE_SPACER"} {
+            continue
+        }
+        set area [expr {[$master getWidth] * double([$master getHeight])}]
+        set used [expr {$used + $area}]
+        if {[is_spare $inst]} {
+            set spare_area [expr {$spare_area + $area}]
+            incr spares
         }
     }
     lassign $keepout left bottom right top
     set free [expr {[$core dx] * double([$core dy]) - ($right - $left) * double($top - $bottom)}]
     set percent [expr {100.0 * $used / $free}]
+    puts [format "  utilization: %.1f%%, of which %d spare cells take %.2f um2 (%.2f%%)" $percent $spares \
+        [expr {$spare_area / $dbu / $dbu}] [expr {100.0 * $spare_area / $free}]]
     judge utilization [expr {abs($percent - 53.0) <= 1.5}] [format "%.1f%%" $percent] "53.0+-1.5%"
+}
+
+# Spare cells
+# Each must stand clear of the keep-out and of every macro.
+item spares {
+    set problems {}
+    set obstacles {}
+    foreach blockage [$block getBlockages] {
+        if {![$blockage isSoft]} {
+            lappend obstacles "the keep-out" [box_of [$blockage getBBox]]
+        }
+    }
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            lappend obstacles "macro [$inst getName]" [box_of [$inst getBBox]]
+        }
+    }
+    set spares 0
+    set groups {}
+    foreach inst [$block getInsts] {
+        if {![is_spare $inst]} {
+            continue
+        }
+        incr spares
+        regexp {^spare_(\d+_\d+)_} [$inst getName] -> group
+        dict set groups $group 1
+        if {[$inst getPlacementStatus] eq "NONE"} {
+            lappend problems "[$inst getName] is not placed"
+            continue
+        }
+        foreach {name box} $obstacles {
+            if {[overlap [box_of [$inst getBBox]] $box]} {
+                lappend problems "[$inst getName] overlaps $name"
+            }
+        }
+    }
+    puts "  spares: $spares spare cells in [dict size $groups] groups"
+    show spares $problems
+    judge spares [expr {[llength $problems] == 0}] [llength $problems] 0
 }
 
 # Outline
@@ -404,8 +458,14 @@ item macros {
 # Scan chains
 item scan {
     set scan_flops {}
+    set spare_flops 0
     foreach inst [$block getInsts] {
-        if {[string match SDF* [[$inst getMaster] getName]]} {
+        if {![string match SDF* [[$inst getMaster] getName]]} {
+            continue
+        }
+        if {[is_spare $inst]} {
+            incr spare_flops
+        } else {
             dict set scan_flops [string map {\\ {}} [$inst getName]] 1
         }
     }
@@ -440,7 +500,7 @@ item scan {
     set shortest [tcl::mathfunc::min {*}[dict values $lengths]]
     set longest [tcl::mathfunc::max {*}[dict values $lengths]]
     set spread [expr {100.0 * ($longest - $shortest) / $shortest}]
-    puts "  scan: [dict size $lengths] chains of $shortest to $longest flops"
+    puts "  scan: [dict size $lengths] chains of $shortest to $longest flops, $spare_flops spare flops off the chains"
     show scan $problems
     judge scan [expr {[llength $problems] == 0 && $spread <= 5.0}] [format "%.1f%%" $spread] "5%"
 }

@@ -12,6 +12,7 @@ from pathlib import Path
 CHAIN_COUNT = 16
 BALANCE_LIMIT = 1.05
 FIRST_STAGE = "*first_stage*"
+SPARE = re.compile(r"spare_\d+_\d+_\w+")
 CELL_FLAVORS = ("L", "SL")
 KIT_MODEL_FILES = ("AO", "INVBUF", "OA", "SEQ", "SIMPLE")
 
@@ -334,19 +335,28 @@ def read_order(path):
     return chains
 
 
+def is_spare(name):
+    return bool(SPARE.fullmatch(name))
+
+
 def check_structure(netlist, order):
     errors = []
-    scan_flops = sorted(name for name, cell in netlist.cells.items() if cell_kind(cell) == "scan")
+    # Spare flops have D, SI and SE tied low and stay off the chains
+    all_flops = sorted(name for name, cell in netlist.cells.items() if cell_kind(cell) == "scan")
+    spare_flops = [name for name in all_flops if is_spare(name)]
+    scan_flops = [name for name in all_flops if not is_spare(name)]
     plain = sorted(name for name, cell in netlist.cells.items() if cell_kind(cell) == "plain")
     for name in plain[:5]:
         errors.append(f"{name} ({netlist.cells[name]}) is not a scan flop")
 
     clock_of = {}
-    for name in scan_flops:
+    for name in all_flops:
         port, inversions = trace_back(netlist, netlist.pins[name].get("CLK"), True)
         if port is None or inversions % 2:
             errors.append(f"{name}: clock does not trace to a port without inversion")
         clock_of[name] = port
+        if is_spare(name):
+            continue
         enable, inversions = trace_back(netlist, netlist.pins[name].get("SE"), False)
         if enable != "scan_en" or inversions % 2:
             errors.append(f"{name}: SE is not on scan_en")
@@ -396,6 +406,8 @@ def check_structure(netlist, order):
             if name in on_chain:
                 errors.append(f"chain {chain}: {name} is already on chain {on_chain[name]}")
                 break
+            if is_spare(name):
+                errors.append(f"chain {chain}: spare flop {name} {where}")
             on_chain[name] = chain
             flops.append((name, clock_of[name]))
             previous = name
@@ -424,7 +436,8 @@ def check_structure(netlist, order):
         errors.append(f"chains from {shortest} to {longest} flops are more than 5% apart")
     lockups = sum(1 for cell in netlist.cells.values() if cell_kind(cell) == "lockup")
     summary = (f"{len(scan_flops)} scan flops in {CHAIN_COUNT} chains of {shortest} to {longest}, "
-               f"{lockups} lockup latches, {len(first_stages)} synchronizer first stages")
+               f"{lockups} lockup latches, {len(first_stages)} synchronizer first stages, "
+               f"{sum(name not in on_chain for name in spare_flops)} of {len(spare_flops)} spare flops off the chains")
     return errors, summary, clock_of
 
 

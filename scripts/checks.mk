@@ -142,13 +142,19 @@ monitor_ring_case_run = $(call monitor_ring,$(CASES)/monitor_ring/$(1).tsv,$(HOT
 HANDOFF_CASE := $(CASES)/handoff
 HANDOFF_SCAN_CASE = $(call handoff_scan,$(HANDOFF_CASE)/scan/netlist.v,$(HANDOFF_CASE)/scan/$(1).txt,handoff_case)
 HANDOFF_PINS_CASE = $(call handoff_pins,$(HANDOFF_CASE)/pins,handoff_case,$(HANDOFF_CASE)/pins/layout.def)
+HANDOFF_SPARES_CASE = $(call handoff_spares,$(HANDOFF_CASE)/spares/spares.txt,$(HANDOFF_CASE)/spares/layout.def)
+FLOORPLAN_SPARES_CASE_RUN = CHECK_ITEMS=spares $(call floorplan_check,$(CASES)/floorplan/spares/design.def,,,)
 
 check-cases:
 	$(call expect,floorplan-bad,$(FLOORPLAN_CASE_RUN),keepout bumps utilization aspect pins macros scan layers)
+	$(call expect,floorplan-spares,$(FLOORPLAN_SPARES_CASE_RUN),spares)
 	$(call expect,clock-skew,python3 scripts/check_clock.py $(CASES)/clock/skew.log,clock-skew,clock-insertion)
 	$(call expect,clock-missing,python3 scripts/check_clock.py $(CASES)/clock/missing.log,clock-skew clock-insertion)
 	$(call expect,clock-good,python3 scripts/check_clock.py $(CASES)/clock/good.log,,clock-skew clock-insertion)
+	$(call expect,clock-spare-late,python3 scripts/check_clock.py $(CASES)/clock/spare_late.log,clock-skew clock-insertion)
+	$(call expect,clock-spare-left-out,python3 scripts/check_clock.py $(CASES)/clock/spare_left_out.log,clock-skew clock-insertion)
 	$(call expect,vt-heavy,python3 scripts/check_vt.py $(CASES)/vt/heavy.v,vt)
+	$(call expect,vt-spares-heavy,python3 scripts/check_vt.py $(CASES)/vt/spares_heavy.v,vt)
 	$(call expect,vt-good,python3 scripts/check_vt.py $(CASES)/vt/good.v,,vt)
 	$(call expect,reset-unknown,$(RESET_CASE_RUN),reset-case)
 	$(call expect,sram-power-low,python3 scripts/check_sram_power.py $(CASES)/sram_power/low.tsv,sram-power)
@@ -165,7 +171,12 @@ check-cases:
 	$(call expect,monitor-ring-hot,$(call monitor_ring_case_run,hot),,monitor-ring)
 	$(call expect,handoff-scan-swapped,$(call HANDOFF_SCAN_CASE,swapped_order),handoff-scan)
 	$(call expect,handoff-scan-good,$(call HANDOFF_SCAN_CASE,good_order),,handoff-scan)
+	$(call expect,handoff-scan-spares,$(call handoff_scan,$(HANDOFF_CASE)/scan/spares.v,$(strip \
+	    $(HANDOFF_CASE)/scan/good_order.txt),handoff_case),,handoff-scan)
+	$(call expect,handoff-scan-stray,$(call handoff_scan,$(HANDOFF_CASE)/scan/stray_flop.v,$(strip \
+	    $(HANDOFF_CASE)/scan/good_order.txt),handoff_case),handoff-scan)
 	$(call expect,handoff-timing-optimistic,$(call handoff_compare,$(HANDOFF_CASE)/timing),handoff-timing)
 	$(call expect,handoff-timing-missing,$(call handoff_compare,$(HANDOFF_CASE)/scan),handoff-timing)
 	$(call expect,handoff-pins-mismatch,$(HANDOFF_PINS_CASE),handoff-pins)
+	$(call expect,handoff-spares-broken,$(HANDOFF_SPARES_CASE),handoff-spares)
 	$(call expect,handoff-views-missing,$(call handoff_views,$(HANDOFF_CASE)/pins,handoff_case,$(HANDOFF_CASE)/pins/layout.def),handoff-files handoff-gds)

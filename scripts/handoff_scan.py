@@ -6,7 +6,7 @@ import sys
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
-from check_scan import Netlist, ScanError, cell_kind, read_order, scan_successors, trace_back  # noqa: E402
+from check_scan import Netlist, ScanError, cell_kind, is_spare, read_order, scan_successors, trace_back  # noqa: E402
 
 
 def trace_chain(netlist, chain):
@@ -89,12 +89,19 @@ def check(netlist_path, order_path, top):
         print(f"  chain {chain}: {len(flops)} flops in the netlist, {len(listed)} in the order file"
               f"{', ' + joins if joins else ''}, {'inverting' if inversions % 2 else 'not inverting'}")
 
-    scan_flops = [name for name, cell in netlist.cells.items() if cell_kind(cell) == "scan"]
+    # Spare flops stay off the chains and are counted apart
+    all_flops = [name for name, cell in netlist.cells.items() if cell_kind(cell) == "scan"]
+    spare_flops = [name for name in all_flops if is_spare(name)]
+    scan_flops = [name for name in all_flops if not is_spare(name)]
     missing = [name for name in scan_flops if name not in on_chain]
     if missing:
         problems.append(f"{len(missing)} scan flops are on no chain, first {missing[0]}")
+    chained_spares = sorted(name for name in spare_flops if name in on_chain)
+    if chained_spares:
+        problems.append(f"{len(chained_spares)} spare flops are on a chain, first {chained_spares[0]}")
     summary = (f"{chains} chains of {min(lengths)} to {max(lengths)} flops, {sum(lengths)} of {len(scan_flops)} "
-               f"scan flops, {latches} lockup latch{'' if latches == 1 else 'es'}")
+               f"scan flops, {latches} lockup latch{'' if latches == 1 else 'es'}, "
+               f"{len(spare_flops) - len(chained_spares)} of {len(spare_flops)} spare flops off the chains")
     return problems, summary
 
 
