@@ -90,6 +90,7 @@ close $table
 puts [format "closure: %-12s %9s %18s %18s %8s" group endpoints "release 1.0 worst" "$stage worst" failing]
 foreach group {merge_loop a_stage sram_read h3_and_crc ports crossings scheduler other} {
     if {![dict exists $release $group]} {
+        puts [format "closure: %-12s %9d %18s %18s %8s" $group 0 none none 0]
         continue
     }
     set grade [expr {[dict exists $slacks $group] ? [dict get $slacks $group] : {}}]
