@@ -492,3 +492,69 @@ Review of the functional ECO plan
        fill cells only, and a gate that needs strength gets a buffer as a
        new cell.
      - sign-off ``frozen`` and the ``cells_moved`` goal
+
+Review of the 1 GHz grade plan
+------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 9 30 23
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 15
+     - Port budgets scaled with the period loosen the chip's interface
+       delays. Taken as 400 ps in and 500 ps out, a layout closed to 565 ps
+       from pin to skid buffer and 465 ps from register to pin misses by up
+       to 100 ps on ``dec_data`` and 125 ps on ``hdr_data`` once the chip
+       keeps its own 500 and 625 ps.
+     - serious
+     - The grade keeps 500 ps in and 625 ps out, which leaves 465 ps from
+       pin to skid buffer and 340 ps from register to pin. The skid
+       buffer's words are held at the west edge, and the output register
+       stays in the header region beside the east pins.
+     - sign-off port slack at SS in the functional mode on the grade, and
+       ``make handoff-check`` (the grade's timing models against flat
+       timing at the ports)
+   * - 16
+     - A spare flop with its clock on a tie cell is an unclocked register,
+       so sign-off ``constrained`` fails, and so does CI's check for
+       unconstrained endpoints.
+     - serious
+     - Each spare flop's clock pin is on ``clk`` before the tree is built,
+       with D, SI and SE tied low, so the tree builder hangs it on a leaf
+       and balances it with the other sinks.
+     - sign-off ``constrained`` and ``clocks`` on the grade, and the
+       project's clock check, whose skew covers every sink with the spares
+       counted apart
+   * - 17
+     - The hold goal was neither locked nor within the flow's reach. The
+       release repairs hold to a 15 ps margin and lands at +10.6 ps at
+       sign-off, 4.4 ps short of +15, and a goal outside the lock could be
+       dropped.
+     - minor
+     - ``hold_slack_ns`` of at least 0.015 is a locked goal of the grade.
+       The grade repairs hold to 25 ps in the flow and to 15 ps on its
+       own extraction after routing.
+     - sign-off ``goals`` and hold at FF in both modes on the grade
+   * - 18
+     - The spare group named a mux cell, which the kit's Liberty does not
+       have.
+     - minor
+     - An AO22 with an inverter on its select serves as the mux.
+     - the hand-off's spare-cell list, read back against the final
+       database by ``make handoff-check``
+   * - 19
+     - The worst-path arithmetic was mislabelled and its window too wide.
+       +179.1 ps at 1,250 ps is 1,070.9 ps with the uncertainty, so the
+       path must gain 71 ps. A window of 250 ps from the worst path took in
+       paths at +429 ps, which meet 1 GHz with +179 ps and would have
+       spent SLVT share, leakage and hold for nothing.
+     - minor
+     - Only endpoints under +250 ps at release 1.0 must gain, and the rest
+       get no SLVT of their own.
+     - the grade's closure record: the table of endpoints under +250 ps at
+       release 1.0 with their slack at 1 GHz, and the SLVT share

@@ -1041,6 +1041,157 @@ register's clock pin listed as exceptions, and sets goals of no moved cell,
 at most 100 added and 30 removed logic cells, setup at SS no more than 10 ps
 below release 1.0's +179.1 ps, and hold at FF of at least +10 ps.
 
+Speed grade at 1 GHz
+--------------------
+
+The chip's faster bin runs the core at 1 GHz, so release 1.1 has a second
+implementation at a 1.0 ns core period, the level ``ackgen_1g``. Its function
+is release 1.1's exactly: the same patched RTL, bench and model, the same
+pipeline of 11 cycles, 32 merge buffer entries and twelve macros. It drops into
+the same slot on the chip, with the same outline, pins in the same order on
+the same edges, the same keep-out, bump grid and macro placement. Only the
+implementation is redone, from synthesis of the patched RTL at 1.0 ns to the
+reinforced grid.
+
+``make GRADE=1g`` builds it in build/ackgen_1g from the copy that
+``make eco-sources`` patches, with the design file
+``build/ackgen_eco/src/design_1g.json`` (the ECO's, with ``clk`` at 1.0 ns and
+the grade's constraints) and the sign-off configuration
+``signoff/ackgen_1g.toml``. ``constraints/func_1g.sdc`` and
+``constraints/shift_1g.sdc`` are the release's constraints with a 1,000 ps
+core period and the crossings bounded to one core period (1.0 ns) for the same
+reasons. The interface delays stay at 500 ps in and 625 ps out, because they
+are the chip's wiring and neighbours and do not scale with our clock.
+
+.. list-table:: Timing budgets of the grade at SS
+   :header-rows: 1
+   :widths: 46 18 36
+
+   * - Path
+     - Budget
+     - Basis
+   * - merge loop, U to U
+     - 720 ps
+     - scaled with the period
+   * - A stage, to the SRAM input pins
+     - 720 ps
+     - scaled, SRAM setup of 50 ps included
+   * - SRAM read data to its register
+     - 390 ps
+     - unchanged
+   * - H3, eight-bank mux, assembly, CRC stage 1
+     - 800 ps
+     - scaled with the period
+   * - decision inputs, pin to skid buffer
+     - 465 ps
+     - 1,000 - 500 - 35
+   * - header outputs, register to pin
+     - 340 ps
+     - 1,000 - 625 - 35
+   * - crossings between ``clk`` and ``ring_clk``
+     - 1.0 ns
+     - one core period
+
+The same floorplan, grid, clock and flow scripts build both grades. What
+differs is a handful of settings, which the Makefile sets for each grade and
+which the content stamps include, so that a changed setting redoes the stages
+after it.
+
+.. list-table:: Flow settings by grade
+   :header-rows: 1
+   :widths: 24 14 14 48
+
+   * - Setting
+     - 800 MHz
+     - 1 GHz
+     - Why
+   * - ``SETUP_MARGIN``
+     - 0
+     - 30 ps
+     - setup repair after the tree and after global routing aims 30 ps
+       above the period, because the grade's layouts came out of routing
+       between +18 and +54 ps without it, with ``dec_ready`` and the merge
+       loop into the scheduler as their worst paths
+   * - ``HOLD_MARGIN``
+     - 15 ps
+     - 25 ps
+     - hold repair after the tree and after global routing. Sign-off read
+       4.4 ps below the flow at release 1.0, and the grade must keep
+       +15 ps at FF.
+   * - ``HOLD_GOAL``
+     - 0
+     - 15 ps
+     - the repair on the routed database, on the flow's extraction
+   * - ``SKID_AT_WEST_EDGE``
+     - off
+     - on
+     - the skid buffer's 96 word registers are held between the decision
+       pins and the west bank column, because only 465 ps remain from pin
+       to register. Its count and ready flag stay in the spine with the
+       route stage, because the merge loop ends there.
+   * - ``GATE_GROUP_SPAN``
+     - none
+     - 60 um
+     - a clock gate copy drives registers within 60 um of half perimeter.
+       In the grade's first layout a group of eight merge buffer registers
+       spread over 111 um, and its far pin reached 62 ps of slew at TT
+       against the limit of 60.
+   * - ``VT_RECOVERY_FLOOR``
+     - none
+     - 50 ps
+     - after routing, each SLVT cell takes its LVT twin, from the one with
+       the most slack through it, and goes back if the worst slack through it
+       falls below 50 ps. The twins share footprint and pins, so no wire
+       changes.
+   * - ``SPARE_CELLS``
+     - off
+     - on
+     - spare cell groups, see below
+
+The 800 MHz settings leave the release 1.0 flow exactly as it was: a release
+build from these scripts gives the same final DEF, netlist and scan order as
+the release 1.1 run.
+
+SLVT goes only where a path needs it. Synthesis and timing repair choose SLVT
+cells on the paths that miss, and the Vt recovery after routing takes back
+every SLVT cell that a path can do without. The output register and its queue
+stay in the header region, whose east side is 20 um from the header pins, and
+the header region stays around the monitor's keep-out.
+
+Spare cells
+~~~~~~~~~~~
+
+The grade's base layers carry spare cells, so that a later functional change
+can be made in metal alone. ``flow/spares.tcl`` inserts them after global
+placement and scan stitching. A group holds a two-input NAND and NOR, two
+inverters, an AOI22, an OAI22, an AO22, an XOR2, a buffer, a scan flop
+(SDFHx1) and a tie-low cell, all LVT at the drive strengths that the flow
+uses. The kit has no mux cell, so the AO22 with one of the inverters on its
+select serves as one. A group stands at every point of a 20 um grid over the
+standard-cell area, on free sites found near the point, outside the
+keep-out and the macros. Every logic input is on the group's tie-low cell and
+every output is open. The cells are placed FIRM and marked dont-touch, so
+later placement, repair and the tree leave them as they are. Every spare
+instance and net is named ``spare_*``.
+
+A register whose clock is held at a constant is an unclocked register to
+timing, so each spare flop's clock pin is on ``clk`` before the tree is built,
+with D, SI and SE tied low. The tree builder hangs it on a nearby leaf and
+balances it with the other sinks.
+
+The spare flops are not on the scan chains. They are inserted after
+stitching, so the 16 chains and their balance are those of the functional
+flops, and a spare flop captures 0 in every mode, so no chain and no
+compressor input sees an unknown from it. A metal change that puts a spare
+flop to use can leave it off the chains, or take it into a chain by moving
+SI, SE and the next flop's SI, and the scan order must then be written again.
+
+The spares count in the cell and area figures but not toward the planned size.
+The project's scan, Vt, clock and floorplan checks recognise them by their
+name and report them apart, and the hand-off carries a list of them (name,
+cell, place), which ``make handoff-check`` reads back against the final
+database.
+
 Models
 ------
 
