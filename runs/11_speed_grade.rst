@@ -162,7 +162,7 @@ Before and after
      - +21.7 ps
    * - SLVT cells (share)
      - 338 (0.8%)
-     - 42 (0.1%)
+     - 43 (0.1%, ``make check-vt``)
    * - clock gate copies
      - 419
      - 490

@@ -30,6 +30,11 @@ record that area.
    "ECO, physical checks (old bench)", 3cd2aad, ECO sign-off partial, +179.1, 0, +10.6, 0, 0, "40,938", "5,893.7", functional ECO
    "ECO whole sign-off, --record (PASS)", 4904936, ECO sign-off, +179.1, 0, +10.6, 0, 0, "40,938", "5,893.7", functional ECO
    "release 1.1 run: release 1.0 and ECO sign-off (both PASS with the release bars)", 1316a7c, sign-off, +179.1, 0, +10.6, 0, 0, "40,938", "5,893.7", functional ECO
+   "1 GHz grade, first layout, no spare cells (slack, clocks)", a57b9fc, sign-off partial, +62.3, 0, +18.2, 0, not run, "42,875", not recorded, 1 GHz speed grade
+   "1 GHz grade, Vt recovery (whole sign-off: clocks fail)", before e857fff, sign-off, +46.8, 0, +18.2, 0, 0, "42,875", "6,092.3", 1 GHz speed grade
+   "1 GHz grade, gate group span (slack, clocks)", before e857fff, sign-off partial, +43.6, 0, +22.3, 0, not run, not recorded, not recorded, 1 GHz speed grade
+   "1 GHz grade, spare cells and setup margin (whole sign-off)", e857fff, sign-off, +64.4, 0, +21.7, 0, 0, "43,935", "6,197.4", 1 GHz speed grade
+   "1 GHz grade, --record (PASS)", 069a0b9, sign-off, +64.4, 0, +21.7, 0, 0, "43,935", "6,197.4", 1 GHz speed grade
 
 The first whole sign-off met timing in the functional mode (+222 ps setup,
 +2.2 ps hold) and failed only in shift mode, on a combinational ring port path
