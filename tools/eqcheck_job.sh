@@ -2,7 +2,7 @@
 # Job file for eqcheck: the netlist of the layout against the RTL's reference
 folder=$1
 top=$2
-stages=$3
+stages=$(realpath -e "$3") || exit 1
 libraries=$(printf "'%s', " $4 | sed 's/, $//')
 
 cat <<JOB

@@ -24,14 +24,15 @@ endef
 
 # equivalence <netlist> <stages folder> <work folder>
 # eqcheck refuses a path through a link and inputs in its own folder, so it runs in the real folder with
-# the inputs one level below, and takes the synthesis stages by their real path. Through a link it ignored
-# them and ran out of time undecided. The scan outputs are taken off both sides, and scan_en is held at 0.
+# the inputs one level below, and the job file names the synthesis stages by their real path. Through a link
+# it ignored them and ran out of time undecided. The scan outputs are taken off both sides, and scan_en is
+# held at 0.
 define equivalence
 	rm -rf $(3) && mkdir -p $(3)/in
 	$(SYNTHESIS) ref --top $(TOP) $(foreach lib,$(SLOW_LIBS),--lib $(lib)) --remove-port scan_out \
 	    -o $(3)/in/ref.v --findings $(3)/ref.findings $(RTL) > $(3)/ref.log 2>&1
 	tools/remove_output.py $(1) $(3)/in/net.v $(TOP) scan_out
-	tools/eqcheck_job.sh $(3) $(TOP) $(realpath $(2)) "$(SLOW_LIBS)" > $(3)/job.yaml
+	tools/eqcheck_job.sh $(3) $(TOP) $(2) "$(SLOW_LIBS)" > $(3)/job.yaml
 	cd $$(realpath $(3)) && $(EQUIVALENCE) --config job.yaml > eqcheck.log 2>&1; \
 	    status=$$?; tail -5 eqcheck.log; exit $$status
 endef
