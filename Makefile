@@ -92,8 +92,8 @@ FLOW_SETTINGS = GRID=$(GRID) SETUP_MARGIN=$(SETUP_MARGIN) HOLD_MARGIN=$(HOLD_MAR
     GATE_GROUP_SPAN=$(GATE_GROUP_SPAN)
 $(STAMPS)/%.sum: FORCE
 	@mkdir -p $(@D)
-	@{ sha256sum $(INPUTS_$*) && echo "settings $(FLOW_SETTINGS)"; } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@{ sha256sum $(INPUTS_$*) && echo "settings $(FLOW_SETTINGS)"; } > $@.$$$$; \
+	if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; fi
 
 FLOW_COMMON := flow/setup.tcl tools/tools.mk $(PNR_HOOKS) $(FUNC_SDC)
 INPUTS_synth := $(DESIGN_FILE) $(RTL) $(FUNC_SDC) tools/synth.tcl tools/tools.mk
@@ -313,7 +313,9 @@ layout-1g-reinforced:
 layout-1g-plain:
 	$(MAKE) GRADE=1g GRID=plain gds
 
+# The grade's two layouts share the patched sources, so those are made once before them.
 signoff:
+	$(MAKE) GRADE= eco-sources
 	$(MAKE) -j4 $(LAYOUTS)
 	$(MAKE) GRADE= level-signoff
 	$(MAKE) GRADE= eco-signoff
@@ -348,8 +350,8 @@ RELEASE_BUILD := build/$(TOP)
 ECO_STAMPS := $(RELEASE_BUILD)/stamps
 $(ECO_STAMPS)/eco_%.sum: FORCE
 	@mkdir -p $(@D)
-	@sha256sum $(INPUTS_eco_$*) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@sha256sum $(INPUTS_eco_$*) > $@.$$$$; \
+	if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; fi
 
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 # The sign-off command takes at most 12 bench runs, so the ECO's cases follow the ring run rather than adding one
