@@ -14,8 +14,9 @@ value, see the interface specification, section Changes since release 1.0).
 The ECO kept every port, pin, outline, placed cell and clock buffer of release
 1.0 and added 61 cells. The figures in these notes come from the ECO's whole
 sign-off run on commit 4904936 and from ``make handoff`` and
-``make handoff-check`` on its database. The README keeps the targets against
-the latest results.
+``make handoff-check`` on its database. Release 1.2 adds a 1 GHz grade of
+release 1.1 for the same slot, whose differences are in the last section. The
+README keeps the targets against the latest results.
 
 Hand-off views
 --------------
@@ -65,6 +66,10 @@ writes them again.
    * - scan order
      - ``scan_order.txt``
      - format under Scan
+   * - spare cells
+     - ``spares.txt``
+     - name, cell, place and orientation of each spare cell; the header
+       alone for release 1.1, which has none (see The 1 GHz grade)
    * - IR maps
      - ``ir_plain_VDD.png``, ``ir_reinforced_VDD.png``,
        ``ir_difference_VDD.png``, the same for VSS, with ``ir_maps.txt``
@@ -121,6 +126,10 @@ that run every item passed.
    * - ``handoff-scan``
      - each chain traced from ``scan_in[i]`` to ``scan_out[i]`` through the
        netlist against ``scan_order.txt``
+   * - ``handoff-spares``
+     - each cell of ``spares.txt`` at its place with its cell and orientation
+       in the final layout, every spare cell of the layout listed, inputs on
+       a tie-low cell, outputs open, spare flops clocked from the ``clk`` tree
 
 The models were at most 0.8 ps optimistic (hold at FF, ``dec_valid``) and at
 most 0.7 ps pessimistic against flat timing. No port path starts or ends at an
@@ -633,3 +642,94 @@ latencies do not pass through an SRAM and are not estimates. Flat timing
 across a hierarchy does not apply inside the block. The chip times the two
 copies from the timing models, or flat from the netlist with its parasitics,
 and the hand-off check shows that the two agree within 0.8 ps at the ports.
+
+The 1 GHz grade
+---------------
+
+Release 1.2 adds a second implementation of release 1.1 for the chip's faster
+bin, ``ackgen_1g``, with the core clock at 1.0 ns. It drops into the same slot:
+the outline, every pin with its layer and position, the keep-out, the bumps,
+the macro placement, the function, the registers and the ID value
+(0x41434B02) are those of release 1.1, and so are the scan ports, the polarity
+rule and the format of the scan order. Its views come from its own database,
+in ``build/ackgen_1g/handoff/`` after ``make signoff`` (or
+``make GRADE=1g handoff``), under the same file names as the release's, and
+``make GRADE=1g handoff-check`` reads them back with the same items and the
+spare-cell list besides. The figures below come from the grade's sign-off run
+on commit 069a0b9, which the release run gave again.
+
+.. list-table:: What differs for the chip
+   :header-rows: 1
+   :widths: 26 30 44
+
+   * - Item
+     - Release 1.1
+     - 1 GHz grade
+   * - ``clk`` period
+     - 1.25 ns
+     - 1.0 ns, in ``ackgen_func.sdc`` and both timing models
+   * - crossing bound between the clocks
+     - 1.25 ns
+     - 1.0 ns, for the same reasons
+   * - interface delays
+     - 500 ps in, 625 ps out, ring 4.5 ns
+     - unchanged, so the block keeps 465 ps from the decision pins to its
+       registers and 340 ps from its registers to the header pins
+   * - ``clk`` mean arrival at the registers (sign-off, SS / TT / FF)
+     - see Clocks and resets
+     - 232.9 / 171.3 / 136.5 ps
+   * - setup at SS, worst port path
+     - +179.1 ps block-wide
+     - +64.4 ps, from ``hdr_ready``, which is also the block's worst path
+   * - hold at FF inside the block
+     - +10.6 ps
+     - +21.7 ps, so the 4 to 6 ps that flat timing takes leave about 16
+   * - power of the virus run
+     - 44.87 mW, 36.1 mW in the SRAMs
+     - 55.89 mW, 44.74 mW in the SRAMs (3.72 mW a macro at one access per
+       cycle, the Liberty's 2.82 mW and 0.90 mW added)
+   * - static IR at the run's power
+     - 0.86% VDD, 0.77% VSS
+     - 1.09% VDD, 0.94% VSS, so 1.37% and 1.17% at 1.25 times the power
+   * - cells, standard-cell area
+     - 40,938, 5,893.7 um2
+     - 43,935 with 396 spare cells, 6,197.4 um2
+   * - spare cells
+     - none
+     - ``spares.txt``, see below
+
+The hand-off's IR maps and the hot-spot report of the grade come from its own
+virus run, before and after the reinforcement.
+
+Spare cells
+~~~~~~~~~~~
+
+The grade's base layers carry 36 groups of spare cells on a 20 um grid over
+the standard-cell area, outside the keep-out and the macros, for changes in
+metal alone. A group is a two-input NAND and NOR, two inverters, an AOI22, an
+OAI22, an AO22 (with one inverter on its select it serves as a mux, which the
+kit does not have), an XOR2, a buffer, a scan flop (SDFHx1) and a tie-low
+cell, all LVT. ``spares.txt`` lists each cell with its name, cell, lower-left
+corner in um and DEF orientation, and ``make handoff-check`` compares it with
+the final layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Names
+     - ``spare_<row>_<column>_<kind>``, row and column of the grid point, and
+       the group's tie net ``spare_<row>_<column>_low``
+   * - Inputs
+     - all on the group's tie-low cell. A change cuts the input from the tie
+       net and wires it to its new driver.
+   * - Outputs
+     - open
+   * - Spare flops
+     - clock pin on a leaf of the ``clk`` tree, balanced with the other sinks;
+       D, SI and SE on the tie net. They are not on the scan chains, so the
+       scan order does not list them.
+
+A spare flop that a change puts to use is clocked already. It stays off the
+chains unless the change also wires its SI and SE into a chain, and the scan
+order must then be written again.
