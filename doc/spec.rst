@@ -1129,6 +1129,14 @@ after it.
        pins and the west bank column, because only 465 ps remain from pin
        to register. Its count and ready flag stay in the spine with the
        route stage, because the merge loop ends there.
+   * - ``PLACE_DENSITY``
+     - 0.62
+     - 0.55
+     - target density of the timing-driven placement. At 0.62 the grade's
+       spine (merge buffer, intake, update, BIST registers and their clock
+       tree) packed to rings of up to 1,690 mW/mm2, and the monitor's ring
+       of 1,446 mW/mm2 was denser than only 70% of the other rings. At 0.55
+       the spine spreads, and the monitor's ring is denser than 96% of them.
    * - ``GATE_GROUP_SPAN``
      - none
      - 60 um

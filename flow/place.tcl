@@ -8,7 +8,7 @@ set_dont_use $::env(PNR_DONT_USE)
 buffer_ports -inputs -outputs
 
 # Timing-driven placement from the stitched netlist
-global_placement -timing_driven -incremental -density 0.62
+global_placement -timing_driven -incremental -density $::env(PLACE_DENSITY)
 
 # scan_en and test_mode sit under case analysis in this mode but still fan out to every flop and wrapper,
 # so repair_design is told to buffer them as well
