@@ -6,14 +6,15 @@ import sys
 import tomllib
 from pathlib import Path
 
-LIMIT_MW = 3.0
 SRAM_COUNT = 12
 SRAM_CELLS = ("fakeram7_128x64", "fakeram7_256x34")
 
 parser = argparse.ArgumentParser(description=__doc__)
 parser.add_argument("table", help="power/instances.tsv of a sign-off run")
 parser.add_argument("--config", default="signoff/ackgen.toml")
+parser.add_argument("--limit-mw", type=float, default=3.0, help="least power of each SRAM at one access per cycle")
 arguments = parser.parse_args()
+LIMIT_MW = arguments.limit_mw
 
 
 def fail(message):

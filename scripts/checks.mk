@@ -64,7 +64,7 @@ check-reset:
 	$(call reset_check,reset-netlist,$(CHECK_WORK)/reset_netlist,$(FINAL_NETLIST))
 
 check-sram-power:
-	@python3 scripts/check_sram_power.py $(SRAM_POWER_TABLE) --config signoff/$(LEVEL).toml
+	@python3 scripts/check_sram_power.py $(SRAM_POWER_TABLE) --config signoff/$(LEVEL).toml --limit-mw $(SRAM_POWER_MW)
 
 # Sign-off judges the drop itself, so the maps only report the worst point of each rail.
 ir_maps = QT_QPA_PLATFORM=offscreen $(PYTHON_EXE) scripts/ir_maps.py $(1) $(2) --def $(3) --bumps $(4)
@@ -160,6 +160,7 @@ check-cases:
 	$(call expect,sram-power-low,python3 scripts/check_sram_power.py $(CASES)/sram_power/low.tsv,sram-power)
 	$(call expect,sram-power-missing,python3 scripts/check_sram_power.py $(CASES)/sram_power/missing.tsv,sram-power)
 	$(call expect,sram-power-good,python3 scripts/check_sram_power.py $(CASES)/sram_power/good.tsv,,sram-power)
+	$(call expect,sram-power-grade-low,python3 scripts/check_sram_power.py $(CASES)/sram_power/good.tsv --limit-mw 3.72,sram-power)
 	$(call expect,ir-maps-broken,$(call ir_case_run,broken),ir-maps)
 	$(call expect,ir-maps-good,$(call ir_case_run,good))
 	$(call expect,ir-compare-broken,$(call ir_compare_case_run,good,broken),ir-maps)
