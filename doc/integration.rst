@@ -655,8 +655,8 @@ rule and the format of the scan order. Its views come from its own database,
 in ``build/ackgen_1g/handoff/`` after ``make signoff`` (or
 ``make GRADE=1g handoff``), under the same file names as the release's, and
 ``make GRADE=1g handoff-check`` reads them back with the same items and the
-spare-cell list besides. The figures below come from the grade's sign-off run
-on commit 069a0b9, which the release run gave again.
+spare-cell list besides. The figures below come from the grade's whole
+sign-off run and ``make handoff-check`` on commit 8eacf34.
 
 .. list-table:: What differs for the chip
    :header-rows: 1
@@ -677,23 +677,23 @@ on commit 069a0b9, which the release run gave again.
        registers and 340 ps from its registers to the header pins
    * - ``clk`` mean arrival at the registers (sign-off, SS / TT / FF)
      - see Clocks and resets
-     - 232.9 / 171.3 / 136.5 ps
+     - 230.5 / 169.0 / 134.1 ps
    * - setup at SS, worst port path
      - +179.1 ps block-wide
-     - +64.4 ps, from ``hdr_ready``, which is also the block's worst path
+     - +57.3 ps, from ``hdr_ready``, which is also the block's worst path
    * - hold at FF inside the block
      - +10.6 ps
-     - +21.7 ps, so the 4 to 6 ps that flat timing takes leave about 16
+     - +17.3 ps, so the 4 to 6 ps that flat timing takes leave about 12
    * - power of the virus run
      - 44.87 mW, 36.1 mW in the SRAMs
-     - 55.89 mW, 44.74 mW in the SRAMs (3.72 mW a macro at one access per
+     - 55.85 mW, 44.74 mW in the SRAMs (3.72 mW a macro at one access per
        cycle, the Liberty's 2.82 mW and 0.90 mW added)
    * - static IR at the run's power
      - 0.86% VDD, 0.77% VSS
-     - 1.09% VDD, 0.94% VSS, so 1.37% and 1.17% at 1.25 times the power
+     - 1.08% VDD, 1.02% VSS, so 1.35% and 1.27% at 1.25 times the power
    * - cells, standard-cell area
      - 40,938, 5,893.7 um2
-     - 43,935 with 396 spare cells, 6,197.4 um2
+     - 43,955 with 396 spare cells, 6,204.4 um2
    * - spare cells
      - none
      - ``spares.txt``, see below

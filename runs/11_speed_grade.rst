@@ -26,7 +26,7 @@ clocks. The 210 endpoints fall into three groups. The A stage, the SRAM read,
 H3 and the CRC trees, and the crossings had no endpoint under +250 ps at
 release 1.0.
 
-.. list-table:: Endpoints under +250 ps at release 1.0, on the grade's final placement
+.. list-table:: Endpoints under +250 ps at release 1.0, on the grade's placement of commit 8eacf34
    :header-rows: 1
 
    * - Group
@@ -37,17 +37,17 @@ release 1.0.
    * - merge loop (merge buffer and write-back into intake, scheduler and look-up)
      - 61
      - +179.1 ps
-     - +43.7 ps
+     - +71.4 ps
      - 0
    * - ports (``hdr_ready`` into the header's pick logic and output register)
      - 141
      - +188.2 ps
-     - +61.1 ps
+     - +34.3 ps
      - 0
    * - scheduler (rotating encoders)
      - 8
      - +226.4 ps
-     - +71.6 ps
+     - +85.5 ps
      - 0
 
 The budget groups at the same placement, as ``flow/reports.tcl`` gives them
@@ -62,34 +62,38 @@ clocks):
      - Budget
      - Slack
    * - merge loop
-     - 749.5 ps
+     - 754.9 ps
      - 720 ps
-     - +192.4 ps
+     - +186.9 ps
    * - A stage, to the SRAM pins
-     - 753.0 ps
+     - 793.1 ps
      - 720 ps
-     - +162.0 ps
+     - +121.9 ps
    * - SRAM read
-     - 323.4 ps
+     - 330.5 ps
      - 390 ps
-     - +612.6 ps
+     - +597.2 ps
    * - H3
-     - 796.9 ps
+     - 817.1 ps
      - 800 ps
-     - +144.2 ps
+     - +124.0 ps
    * - decision inputs, pin to register
-     - 323.2 ps
+     - 349.2 ps
      - 465 ps
-     - +117.5 ps
+     - +91.9 ps
    * - header outputs, register to pin
-     - 254.7 ps
+     - 249.5 ps
      - 340 ps
-     - +85.3 ps
+     - +90.5 ps
 
-The merge loop and the A stage exceed their planning budgets by about 30 ps
-but meet the period, because the budgets hold margin for the tree and routing.
-The whole placement met 1 GHz with +43.7 ps (``u_sched.sweep_urgent`` from the
-merge write-back index), so no RTL change was needed, as the plan assumed.
+The merge loop, the A stage and H3 exceed their planning budgets by 17 to
+73 ps but meet the period, because the budgets hold margin for the tree and
+routing. The whole placement met 1 GHz with +34.3 ps (``hdr_ready`` into the
+header), so no RTL change was needed, as the plan assumed. The first layout
+(run 1, density 0.62) had +43.7 ps at placement, worst from the merge
+write-back index to ``u_sched.sweep_urgent``. The same table for the routed
+layout is written by ``make closure-endpoints CLOSURE_STAGE=final``: merge
+loop +50.2 ps, ports +52.7 ps, scheduler +64.6 ps on the flow's extraction.
 
 Runs
 ----
@@ -135,6 +139,40 @@ Each run is the whole flow to GDS, which takes 3 to 4 minutes at 4 threads.
    (func, SS), hold +21.7 ps (FF), power 55.89 mW (44.74 mW in the SRAMs),
    IR 1.09%, 43,935 cells and 6,197.4 um2.
 
+6. **Release run of commit b878d48** (``make signoff SIGNOFF_FLAGS=--release``
+   in a fresh clone with an empty build folder). All three levels gave
+   SIGNOFF PASS with the release bars (``ackgen`` 29 passed, ``ackgen_eco``
+   30, ``ackgen_1g`` 29), and every project check passed on the ECO's layout.
+   On the grade's layout (run 5's) one project check failed:
+
+   .. code-block:: text
+
+      monitor-ring: ring of 12 um around the keep-out at 112.24, 68.48 um, 1728 um2 free of macros, 6350 cells, 2498.8 uW, 1446 mW/mm2
+      monitor-ring: rings at 552 other places on a 1 um grid: median 1241, 90th percentile 1568, densest 1690 mW/mm2 with the keep-out at 51.24, 66.48 um; the ring is denser than 70% of them
+      check monitor-ring: FAIL 1446mW/mm2 1568mW/mm2
+
+   The ring holds only header cells and the clock buffers that serve them.
+   The densest other rings lie over the spine, where the merge buffer, the
+   intake, the update pipeline, the BIST registers and their clock tree run
+   at 1 GHz and were packed to the placement's target density of 0.62. At
+   800 MHz the same check passes with 1,196 against 1,180 mW/mm2.
+7. **Two attempts on the monitor ring.** (a) Cells whose loads all lie in the
+   header region (top-level logic that synthesis shared across units and
+   repair buffers, 260 of them) joined the region after the tree: 1,469
+   against 1,563 mW/mm2, still failing, and left out. (b) A placement target
+   density of 0.55 for the grade spreads the spine: 1,430 against
+   1,385 mW/mm2, denser than 96% of the other rings, with setup +50.2 ps and
+   hold +17.4 ps on the flow's extraction and no repair after routing. This
+   is the grade's setting from commit 8eacf34 on. Its whole sign-off run
+   (``--record``) gave SIGNOFF PASS, 28 passed with the record written: setup
+   +57.3 ps (func, SS) and +330.2 ps (shift), hold +17.3 ps at FF, power
+   55.85 mW, IR 1.08% on VDD and 1.02% on VSS (plain grid 1.35% and 1.27%),
+   43,955 cells and 6,204.4 um2. Every project check and the hand-off
+   read-back passed on that layout in the same session (skew 36.1 ps and
+   insertion 260.6 ps at SS, SLVT 0.2%, SRAMs 3.73 mW and up, models within
+   0.8 ps of flat timing). One ``make signoff`` of all three levels has not
+   run on this commit.
+
 Equivalence
 -----------
 
@@ -153,22 +191,36 @@ Before and after
 
    * - Figure
      - First layout (run 1)
-     - Grade's layout (run 5)
+     - Release run's layout (run 5)
+     - Commit 8eacf34 (run 7b)
    * - setup at SS, func (sign-off)
      - +62.3 ps
      - +64.4 ps
+     - +57.3 ps
    * - hold at FF (sign-off)
      - +18.2 ps
      - +21.7 ps
-   * - SLVT cells (share)
+     - +17.3 ps
+   * - SLVT cells (share, ``make check-vt``)
      - 338 (0.8%)
-     - 43 (0.1%, ``make check-vt``)
+     - 43 (0.1%)
+     - 90 (0.2%)
    * - clock gate copies
      - 419
+     - 490
      - 490
    * - cells
      - 42,875
      - 43,935 (396 spare)
+     - 43,955 (396 spare)
+   * - monitor ring against the bar (``make check-monitor-ring``)
+     - not run
+     - 1,446 against 1,568 mW/mm2, FAIL
+     - 1,430 against 1,385 mW/mm2
+   * - power of the virus run
+     - not run
+     - 55.89 mW
+     - 55.85 mW
 
 What was not run
 ----------------

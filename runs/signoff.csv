@@ -22,19 +22,19 @@ ackgen_1g,bench_headers_per_kcycle,1000
 ackgen_1g,bench_latency_cycles,11
 ackgen_1g,bench_window_end_ns,44842
 ackgen_1g,bench_window_start_ns,41840
-ackgen_1g,cell_area_um2,6197.36
+ackgen_1g,cell_area_um2,6204.39
 ackgen_1g,core_area_um2,19147.6
 ackgen_1g,die_area_um2,20379.3
 ackgen_1g,excepted_endpoints,916
 ackgen_1g,exceptions,12
-ackgen_1g,hold_slack_ns,0.021657
+ackgen_1g,hold_slack_ns,0.017306
 ackgen_1g,max_delays_ns,1
 ackgen_1g,period_ns,1
-ackgen_1g,power_mw,55.8912
-ackgen_1g,setup_slack_ns,0.064438
+ackgen_1g,power_mw,55.8516
+ackgen_1g,setup_slack_ns,0.05728
 ackgen_1g,synth_cells,32999
-ackgen_1g,timed_endpoints,30544
-ackgen_1g,wire_length_um,329036
+ackgen_1g,timed_endpoints,30558
+ackgen_1g,wire_length_um,351012
 ackgen_eco,bench_decisions_per_kcycle,1000
 ackgen_eco,bench_headers_per_kcycle,1000
 ackgen_eco,bench_latency_cycles,11
