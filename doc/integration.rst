@@ -656,7 +656,9 @@ in ``build/ackgen_1g/handoff/`` after ``make signoff`` (or
 ``make GRADE=1g handoff``), under the same file names as the release's, and
 ``make GRADE=1g handoff-check`` reads them back with the same items and the
 spare-cell list besides. The figures below come from the grade's whole
-sign-off run and ``make handoff-check`` on commit 8eacf34.
+sign-off run and ``make handoff-check`` on commit 8eacf34; the release run of
+commit e9e5ab1 built the same layout, byte for byte, and gave the same
+figures.
 
 .. list-table:: What differs for the chip
    :header-rows: 1

@@ -170,8 +170,17 @@ Each run is the whole flow to GDS, which takes 3 to 4 minutes at 4 threads.
    43,955 cells and 6,204.4 um2. Every project check and the hand-off
    read-back passed on that layout in the same session (skew 36.1 ps and
    insertion 260.6 ps at SS, SLVT 0.2%, SRAMs 3.73 mW and up, models within
-   0.8 ps of flat timing). One ``make signoff`` of all three levels has not
-   run on this commit.
+   0.8 ps of flat timing).
+8. **Release run of commit e9e5ab1** (``make signoff SIGNOFF_FLAGS=--release``
+   in a fresh clone with an empty build folder, 77.1 minutes, exit 0), the
+   first over all three levels with the density of 0.55. All three levels
+   gave SIGNOFF PASS with the release bars (``ackgen`` 29 passed,
+   ``ackgen_eco`` 30, ``ackgen_1g`` 29), every project check passed on the
+   ECO's and on the grade's layout (monitor ring 1,430 against
+   1,385 mW/mm2), and both hand-offs were written and read back. The grade's
+   final DEF is byte for byte the one of run 7b, and its figures are the
+   same to the last digit. Excerpt: ``runs/signoff_release12_excerpt.txt``
+   (run 6's is ``runs/signoff_release12_run1_excerpt.txt``).
 
 Equivalence
 -----------
@@ -192,7 +201,7 @@ Before and after
    * - Figure
      - First layout (run 1)
      - Release run's layout (run 5)
-     - Commit 8eacf34 (run 7b)
+     - Commit 8eacf34 (run 7b; the same layout in run 8)
    * - setup at SS, func (sign-off)
      - +62.3 ps
      - +64.4 ps

@@ -37,6 +37,7 @@ record that area.
    "1 GHz grade, --record (PASS)", 069a0b9, sign-off, +64.4, 0, +21.7, 0, 0, "43,935", "6,197.4", 1 GHz speed grade
    "release 1.2 run: release 1.0, ECO and grade sign-off (all PASS with the release bars; grade's monitor check fails)", b878d48, sign-off, +64.4 (grade), 0, +21.7 (grade), 0, 0, "43,935", "6,197.4", 1 GHz speed grade
    "1 GHz grade at placement density 0.55, --record (PASS; every project check passes)", 8eacf34, sign-off, +57.3, 0, +17.3, 0, 0, "43,955", "6,204.4", 1 GHz speed grade
+   "release 1.2 run: release 1.0, ECO and grade sign-off (all PASS with the release bars; every project check passes on the ECO's and the grade's layouts)", e9e5ab1, sign-off, +57.3 (grade), 0, +17.3 (grade), 0, 0, "43,955", "6,204.4", 1 GHz speed grade
 
 The first whole sign-off met timing in the functional mode (+222 ps setup,
 +2.2 ps hold) and failed only in shift mode, on a combinational ring port path
