@@ -25,25 +25,21 @@ again at a 1.0 ns core period in the same outline, pins, keep-out, bump grid
 and macro placement, with 396 spare cells in its base layers
 (`runs/11_speed_grade.rst`).
 
-The release run was one `make signoff` in a fresh clone of commit b878d48
+The release run was one `make signoff` in a fresh clone of commit e9e5ab1
 with an empty build folder, with the sign-off command's release bars
-(`SIGNOFF_FLAGS=--release`), in 85 minutes. It built and signed off the
-release 1.0 layout, applied and signed off the ECO, built and signed off the
-grade, ran every project check on the ECO's and the grade's layouts, and wrote
-and read back both hand-offs. All three verdicts were **SIGNOFF PASS**
+(`SIGNOFF_FLAGS=--release`), in 77 minutes, exit 0. It built and signed off
+the release 1.0 layout, applied and signed off the ECO, built and signed off
+the grade, ran every project check on the ECO's and the grade's layouts, and
+wrote and read back both hand-offs. All three verdicts were **SIGNOFF PASS**
 (`ackgen`: 29 passed, `ackgen_eco`: 30 passed, `ackgen_1g`: 29 passed, each
-with its record check), and every project check passed but one on the grade:
-the monitor's ring (1,446 mW/mm2 against a bar of 1,568). Commit 8eacf34
-places the grade at a lower density, which clears that check. The grade's
-layout from that commit gave SIGNOFF PASS in its own whole sign-off run
-(`--record`, 28 passed, record written) and passed every project check and
-the hand-off read-back in the same session, but one `make signoff` over all
-three levels has not run on it yet. Excerpt:
-`runs/signoff_release12_excerpt.txt`.
+with its record check), and every project check passed on both layouts.
+Excerpt: `runs/signoff_release12_excerpt.txt`. An earlier release run, of
+commit b878d48, failed the grade's monitor check (1,446 mW/mm2 against a bar
+of 1,568); commit 8eacf34 places the grade at a lower density, which clears
+it (`runs/11_speed_grade.rst`, runs 6 to 8).
 
-The 800 MHz column comes from the release run of b878d48 (the same figures as
-release 1.1's run), and the 1 GHz column from the grade's sign-off run and
-project checks on commit 8eacf34.
+Both columns come from the release run of commit e9e5ab1. Later commits
+change only the README and the records.
 
 | Target | Limit | 800 MHz, release 1.1 (ECO layout) | 1 GHz grade | From |
 |---|---|---|---|---|
@@ -56,7 +52,7 @@ project checks on commit 8eacf34.
 | Vt mix | SLVT at most 35% of cells | 0.3% | 0.2% (90 cells) | `make check-vt` |
 | Outline | about 1.4:1, 53% starting utilization; die 20,300 to 20,400 um2 | 168.48 x 120.96 um (1.39:1, 20,379 um2), 52.6% | the same die, 52.6% with the spares (0.26% of it) | `make check-floorplan`, sign-off goals |
 | Keep-out | 24 x 24 um north-east of centre, nothing below M8, no bump | clean, centred in a bump cell at (124.24, 80.48) | clean, same place, no spare cell in it | `make check-floorplan` |
-| Monitor among the hottest logic | ring of 12 um around the keep-out at least as dense as 90% of such rings elsewhere | 1,196 mW/mm2 (bar 1,180) | 1,430 mW/mm2 (bar 1,385); 1,446 against 1,568 in the release run, before the density change | `make check-monitor-ring` |
+| Monitor among the hottest logic | ring of 12 um around the keep-out at least as dense as 90% of such rings elsewhere | 1,196 mW/mm2 (bar 1,180) | 1,430 mW/mm2 (bar 1,385) | `make check-monitor-ring` |
 | Layers | signals to M7, M8 and M9 power | met | met | sign-off routing, `make check-floorplan` |
 | Scan | 16 chains within 5%, no unknown captured | 16 chains of 439 to 440 flops, one lockup latch, every chain flushed | the same, with the 36 spare flops off the chains | `make check-scan` |
 | Clock tree | skew 80 ps, insertion 350 ps | 31.6 ps skew, 239.9 ps insertion at SS | 36.1 ps skew, 260.6 ps insertion at SS, spare flops included | `make check-clock` |
@@ -96,25 +92,20 @@ the IR figures are estimates, as the sign-off command notes.
 
 ## Status
 
-Release 1.2: the release run of commit b878d48 gave SIGNOFF PASS with the
-release bars for the release 1.0 configuration (`signoff/ackgen.toml`), the
-ECO's (`signoff/ackgen_eco.toml`) and the 1 GHz grade's
-(`signoff/ackgen_1g.toml`). Every project check passed on the ECO's layout,
-and on the grade's every one but the monitor check. Commit 8eacf34 changed
-the grade's placement density, and on its layout the grade's whole sign-off
-(SIGNOFF PASS), every project check and the hand-off read-back passed, in
-separate runs of this session. The grade is therefore not yet signed off as
-the release asks: one `make signoff SIGNOFF_FLAGS=--release` over all three
-levels from a clean checkout of the current commit is the open step.
-`signoff/pending` and `tb/pending` list no failing item. The release 1.0 RTL,
-bench, SRAM models, constraints, design file and the ECO's patches are locked,
-and the grade runs release 1.1's bench unchanged.
+Release 1.2 is closed: the release run of commit e9e5ab1 gave SIGNOFF PASS
+with the release bars for the release 1.0 configuration
+(`signoff/ackgen.toml`), the ECO's (`signoff/ackgen_eco.toml`) and the 1 GHz
+grade's (`signoff/ackgen_1g.toml`), every project check passed on the ECO's
+and the grade's layouts in the same run, and both hand-offs were read back.
+There is no `signoff/pending` or `tb/pending` in the project: no item is
+open at sign-off. The release 1.0 RTL, bench, SRAM models, constraints,
+design file and the ECO's patches are locked, and the grade runs release
+1.1's bench unchanged.
 
 What is still open or weak:
 
 * The grade's monitor check passes only at the lower placement density, by
-  45 mW/mm2, and that layout has not been through one whole `make signoff`
-  with the other two levels.
+  45 mW/mm2.
 * The grade's setup slack sits on a floor. The repair aims 30 ps above the
   period, and the Vt recovery then takes SLVT cells back until the worst path
   through each would fall below +50 ps on the flow's extraction, so many
@@ -160,7 +151,7 @@ What is still open or weak:
   header reads.
 * The 800 MHz monitor check passes by 16 mW/mm2. Hold at FF is +10.6 ps at
   800 MHz, which leaves little for a top level whose flat timing adds 4 to
-  6 ps; the grade keeps +21.7 ps.
+  6 ps; the grade keeps +17.3 ps.
 * The SRAM GDS is a LEF abstract, because the kit ships none, so the GDS
   holds black boxes for the twelve macros, and the SRAM timing and power
   views are typical only, so paths through them, the power and the IR figures
