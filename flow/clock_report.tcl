@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] spares_used.tcl]
 
 set ::clock_tree_built 1
 set stage [expr {[info exists ::env(CLOCK_STAGE)] ? $::env(CLOCK_STAGE) : "final"}]
@@ -40,13 +41,41 @@ foreach inst [[ord::get_db_block] getInsts] {
         dict set sinks [get_full_name [get_pins [$inst getName]/CLK]] gate
     }
 }
+set used [read_spares_used]
 foreach pin [get_pins [all_registers -clock clk -clock_pins]] {
     set name [get_full_name $pin]
-    if {[regexp {^spare_\d+_\d+_\w+/} $name]} {
+    if {[regexp {^(spare_\d+_\d+_\w+)/} $name -> inst] && ![dict exists $used $inst]} {
         dict set sinks $name spare
     } elseif {![dict exists $sinks $name]} {
         dict set sinks $name register
     }
+}
+
+# Used spares
+# A used spare flop is a register sink. Each listed flop must be one, and each listed name a cell of the layout.
+if {[dict size $used]} {
+    set flops 0
+    set sinks_found 0
+    set unknown 0
+    foreach name [dict keys $used] {
+        set inst [[ord::get_db_block] findInst $name]
+        if {$inst eq "NULL"} {
+            incr unknown
+            puts "clock: used spare $name is not in the layout"
+            continue
+        }
+        set clock_pin [[$inst getMaster] findMTerm CLK]
+        if {$clock_pin eq "NULL"} {
+            continue
+        }
+        incr flops
+        if {[dict exists $sinks $name/CLK]} {
+            incr sinks_found
+        } else {
+            puts "clock: used spare flop $name is not a sink of clk"
+        }
+    }
+    puts "clock: used_spares [dict size $used] flops $flops sinks $sinks_found unknown $unknown"
 }
 
 # Latency at each corner

@@ -1,4 +1,5 @@
 # Spare cells of the final layout, as the chip's metal-only changes need them
+source [file join [file dirname [info script]] spares_used.tcl]
 
 read_db $::env(BUILD_DIR)/final.odb
 set block [ord::get_db_block]
@@ -17,17 +18,39 @@ foreach inst [$block getInsts] {
     }
 }
 
+# Used spares
+# A layout that uses some of its spares lists the use of each cell in a sixth column, spare or the function
+# that the change gave it. Without a used-spare list the grade's five columns stay as they were.
+set used [read_spares_used]
+set with_use [expr {[info exists ::env(SPARES_USED)] && $::env(SPARES_USED) ne ""}]
+set unknown [lmap name [dict keys $used] {expr {[$block findInst $name] eq "NULL" ? $name : [continue]}}]
+if {[llength $unknown]} {
+    puts "handoff: FAIL [llength $unknown] used spares are not in the layout, first [lindex $unknown 0]"
+    exit 1
+}
+
 set channel [open $list_file w]
-puts $channel "name\tcell\tx_um\ty_um\torientation"
+if {$with_use} {
+    puts $channel "name\tcell\tx_um\ty_um\torientation\tuse"
+} else {
+    puts $channel "name\tcell\tx_um\ty_um\torientation"
+}
 foreach entry [lsort -dictionary -index 0 $spares] {
     lassign $entry name inst
     lassign [$inst getLocation] x y
-    puts $channel [format "%s\t%s\t%.3f\t%.3f\t%s" $name [[$inst getMaster] getName] \
+    set line [format "%s\t%s\t%.3f\t%.3f\t%s" $name [[$inst getMaster] getName] \
         [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] [dict get $def_orient [$inst getOrient]]]
+    if {$with_use} {
+        append line \t[expr {[dict exists $used $name] ? [dict get $used $name] : "spare"}]
+    }
+    puts $channel $line
 }
 close $channel
 
-if {[llength $spares]} {
+if {[dict size $used]} {
+    puts "handoff: [llength $spares] spare cells in [dict size $groups] groups listed in [file tail $list_file],\
+        [dict size $used] of them used"
+} elseif {[llength $spares]} {
     puts "handoff: [llength $spares] spare cells in [dict size $groups] groups listed in [file tail $list_file]"
 } else {
     puts "handoff: no spare cells, [file tail $list_file] holds its header alone"

@@ -1,4 +1,5 @@
 # Placed design and flow settings against the floorplan and scan targets
+source [file join [file dirname [info script]] .. flow spares_used.tcl]
 
 set design $::env(CHECK_DESIGN)
 if {[file extension $design] eq ".odb"} {
@@ -56,6 +57,14 @@ proc box_of {rect} {
 
 proc is_spare {inst} {
     regexp {^spare_\d+_\d+_\w+$} [$inst getName]
+}
+
+# Spares that a metal-only change uses, read once by the first item that needs them
+proc used_spares {} {
+    if {![info exists ::used_spares]} {
+        set ::used_spares [read_spares_used]
+    }
+    return $::used_spares
 }
 
 proc show {name problems} {
@@ -315,7 +324,17 @@ item spares {
             }
         }
     }
-    puts "  spares: $spares spare cells in [dict size $groups] groups"
+    set used [used_spares]
+    foreach name [dict keys $used] {
+        if {[$block findInst $name] eq "NULL"} {
+            lappend problems "$name is listed as used but is not in the layout"
+        }
+    }
+    set line "  spares: $spares spare cells in [dict size $groups] groups"
+    if {[dict size $used]} {
+        append line ", [dict size $used] listed as used"
+    }
+    puts $line
     show spares $problems
     judge spares [expr {[llength $problems] == 0}] [llength $problems] 0
 }
@@ -456,14 +475,20 @@ item macros {
 }
 
 # Scan chains
+# A used spare flop is a scan flop like any other, so it must be on a chain.
 item scan {
     set scan_flops {}
     set spare_flops 0
+    set used [used_spares]
+    set used_flops {}
     foreach inst [$block getInsts] {
         if {![string match SDF* [[$inst getMaster] getName]]} {
             continue
         }
-        if {[is_spare $inst]} {
+        if {[dict exists $used [$inst getName]]} {
+            dict set scan_flops [$inst getName] 1
+            lappend used_flops [$inst getName]
+        } elseif {[is_spare $inst]} {
             incr spare_flops
         } else {
             dict set scan_flops [string map {\\ {}} [$inst getName]] 1
@@ -476,6 +501,7 @@ item scan {
 
     set problems {}
     set lengths {}
+    set chained {}
     set channel [open $::env(CHECK_SCAN_ORDER)]
     gets $channel
     while {[gets $channel line] >= 0} {
@@ -484,11 +510,17 @@ item scan {
         }
         lassign [split $line \t] chain position name clock
         dict incr lengths $chain
+        dict set chained $name 1
         if {![dict exists $scan_flops $name]} {
             lappend problems "$name is not a scan flop of the design"
         }
     }
     close $channel
+    foreach name $used_flops {
+        if {![dict exists $chained $name]} {
+            lappend problems "used spare flop $name is on no chain"
+        }
+    }
 
     set total [tcl::mathop::+ 0 {*}[dict values $lengths]]
     if {$total != [dict size $scan_flops]} {
@@ -500,7 +532,11 @@ item scan {
     set shortest [tcl::mathfunc::min {*}[dict values $lengths]]
     set longest [tcl::mathfunc::max {*}[dict values $lengths]]
     set spread [expr {100.0 * ($longest - $shortest) / $shortest}]
-    puts "  scan: [dict size $lengths] chains of $shortest to $longest flops, $spare_flops spare flops off the chains"
+    set line "  scan: [dict size $lengths] chains of $shortest to $longest flops, $spare_flops spare flops off the chains"
+    if {[llength $used_flops]} {
+        append line ", [llength $used_flops] used spare flops among the scan flops"
+    }
+    puts $line
     show scan $problems
     judge scan [expr {[llength $problems] == 0 && $spread <= 5.0}] [format "%.1f%%" $spread] "5%"
 }

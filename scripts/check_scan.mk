@@ -13,7 +13,7 @@ check-scan: $(SCAN_NETLIST) $(SCAN_ORDER)
 	@test -n "$(SCAN_SIMULATE)" || { echo "check-scan: SCAN_SIMULATE is not set"; exit 1; }
 	python3 scripts/check_scan.py --netlist $(SCAN_NETLIST) --order $(SCAN_ORDER) \
 	  --simulate "$(SCAN_SIMULATE)" --cells $(SCAN_CELL_MODELS) --work $(SCAN_WORK)/design \
-	  $(addprefix --model ,$(SCAN_MACRO_MODELS))
+	  $(addprefix --model ,$(SCAN_MACRO_MODELS)) $(if $(SPARES_USED),--spares-used $(SPARES_USED))
 
 check-scan-cases:
 	@test -n "$(SCAN_SIMULATE)" || { echo "check-scan-cases: SCAN_SIMULATE is not set"; exit 1; }

@@ -9,6 +9,9 @@ import subprocess
 import sys
 from pathlib import Path
 
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+from spares_used import SparesUsedError, read_spares_used  # noqa: E402
+
 CHAIN_COUNT = 16
 BALANCE_LIMIT = 1.05
 FIRST_STAGE = "*first_stage*"
@@ -339,12 +342,26 @@ def is_spare(name):
     return bool(SPARE.fullmatch(name))
 
 
-def check_structure(netlist, order):
+def spares_used(netlist, path):
+    """Listed spare cells of the netlist, or ScanError where the list cannot be read or names another cell."""
+    try:
+        used = read_spares_used(path)
+    except SparesUsedError as error:
+        raise ScanError(str(error)) from error
+    strangers = sorted(name for name in used if name not in netlist.cells)
+    if strangers:
+        raise ScanError(f"{len(strangers)} listed used spares are not spare cells of the netlist, "
+                        f"first {strangers[0]}")
+    return set(used)
+
+
+def check_structure(netlist, order, used=frozenset()):
     errors = []
-    # Spare flops have D, SI and SE tied low and stay off the chains
+    # Spare flops have D, SI and SE tied low and stay off the chains, but a used one is a scan flop like any other
     all_flops = sorted(name for name, cell in netlist.cells.items() if cell_kind(cell) == "scan")
-    spare_flops = [name for name in all_flops if is_spare(name)]
-    scan_flops = [name for name in all_flops if not is_spare(name)]
+    spare_flops = [name for name in all_flops if is_spare(name) and name not in used]
+    used_flops = [name for name in all_flops if name in used]
+    scan_flops = [name for name in all_flops if not is_spare(name) or name in used]
     plain = sorted(name for name, cell in netlist.cells.items() if cell_kind(cell) == "plain")
     for name in plain[:5]:
         errors.append(f"{name} ({netlist.cells[name]}) is not a scan flop")
@@ -355,7 +372,7 @@ def check_structure(netlist, order):
         if port is None or inversions % 2:
             errors.append(f"{name}: clock does not trace to a port without inversion")
         clock_of[name] = port
-        if is_spare(name):
+        if name in spare_flops:
             continue
         enable, inversions = trace_back(netlist, netlist.pins[name].get("SE"), False)
         if enable != "scan_en" or inversions % 2:
@@ -406,7 +423,7 @@ def check_structure(netlist, order):
             if name in on_chain:
                 errors.append(f"chain {chain}: {name} is already on chain {on_chain[name]}")
                 break
-            if is_spare(name):
+            if is_spare(name) and name not in used:
                 errors.append(f"chain {chain}: spare flop {name} {where}")
             on_chain[name] = chain
             flops.append((name, clock_of[name]))
@@ -426,8 +443,11 @@ def check_structure(netlist, order):
             else:
                 errors.append(f"chain {chain}: {len(flops)} flops in the netlist, {len(order.get(chain, []))} in the order file")
 
-    for name in scan_flops:
+    for name in used_flops:
         if name not in on_chain:
+            errors.append(f"used spare flop {name} is on no chain")
+    for name in scan_flops:
+        if name not in on_chain and name not in used:
             errors.append(f"{name} is on no chain")
             break
     shortest = min(lengths)
@@ -438,6 +458,8 @@ def check_structure(netlist, order):
     summary = (f"{len(scan_flops)} scan flops in {CHAIN_COUNT} chains of {shortest} to {longest}, "
                f"{lockups} lockup latches, {len(first_stages)} synchronizer first stages, "
                f"{sum(name not in on_chain for name in spare_flops)} of {len(spare_flops)} spare flops off the chains")
+    if used:
+        summary += f", {sum(name in on_chain for name in used_flops)} of {len(used_flops)} used spare flops on them"
     return errors, summary, clock_of
 
 
@@ -566,13 +588,14 @@ def run_flush(netlist_path, netlist, order, clock_ports, simulate, cell_dir, mod
 
 # Main
 
-def run_checks(netlist_path, order_path, arguments, work):
+def run_checks(netlist_path, order_path, used_path, arguments, work):
     """Each check's result as (passed, messages)."""
     results = {}
     try:
         netlist = Netlist(netlist_path, arguments.top)
         order = read_order(order_path)
-        errors, summary, clock_of = check_structure(netlist, order)
+        used = spares_used(netlist, used_path)
+        errors, summary, clock_of = check_structure(netlist, order, used)
     except ScanError as error:
         results["structure"] = (False, [str(error)])
         if arguments.simulate:
@@ -596,8 +619,10 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--netlist")
     parser.add_argument("--order")
+    parser.add_argument("--spares-used", help="list of the spare cells that a metal-only change uses")
     parser.add_argument("--case", action="append", default=[],
-                        help="folder with netlist.v, scan_order.txt and expected_failures")
+                        help="folder with netlist.v, scan_order.txt, expected_failures and, if any spare is "
+                             "used, spares_used.txt")
     parser.add_argument("--top")
     parser.add_argument("--simulate", help="command that runs FILE_LIST TOP and exits 0 on success")
     parser.add_argument("--cells", default=os.path.join(os.environ.get("FLOW_HOME", ""),
@@ -611,8 +636,8 @@ def main():
     passed_count = 0
     failed_count = 0
     if arguments.netlist:
-        for name, (passed, messages) in run_checks(arguments.netlist, arguments.order, arguments,
-                                                   Path(arguments.work)).items():
+        for name, (passed, messages) in run_checks(arguments.netlist, arguments.order, arguments.spares_used,
+                                                   arguments, Path(arguments.work)).items():
             for message in messages:
                 print(f"scan {name}: {message}")
             print(f"scan {name}: {'pass' if passed else 'FAIL'}")
@@ -627,8 +652,9 @@ def main():
             if line.strip():
                 check_name, _, text = line.partition(":")
                 expected[check_name.strip()] = text.strip()
-        results = run_checks(case / "netlist.v", case / "scan_order.txt", arguments,
-                             Path(arguments.work) / case.name)
+        used_path = case / "spares_used.txt"
+        results = run_checks(case / "netlist.v", case / "scan_order.txt", used_path if used_path.exists() else None,
+                             arguments, Path(arguments.work) / case.name)
         for name, (passed, messages) in results.items():
             if name in expected:
                 matched = not passed and any(expected[name] in message for message in messages)

@@ -29,29 +29,37 @@ AFTER_LABEL ?= $(AFTER)
 IR_COMPARE ?= build/ir_compare
 IR_SCALE_MV ?=
 
+# Spare cells that a metal-only change uses, as its list names them (name and function, tab-separated). Empty
+# for a layout whose spares are all unused. The scan, Vt, clock, floorplan and hand-off checks judge a listed
+# spare as logic and the others as spares.
+SPARES_USED ?=
+spares_used_option = $(if $(1),--spares-used $(1))
+
 .PHONY: checks check-floorplan check-clock check-vt check-reset check-sram-power ir-maps check-cases
+.PHONY: base-fingerprint check-base-fingerprint
 .PHONY: hot-spots-cells hot-spots check-monitor-ring ir-compare
 checks: check-floorplan check-clock check-vt check-reset check-sram-power check-monitor-ring
 
-# floorplan_check <design> <bumps> <scan order> <flow scripts>
-floorplan_check = CHECK_DESIGN=$(1) CHECK_BUMPS=$(2) CHECK_SCAN_ORDER=$(3) CHECK_FLOW_FILES="$(4)" \
+# floorplan_check <design> <bumps> <scan order> <flow scripts> [used spares]
+floorplan_check = CHECK_DESIGN=$(1) CHECK_BUMPS=$(2) CHECK_SCAN_ORDER=$(3) CHECK_FLOW_FILES="$(4)" SPARES_USED=$(5) \
     $(LAYOUT) scripts/check_floorplan.tcl
 
 # A run that prints no check line at all could not read its inputs.
 check-floorplan:
 	@mkdir -p $(CHECK_WORK)
-	@$(call floorplan_check,$(FLOORPLAN_DESIGN),$(FLOORPLAN_BUMPS),$(FLOORPLAN_SCAN_ORDER),$(FLOORPLAN_FLOW_FILES)) \
+	@$(call floorplan_check,$(FLOORPLAN_DESIGN),$(FLOORPLAN_BUMPS),$(FLOORPLAN_SCAN_ORDER),$(FLOORPLAN_FLOW_FILES),$(strip \
+	    $(SPARES_USED))) \
 	    > $(CHECK_WORK)/floorplan.log 2>&1; status=$$?; \
 	grep -E "^(check |  )" $(CHECK_WORK)/floorplan.log || echo "check floorplan: FAIL cannot run, see $(CHECK_WORK)/floorplan.log"; \
 	exit $$status
 
 check-clock:
 	@mkdir -p $(CHECK_WORK)
-	@CLOCK_STAGE=$(CLOCK_STAGE) $(LAYOUT) flow/clock_report.tcl > $(CHECK_WORK)/clock.log 2>&1; \
-	python3 scripts/check_clock.py $(CHECK_WORK)/clock.log --status $$?
+	@CLOCK_STAGE=$(CLOCK_STAGE) SPARES_USED=$(SPARES_USED) $(LAYOUT) flow/clock_report.tcl > $(CHECK_WORK)/clock.log 2>&1; \
+	python3 scripts/check_clock.py $(CHECK_WORK)/clock.log --status $$? $(call spares_used_option,$(SPARES_USED))
 
 check-vt:
-	@python3 scripts/check_vt.py $(FINAL_NETLIST)
+	@python3 scripts/check_vt.py $(FINAL_NETLIST) $(call spares_used_option,$(SPARES_USED))
 
 # reset_check <name> <work folder> <design files>
 define reset_check
@@ -108,6 +116,18 @@ ir-compare:
 	@$(call ir_maps,$(AFTER),$(IR_COMPARE),$(IR_DEF),$(FLOORPLAN_BUMPS)) --before $(BEFORE) \
 	    --label "$(AFTER_LABEL)" --before-label "$(BEFORE_LABEL)" $(if $(IR_SCALE_MV),--scale-mv $(IR_SCALE_MV))
 
+# Base layers of the 1 GHz grade under its metal-only ECO
+# The fingerprint holds the cells, places, orientations and connections of release 1.2's routed layout, and
+# the grade's database that make rebuilds must match it before the ECO starts from it. Routes are left out.
+BASE_FINGERPRINT := eco/mig_req/base.fingerprint
+BASE_DEF := build/$(TOP)_1g/final.def
+
+base-fingerprint:
+	python3 scripts/base_fingerprint.py $(BASE_DEF) --output $(BASE_FINGERPRINT)
+
+check-base-fingerprint:
+	@python3 scripts/base_fingerprint.py $(BASE_DEF) --check $(BASE_FINGERPRINT)
+
 # Bad inputs
 # A case names the checks that must fail and those that must pass. A case that names none must exit 0.
 # expect <case> <command> <failing checks> <passing checks>
@@ -144,18 +164,53 @@ HANDOFF_SCAN_CASE = $(call handoff_scan,$(HANDOFF_CASE)/scan/netlist.v,$(HANDOFF
 HANDOFF_PINS_CASE = $(call handoff_pins,$(HANDOFF_CASE)/pins,handoff_case,$(HANDOFF_CASE)/pins/layout.def)
 HANDOFF_SPARES_CASE = $(call handoff_spares,$(HANDOFF_CASE)/spares/spares.txt,$(HANDOFF_CASE)/spares/layout.def)
 FLOORPLAN_SPARES_CASE_RUN = CHECK_ITEMS=spares $(call floorplan_check,$(CASES)/floorplan/spares/design.def,,,)
+USED_FLOORPLAN_CASE := $(CASES)/floorplan/spares_used
+used_floorplan_case_run = CHECK_ITEMS="spares scan" $(call floorplan_check,$(USED_FLOORPLAN_CASE)/design.def,,$(strip \
+    $(USED_FLOORPLAN_CASE)/$(1)),,$(USED_FLOORPLAN_CASE)/$(2))
+CLOCK_USED_LIST := $(CASES)/clock/spares_used.txt
+HANDOFF_SCAN_USED = $(call handoff_scan,$(HANDOFF_CASE)/scan/$(1).v,$(HANDOFF_CASE)/scan/$(2).txt,handoff_case,$(strip \
+    $(HANDOFF_CASE)/scan/$(3)))
+USED_SPARES_CASE := $(HANDOFF_CASE)/spares_used
+used_spares_case_run = $(call handoff_spares,$(USED_SPARES_CASE)/$(1),$(USED_SPARES_CASE)/layout.def,$(strip \
+    $(USED_SPARES_CASE)/$(2)))
+
+# The moved and rewired layouts are the small DEF with one cell's x changed and one pin taken to another
+# net, made by sed in the case folder. The rerouted one changes a wire alone and must pass. A sed that
+# matches nothing leaves no check line, so its case fails.
+FINGERPRINT_CASE := $(CASES)/fingerprint
+fingerprint_case_run = sed $(1) $(FINGERPRINT_CASE)/layout.def > $(CASE_WORK)/fingerprint_$(2).def && \
+    ! cmp -s $(FINGERPRINT_CASE)/layout.def $(CASE_WORK)/fingerprint_$(2).def && \
+    python3 scripts/base_fingerprint.py $(CASE_WORK)/fingerprint_$(2).def --check $(FINGERPRINT_CASE)/layout.fingerprint
+FINGERPRINT_MOVED := '/u_logic._013_ /s/PLACED ( 7020 3240 )/PLACED ( 7074 3240 )/'
+FINGERPRINT_REWIRED := 's/( u_logic._012_ B )/( u_logic._012_ A )/'
+FINGERPRINT_REROUTED := 's/( 6210 2259 ) ( 7128 \* )/( 6210 2313 ) ( 7128 * )/'
+FINGERPRINT_TRUNCATED := '/^END PINS/,$$d'
 
 check-cases:
 	$(call expect,floorplan-bad,$(FLOORPLAN_CASE_RUN),keepout bumps utilization aspect pins macros scan layers)
 	$(call expect,floorplan-spares,$(FLOORPLAN_SPARES_CASE_RUN),spares)
+	$(call expect,floorplan-spares-used,$(call used_floorplan_case_run,scan_order.txt,spares_used.txt),,spares scan)
+	$(call expect,floorplan-spares-used-unlisted,$(call used_floorplan_case_run,unlisted_order.txt,spares_used.txt),$(strip \
+	    scan),spares)
+	$(call expect,floorplan-spares-used-unknown,$(call used_floorplan_case_run,scan_order.txt,unknown_used.txt),spares)
 	$(call expect,clock-skew,python3 scripts/check_clock.py $(CASES)/clock/skew.log,clock-skew,clock-insertion)
 	$(call expect,clock-missing,python3 scripts/check_clock.py $(CASES)/clock/missing.log,clock-skew clock-insertion)
 	$(call expect,clock-good,python3 scripts/check_clock.py $(CASES)/clock/good.log,,clock-skew clock-insertion)
 	$(call expect,clock-spare-late,python3 scripts/check_clock.py $(CASES)/clock/spare_late.log,clock-skew clock-insertion)
 	$(call expect,clock-spare-left-out,python3 scripts/check_clock.py $(CASES)/clock/spare_left_out.log,clock-skew clock-insertion)
+	$(call expect,clock-used-good,python3 scripts/check_clock.py $(CASES)/clock/used_good.log $(strip \
+	    $(call spares_used_option,$(CLOCK_USED_LIST))),,clock-skew clock-insertion)
+	$(call expect,clock-used-unclocked,python3 scripts/check_clock.py $(CASES)/clock/used_unclocked.log $(strip \
+	    $(call spares_used_option,$(CLOCK_USED_LIST))),clock-skew clock-insertion)
+	$(call expect,clock-used-not-reported,python3 scripts/check_clock.py $(CASES)/clock/good.log $(strip \
+	    $(call spares_used_option,$(CLOCK_USED_LIST))),clock-skew clock-insertion)
 	$(call expect,vt-heavy,python3 scripts/check_vt.py $(CASES)/vt/heavy.v,vt)
 	$(call expect,vt-spares-heavy,python3 scripts/check_vt.py $(CASES)/vt/spares_heavy.v,vt)
 	$(call expect,vt-good,python3 scripts/check_vt.py $(CASES)/vt/good.v,,vt)
+	$(call expect,vt-used,python3 scripts/check_vt.py $(CASES)/vt/spares_used.v $(strip \
+	    --spares-used $(CASES)/vt/spares_used.txt),,vt)
+	$(call expect,vt-used-unknown,python3 scripts/check_vt.py $(CASES)/vt/spares_used.v $(strip \
+	    --spares-used $(CASES)/vt/spares_used_unknown.txt),vt)
 	$(call expect,reset-unknown,$(RESET_CASE_RUN),reset-case)
 	$(call expect,sram-power-low,python3 scripts/check_sram_power.py $(CASES)/sram_power/low.tsv,sram-power)
 	$(call expect,sram-power-missing,python3 scripts/check_sram_power.py $(CASES)/sram_power/missing.tsv,sram-power)
@@ -176,8 +231,23 @@ check-cases:
 	    $(HANDOFF_CASE)/scan/good_order.txt),handoff_case),,handoff-scan)
 	$(call expect,handoff-scan-stray,$(call handoff_scan,$(HANDOFF_CASE)/scan/stray_flop.v,$(strip \
 	    $(HANDOFF_CASE)/scan/good_order.txt),handoff_case),handoff-scan)
+	$(call expect,handoff-scan-used,$(call HANDOFF_SCAN_USED,used_spare,used_order,spares_used.txt),,handoff-scan)
+	$(call expect,handoff-scan-used-off-chain,$(call HANDOFF_SCAN_USED,spares,good_order,spares_used.txt),handoff-scan)
+	$(call expect,handoff-scan-unlisted-on-chain,$(call HANDOFF_SCAN_USED,used_spare,used_order,),handoff-scan)
+	$(call expect,handoff-scan-used-unknown,$(call HANDOFF_SCAN_USED,used_spare,used_order,$(strip \
+	    spares_used_unknown.txt)),handoff-scan)
 	$(call expect,handoff-timing-optimistic,$(call handoff_compare,$(HANDOFF_CASE)/timing),handoff-timing)
 	$(call expect,handoff-timing-missing,$(call handoff_compare,$(HANDOFF_CASE)/scan),handoff-timing)
 	$(call expect,handoff-pins-mismatch,$(HANDOFF_PINS_CASE),handoff-pins)
 	$(call expect,handoff-spares-broken,$(HANDOFF_SPARES_CASE),handoff-spares)
+	$(call expect,handoff-spares-used,$(call used_spares_case_run,spares.txt,used.txt),,handoff-spares)
+	$(call expect,handoff-spares-used-tied,$(call used_spares_case_run,tied_spares.txt,tied_used.txt),handoff-spares)
+	$(call expect,handoff-spares-used-unknown,$(call used_spares_case_run,spares.txt,unknown_used.txt),handoff-spares)
+	$(call expect,handoff-spares-used-no-column,$(call used_spares_case_run,five_column.txt,used.txt),handoff-spares)
 	$(call expect,handoff-views-missing,$(call handoff_views,$(HANDOFF_CASE)/pins,handoff_case,$(HANDOFF_CASE)/pins/layout.def),handoff-files handoff-gds)
+	$(call expect,fingerprint-good,python3 scripts/base_fingerprint.py $(FINGERPRINT_CASE)/layout.def $(strip \
+	    --check $(FINGERPRINT_CASE)/layout.fingerprint),,base-fingerprint)
+	$(call expect,fingerprint-moved,$(call fingerprint_case_run,$(FINGERPRINT_MOVED),moved),base-fingerprint)
+	$(call expect,fingerprint-rewired,$(call fingerprint_case_run,$(FINGERPRINT_REWIRED),rewired),base-fingerprint)
+	$(call expect,fingerprint-rerouted,$(call fingerprint_case_run,$(FINGERPRINT_REROUTED),rerouted),,base-fingerprint)
+	$(call expect,fingerprint-truncated,$(call fingerprint_case_run,$(FINGERPRINT_TRUNCATED),truncated),base-fingerprint)

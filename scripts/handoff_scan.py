@@ -6,7 +6,8 @@ import sys
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
-from check_scan import Netlist, ScanError, cell_kind, is_spare, read_order, scan_successors, trace_back  # noqa: E402
+from check_scan import (Netlist, ScanError, cell_kind, is_spare, read_order, scan_successors, spares_used,  # noqa: E402
+                        trace_back)
 
 
 def trace_chain(netlist, chain):
@@ -42,9 +43,10 @@ def trace_chain(netlist, chain):
             raise ScanError(f"chain {chain}: {name} has no output connected")
 
 
-def check(netlist_path, order_path, top):
+def check(netlist_path, order_path, top, used_path=None):
     netlist = Netlist(netlist_path, top)
     order = read_order(order_path)
+    used = spares_used(netlist, used_path)
     chains = len(netlist.port_bits.get("scan_in", []))
     if not chains or chains != len(netlist.port_bits.get("scan_out", [])):
         raise ScanError(f"netlist has {chains} scan_in and {len(netlist.port_bits.get('scan_out', []))} scan_out bits")
@@ -89,19 +91,25 @@ def check(netlist_path, order_path, top):
         print(f"  chain {chain}: {len(flops)} flops in the netlist, {len(listed)} in the order file"
               f"{', ' + joins if joins else ''}, {'inverting' if inversions % 2 else 'not inverting'}")
 
-    # Spare flops stay off the chains and are counted apart
+    # Spare flops stay off the chains and are counted apart. A used one is on a chain like any scan flop.
     all_flops = [name for name, cell in netlist.cells.items() if cell_kind(cell) == "scan"]
-    spare_flops = [name for name in all_flops if is_spare(name)]
-    scan_flops = [name for name in all_flops if not is_spare(name)]
-    missing = [name for name in scan_flops if name not in on_chain]
+    spare_flops = [name for name in all_flops if is_spare(name) and name not in used]
+    scan_flops = [name for name in all_flops if not is_spare(name) or name in used]
+    used_flops = sorted(name for name in all_flops if name in used)
+    missing = [name for name in scan_flops if name not in on_chain and name not in used]
     if missing:
         problems.append(f"{len(missing)} scan flops are on no chain, first {missing[0]}")
+    used_missing = [name for name in used_flops if name not in on_chain]
+    if used_missing:
+        problems.append(f"{len(used_missing)} used spare flops are on no chain, first {used_missing[0]}")
     chained_spares = sorted(name for name in spare_flops if name in on_chain)
     if chained_spares:
         problems.append(f"{len(chained_spares)} spare flops are on a chain, first {chained_spares[0]}")
     summary = (f"{chains} chains of {min(lengths)} to {max(lengths)} flops, {sum(lengths)} of {len(scan_flops)} "
                f"scan flops, {latches} lockup latch{'' if latches == 1 else 'es'}, "
                f"{len(spare_flops) - len(chained_spares)} of {len(spare_flops)} spare flops off the chains")
+    if used:
+        summary += f", {len(used_flops) - len(used_missing)} of {len(used_flops)} used spare flops on them"
     return problems, summary
 
 
@@ -110,9 +118,10 @@ def main():
     parser.add_argument("netlist")
     parser.add_argument("order")
     parser.add_argument("--top", default="ackgen")
+    parser.add_argument("--spares-used", help="list of the spare cells that a metal-only change uses")
     args = parser.parse_args()
     try:
-        problems, summary = check(args.netlist, args.order, args.top)
+        problems, summary = check(args.netlist, args.order, args.top, args.spares_used)
     except (ScanError, OSError, ValueError, IndexError) as error:
         print(f"check handoff-scan: FAIL cannot run, {error}")
         return 1

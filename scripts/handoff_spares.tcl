@@ -1,4 +1,6 @@
 # Spare cell list of the hand-off read back against the final layout
+source [file join [file dirname [info script]] .. flow spares_used.tcl]
+
 foreach lef $::env(LEF_FILES) {
     read_lef $lef
 }
@@ -7,12 +9,18 @@ set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set def_orient {R0 N R90 W R180 S R270 E MY FN MX FS MYR90 FE MXR90 FW}
 set problems {}
+set used [read_spares_used]
 
 # Listed cells against the layout
+# The list of a layout with used spares has a sixth column, the use of each cell: spare or its function.
 set channel [open $::env(HANDOFF_SPARES)]
 set header [gets $channel]
-if {$header ne "name\tcell\tx_um\ty_um\torientation"} {
-    error "$::env(HANDOFF_SPARES) does not begin with the header 'name cell x_um y_um orientation'"
+set columns [llength [split $header \t]]
+if {$header ni [list "name\tcell\tx_um\ty_um\torientation" "name\tcell\tx_um\ty_um\torientation\tuse"]} {
+    error "$::env(HANDOFF_SPARES) does not begin with the header 'name cell x_um y_um orientation' or that and 'use'"
+}
+if {$columns == 5 && [dict size $used]} {
+    lappend problems "the list has no use column, and [dict size $used] spare cells are used"
 }
 set listed [dict create]
 while {[gets $channel line] >= 0} {
@@ -20,12 +28,18 @@ while {[gets $channel line] >= 0} {
         continue
     }
     set fields [split $line \t]
-    if {[llength $fields] != 5} {
+    if {[llength $fields] != $columns} {
         lappend problems "unreadable line '$line'"
         continue
     }
-    lassign $fields name cell x y orient
+    lassign $fields name cell x y orient use
     dict set listed $name 1
+    if {$columns == 6} {
+        set wanted [expr {[dict exists $used $name] ? [dict get $used $name] : "spare"}]
+        if {$use ne $wanted} {
+            lappend problems "$name is listed for use '$use', the used-spare list gives '$wanted'"
+        }
+    }
     set inst [$block findInst $name]
     if {$inst eq "NULL"} {
         lappend problems "$name is listed but is not in the layout"
@@ -46,6 +60,11 @@ while {[gets $channel line] >= 0} {
 close $channel
 
 # Spares of the layout
+foreach name [dict keys $used] {
+    if {[$block findInst $name] eq "NULL"} {
+        lappend problems "$name is a used spare but is not in the layout"
+    }
+}
 set spares {}
 set groups {}
 foreach inst [$block getInsts] {
@@ -58,8 +77,8 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Port that a clock pin reaches through buffers, with the number of buffers on the way
-proc clock_source {iterm} {
+# Port that a clock pin reaches through buffers, and clock gates where asked, with the number of cells on the way
+proc clock_source {iterm {through_gates 0}} {
     set depth 0
     while {$depth < 64} {
         set net [$iterm getNet]
@@ -77,21 +96,34 @@ proc clock_source {iterm} {
                 set driver [$other getInst]
             }
         }
-        if {$driver eq "" || ![regexp {^(BUF|CKINV|INV)} [[$driver getMaster] getName]]} {
+        if {$driver eq ""} {
             return {}
         }
-        set iterm [$driver findITerm A]
+        set master [[$driver getMaster] getName]
+        if {$through_gates && [string match ICG* $master]} {
+            set iterm [$driver findITerm CLK]
+        } elseif {[regexp {^(BUF|CKINV|INV)} $master]} {
+            set iterm [$driver findITerm A]
+        } else {
+            return {}
+        }
         incr depth
     }
     return {}
 }
 
 # Connections
-# Inputs on a tie-low cell, outputs open but for the tie cell's own, and each flop's clock on a net of the
-# clk tree below its root.
+# An unused spare has its inputs on a tie-low cell, its outputs open but for the tie cell's own, and a flop's
+# clock on a net of the clk tree below its root. A used spare is logic: at least one input off the tie, an
+# output that drives a pin, and a flop's clock from the clk tree, through a clock gate where the change moved it.
 set flops 0
+set wired 0
 foreach inst $spares {
     set name [$inst getName]
+    set is_used [dict exists $used $name]
+    set inputs 0
+    set tied_inputs 0
+    set loads 0
     foreach iterm [$inst getITerms] {
         set mterm [$iterm getMTerm]
         if {[$mterm getSigType] in {POWER GROUND}} {
@@ -101,7 +133,7 @@ foreach inst $spares {
         set net [$iterm getNet]
         if {[$mterm getSigType] eq "CLOCK"} {
             incr flops
-            lassign [clock_source $iterm] port depth
+            lassign [clock_source $iterm $is_used] port depth
             if {$port ne "clk" || $depth == 0} {
                 lappend problems "$pin is not on a net of the clk tree"
             }
@@ -114,13 +146,16 @@ foreach inst $spares {
                     }
                 }
             }
-            if {!$tied} {
+            incr inputs
+            incr tied_inputs $tied
+            if {!$tied && !$is_used} {
                 lappend problems "$pin is not tied low"
             }
+        } elseif {$net eq "NULL"} {
+            continue
+        } elseif {$is_used} {
+            incr loads [expr {[llength [$net getITerms]] + [llength [$net getBTerms]] - 1}]
         } elseif {[[$inst getMaster] getType] eq "CORE_TIELOW"} {
-            if {$net eq "NULL"} {
-                continue
-            }
             foreach other [$net getITerms] {
                 if {$other ne $iterm && ![regexp {^spare_\d+_\d+_\w+$} [[$other getInst] getName]]} {
                     lappend problems "$pin ties [[$other getInst] getName], which is not a spare cell"
@@ -129,9 +164,18 @@ foreach inst $spares {
             if {[llength [$net getBTerms]]} {
                 lappend problems "$pin ties a port"
             }
-        } elseif {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+        } elseif {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
             lappend problems "$pin is not open, it drives [$net getName]"
         }
+    }
+    if {$is_used} {
+        if {$inputs && $tied_inputs == $inputs} {
+            lappend problems "$name is used, but every input is still tied low"
+        }
+        if {!$loads} {
+            lappend problems "$name is used, but its output drives no pin"
+        }
+        incr wired
     }
 }
 
@@ -148,6 +192,10 @@ if {[llength $problems]} {
 }
 if {![llength $spares]} {
     puts "check handoff-spares: PASS no spare cells, in the list or in the layout"
+} elseif {$wired} {
+    puts "check handoff-spares: PASS [llength $spares] spare cells in [dict size $groups] groups placed as listed,\
+        $wired used and wired as logic, the others with inputs tied low and outputs open,\
+        $flops flops clocked from the clk tree"
 } else {
     puts "check handoff-spares: PASS [llength $spares] spare cells in [dict size $groups] groups placed as listed,\
         inputs tied low, outputs open, $flops flops clocked from the clk tree"
