@@ -177,7 +177,7 @@ handoff: $(BUILD)/final.gds
 	grep -v "^set_driving_cell" $(FUNC_SDC) > $(HANDOFF)/$(TOP).sdc
 	CORNERS=slow $(LAYOUT) flow/handoff.tcl > $(LOGS)/handoff_slow.log 2>&1
 	CORNERS=fast $(LAYOUT) flow/handoff.tcl > $(LOGS)/handoff_fast.log 2>&1
-	SPARE_LIST=$(HANDOFF)/spares.txt $(LAYOUT) flow/spare_list.tcl > $(LOGS)/handoff_spares.log 2>&1
+	SPARE_LIST=$(HANDOFF)/spares.txt SPARES_USED=$(SPARES_USED) $(LAYOUT) flow/spare_list.tcl > $(LOGS)/handoff_spares.log 2>&1
 	grep -h "^handoff:" $(LOGS)/handoff_slow.log $(LOGS)/handoff_fast.log $(LOGS)/handoff_spares.log
 	@for net in VDD VSS; do \
 	    for map in $${net}_before $$net $${net}_difference; do \
@@ -214,8 +214,8 @@ handoff_pins = HANDOFF_VIEWS=$(1) HANDOFF_TOP=$(2) HANDOFF_DEF=$(3) $(LAYOUT) sc
 handoff_session = HANDOFF_VIEWS=$(1) HANDOFF_TOP=$(2) HANDOFF_WORK=$(3) HANDOFF_VIEW=$(4) HANDOFF_CORNER=$(5) \
     HANDOFF_SDC=scripts/handoff_wrapper.sdc $(LAYOUT) scripts/handoff_timing.tcl
 handoff_compare = python3 scripts/handoff_compare.py $(1) --limit $(HANDOFF_OPTIMISM_PS)
-# handoff_scan <netlist> <scan order> <top>
-handoff_scan = python3 scripts/handoff_scan.py $(1) $(2) --top $(3)
+# handoff_scan <netlist> <scan order> <top> [used spares]
+handoff_scan = python3 scripts/handoff_scan.py $(1) $(2) --top $(3) $(if $(4),--spares-used $(4))
 
 handoff-views:
 	@$(call handoff_views,$(HANDOFF),$(TOP),$(BUILD)/final.def)
@@ -256,14 +256,14 @@ handoff-sdc:
 	else echo "check handoff-sdc: FAIL $$failed of $(words $(HANDOFF_SDCS)) SDC files"; exit 1; fi
 
 handoff-scan:
-	@$(call handoff_scan,$(HANDOFF)/$(TOP).v,$(HANDOFF)/scan_order.txt,$(TOP))
+	@$(call handoff_scan,$(HANDOFF)/$(TOP).v,$(HANDOFF)/scan_order.txt,$(TOP),$(SPARES_USED))
 
 # Spare-cell list against the final layout, with their ties, open outputs and clocks
-# handoff_spares <spare list> <final DEF>
-handoff_spares = HANDOFF_SPARES=$(1) HANDOFF_DEF=$(2) $(LAYOUT) scripts/handoff_spares.tcl
+# handoff_spares <spare list> <final DEF> [used spares]
+handoff_spares = HANDOFF_SPARES=$(1) HANDOFF_DEF=$(2) SPARES_USED=$(3) $(LAYOUT) scripts/handoff_spares.tcl
 handoff-spares:
 	@mkdir -p $(HANDOFF_WORK)
-	@$(call handoff_spares,$(HANDOFF)/spares.txt,$(BUILD)/final.def) > $(HANDOFF_WORK)/spares.log 2>&1; status=$$?; \
+	@$(call handoff_spares,$(HANDOFF)/spares.txt,$(BUILD)/final.def,$(SPARES_USED)) > $(HANDOFF_WORK)/spares.log 2>&1; status=$$?; \
 	grep "^  " $(HANDOFF_WORK)/spares.log; \
 	grep "^check handoff-spares:" $(HANDOFF_WORK)/spares.log || \
 	    { echo "check handoff-spares: FAIL cannot run, see $(HANDOFF_WORK)/spares.log"; status=1; }; \
@@ -319,15 +319,18 @@ layout-1g-plain:
 
 # The grade's two layouts share the patched sources, so those are made once before them.
 signoff:
-	$(MAKE) GRADE= eco-sources
+	$(MAKE) GRADE= eco-sources mig-sources
 	$(MAKE) -j4 $(LAYOUTS)
+	$(MAKE) GRADE=1g mig-gds mig-synth
 	$(MAKE) GRADE= level-signoff
 	$(MAKE) GRADE= eco-signoff
 	$(MAKE) GRADE=1g level-signoff
-	cat build/signoff/$(TOP).status $(ECO_SIGNOFF_OUT).status build/signoff/$(TOP)_1g.status
+	$(MAKE) GRADE=1g mig-signoff
+	cat build/signoff/$(TOP).status $(ECO_SIGNOFF_OUT).status build/signoff/$(TOP)_1g.status $(MIG_SIGNOFF_OUT).status
 	grep -qx "signoff exit 0" build/signoff/$(TOP).status
 	grep -qx "signoff exit 0" $(ECO_SIGNOFF_OUT).status
 	grep -qx "signoff exit 0" build/signoff/$(TOP)_1g.status
+	grep -qx "signoff exit 0" $(MIG_SIGNOFF_OUT).status
 
 # One grade's sign-off, its IR maps before and after the hot-spot straps and its project checks. The release's
 # hand-off views come from the ECO's database, the grade's from its own.
@@ -427,6 +430,122 @@ eco-checks-layout:
 eco-checks-start:
 	$(MAKE) check-floorplan FLOORPLAN_DESIGN=$(RELEASE_BUILD)/global.odb CHECK_ITEMS="keepout utilization aspect layers" \
 	    CHECK_WORK=$(ECO_BUILD)/checks/start
+
+# Metal-only ECO of the 1 GHz grade, release 1.3
+# Its RTL, bench and model are release 1.1's with the patches in eco/mig_req/ applied after eco/'s, in a copy of
+# their own; its layout is the grade's routed database edited in metal alone.
+MIG_BUILD := build/$(TOP)_1g_eco
+MIG_SOURCES := $(MIG_BUILD)/src
+MIG_RTL := $(addprefix $(MIG_SOURCES)/,$(RELEASE_RTL))
+MIG_PATCHES := $(sort $(wildcard eco/mig_req/*.patch))
+MIG_BENCH_EXTEND := --extend "+test=ring" "+credit +mig" --extend "+test=reset_core" "+mig" --extend "+test=reset_ring" "+mig"
+INPUTS_mig_sources := $(INPUTS_eco_sources) $(MIG_PATCHES)
+$(ECO_STAMPS)/mig_sources.sum: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(INPUTS_mig_sources) > $@.$$$$; \
+	if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; fi
+
+.PHONY: mig-sources
+mig-sources: $(MIG_SOURCES)/design.json
+
+$(MIG_SOURCES)/design.json: $(ECO_STAMPS)/mig_sources.sum
+	rm -rf $(MIG_SOURCES) && mkdir -p $(MIG_SOURCES)
+	cp -r rtl tb sim model $(MIG_SOURCES)/
+	for patch in $(ECO_PATCHES) $(MIG_PATCHES); do patch --quiet --no-backup-if-mismatch -p1 -d $(MIG_SOURCES) < $$patch || exit 1; done
+	python3 scripts/eco_design.py design.json $(MIG_SOURCES) $(MIG_BENCH_EXTEND) --clock clk 1.0 \
+	    --sdc constraints/func_1g.sdc > $@.new
+	mv $@.new $@
+
+# files.synth of the ECO: the patched RTL synthesized at the grade's period, for equivalence with its layout
+INPUTS_mig_synth := $(MIG_SOURCES)/design.json $(MIG_RTL) constraints/func_1g.sdc tools/synth.tcl tools/tools.mk
+$(ECO_STAMPS)/mig_synth.sum: $(MIG_SOURCES)/design.json
+$(ECO_STAMPS)/mig_synth.sum: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(INPUTS_mig_synth) > $@.$$$$; \
+	if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; fi
+
+.PHONY: mig-synth
+mig-synth: $(MIG_BUILD)/synth.v
+$(MIG_BUILD)/synth.v: RTL = $(MIG_RTL)
+$(MIG_BUILD)/synth.v: FUNC_SDC = constraints/func_1g.sdc
+$(MIG_BUILD)/synth.v: $(ECO_STAMPS)/mig_synth.sum
+	$(call synthesize,$@,$(MIG_BUILD)/synth_stages,$(MIG_BUILD)/logs/synth.log,$(MIG_BUILD)/synth_cells.rpt)
+	grep -E "FLOW-040|^worst slack" $(MIG_BUILD)/logs/synth.log
+	tail -1 $(MIG_BUILD)/synth_cells.rpt
+
+# The ECO's layout: the grade's routed database with spare cells wired in metal alone
+# Its scripts time it with the grade's constraints whatever GRADE is.
+GRADE_BUILD := build/$(TOP)_1g
+MIG_SDC := constraints/func_1g.sdc
+INPUTS_mig_layout := $(GRADE_BUILD)/final.odb $(GRADE_BUILD)/final.def $(GRADE_BUILD)/final.v $(GRADE_BUILD)/scan_order.txt \
+    $(GRADE_BUILD)/eco.spef flow/metal_eco_slack.tcl flow/metal_eco_nets.py flow/functional_eco_nets.py flow/metal_eco.tcl flow/metal_route.tcl flow/metal_eco_splice.py \
+    flow/metal_final.tcl flow/reports.tcl flow/setup.tcl tools/tools.mk $(PNR_HOOKS) $(MIG_SDC)
+$(ECO_STAMPS)/mig_layout.sum: $(GRADE_BUILD)/final.odb
+$(ECO_STAMPS)/mig_layout.sum: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(INPUTS_mig_layout) > $@.$$$$; \
+	if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; fi
+
+.PHONY: mig-eco mig-gds
+mig-eco: $(MIG_BUILD)/final.odb
+mig-gds: $(MIG_BUILD)/final.gds
+
+# Nets are found and the spares chosen from the grade's netlist and layout; the edit is made on its database;
+# the changed nets are routed in a scratch session that holds every other wire and spliced back into the DEF.
+$(MIG_BUILD)/final.odb: $(ECO_STAMPS)/mig_layout.sum
+	mkdir -p $(MIG_BUILD)/logs
+	BUILD_DIR=$(MIG_BUILD) SDC=$(MIG_SDC) ECO_START=$(GRADE_BUILD)/final.odb ECO_SPEF=$(GRADE_BUILD)/eco.spef \
+	    ECO_SLACK=$(MIG_BUILD)/start_slack.tsv $(LAYOUT) flow/metal_eco_slack.tcl > $(MIG_BUILD)/logs/slack.log 2>&1
+	grep "^slack:" $(MIG_BUILD)/logs/slack.log
+	python3 flow/metal_eco_nets.py $(GRADE_BUILD)/final.v --def $(GRADE_BUILD)/final.def \
+	    --scan-order $(GRADE_BUILD)/scan_order.txt --liberty $(SLOW_LIBS) --output $(MIG_BUILD)/edits.tcl \
+	    --used $(MIG_BUILD)/spares_used.txt --slack $(MIG_BUILD)/start_slack.tsv > $(MIG_BUILD)/logs/nets.log
+	cat $(MIG_BUILD)/logs/nets.log
+	mv $(MIG_BUILD)/edits_scan_order.txt $(MIG_BUILD)/scan_order.txt
+	BUILD_DIR=$(MIG_BUILD) SDC=$(MIG_SDC) ECO_START=$(GRADE_BUILD)/final.odb ECO_EDITS=$(MIG_BUILD)/edits.tcl \
+	    ECO_USED=$(MIG_BUILD)/spares_used.txt $(LAYOUT) flow/metal_eco.tcl > $(MIG_BUILD)/logs/edit.log 2>&1
+	grep "^eco:" $(MIG_BUILD)/logs/edit.log
+	BUILD_DIR=$(MIG_BUILD) SDC=$(MIG_SDC) $(LAYOUT) flow/metal_route.tcl > $(MIG_BUILD)/logs/route.log 2>&1
+	grep "^route:" $(MIG_BUILD)/logs/route.log
+	python3 flow/metal_eco_splice.py $(MIG_BUILD)/edited.def $(MIG_BUILD)/routed_scratch.def \
+	    $(MIG_BUILD)/changed_nets.txt --output $(MIG_BUILD)/spliced.def
+	BUILD_DIR=$(MIG_BUILD) SDC=$(MIG_SDC) ECO_USED=$(MIG_BUILD)/spares_used.txt $(LAYOUT) flow/metal_final.tcl \
+	    > $(MIG_BUILD)/logs/final.log 2>&1
+	grep -E "^eco:|^worst slack|^tns" $(MIG_BUILD)/logs/final.log
+
+$(MIG_BUILD)/final.gds: $(MIG_BUILD)/final.odb flow/merge_gds.py
+	$(PYTHON_EXE) flow/merge_gds.py $(MIG_BUILD)/final.def $@ > $(MIG_BUILD)/logs/gds.log 2>&1
+	tail -1 $(MIG_BUILD)/logs/gds.log
+
+# The ECO's sign-off, its project checks and the hand-off views, all from its layout
+# The base fingerprint is checked first, so that no flow change moves the base under the ECO. Its start of
+# placement is the grade's, so the starting utilization and outline are judged there; the layers that changed
+# come from the start's and the final GDS.
+MIG_SIGNOFF_OUT := build/signoff/$(TOP)_1g_eco
+MIG_CHECKS := GRADE=1g BUILD=$(MIG_BUILD) SIGNOFF_RUN=$(MIG_SIGNOFF_OUT) RESET_RTL="$(MIG_RTL)" \
+    HOT_SPOTS_RUN=$(MIG_SIGNOFF_OUT) SPARES_USED=$(MIG_BUILD)/spares_used.txt
+# Interconnect and via layers that a metal-only change may touch: M2 to M7 and V1 to V6, drawn
+MIG_LAYERS := 20/0 30/0 40/0 50/0 60/0 70/0 21/0 25/0 35/0 45/0 55/0 65/0
+.PHONY: mig-signoff mig-checks mig-checks-layout mig-checks-start mig-layers
+mig-signoff: $(MIG_BUILD)/final.gds $(MIG_BUILD)/synth.v
+	$(MAKE) check-base-fingerprint
+	signoff run signoff/$(TOP)_1g_eco.toml $(SIGNOFF_FLAGS) --out $(MIG_SIGNOFF_OUT); \
+	    echo "signoff exit $$?" > $(MIG_SIGNOFF_OUT).status
+	$(MAKE) ir-maps $(MIG_CHECKS) IR_MAPS=$(MIG_BUILD)/ir_maps/eco
+	$(MAKE) ir-compare $(MIG_CHECKS) BEFORE=build/signoff/$(TOP)_1g_plain AFTER=$(MIG_SIGNOFF_OUT) \
+	    IR_COMPARE=$(MIG_BUILD)/ir_maps/compare BEFORE_LABEL="plain grid" AFTER_LABEL="reinforced grid, release 1.3"
+	$(MAKE) hot-spots $(MIG_CHECKS)
+	$(MAKE) -k mig-checks handoff handoff-check $(MIG_CHECKS)
+
+mig-checks: mig-checks-layout mig-checks-start mig-layers
+mig-checks-layout:
+	$(MAKE) -k checks check-scan FLOORPLAN_DESIGN=$(MIG_BUILD)/final.odb CHECK_ITEMS="keepout bumps pins macros scan spares"
+mig-checks-start:
+	$(MAKE) check-floorplan FLOORPLAN_DESIGN=$(GRADE_BUILD)/global.odb CHECK_ITEMS="keepout utilization aspect layers" \
+	    CHECK_WORK=$(MIG_BUILD)/checks/start SPARES_USED=
+mig-layers: $(MIG_BUILD)/final.gds
+	$(PYTHON_EXE) scripts/gds_layers.py $(GRADE_BUILD)/final.gds $(MIG_BUILD)/final.gds --top $(TOP) \
+	    --allow $(MIG_LAYERS) --report $(MIG_BUILD)/layers.tsv
 
 clean:
 	rm -rf $(BUILD)

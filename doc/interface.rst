@@ -89,8 +89,8 @@ Bytes 0 to 11 are the BTH and bytes 12 to 15 the AETH.
 Bits      Field          Bytes    Value
 ========= ============== ======== ====================================================
 7:0       OpCode         0        ``0x11``, RC Acknowledge
-15:8      SE, M, PadCnt, 1        ``0x00`` (SE 0, MigReq 0, PadCnt 0, TVer 0)
-          TVer
+15:8      SE, M, PadCnt, 1        ``0x00`` (SE 0, MigReq 0, PadCnt 0, TVer 0), or
+          TVer                    ``0x40`` (MigReq 1) with CONTROL bit 3 set
 31:16     P_Key          2, 3     the P_KEY register, most significant byte in byte 2
 39:32     FECN, BECN,    4        ``0x00``
           Resv6
@@ -226,9 +226,10 @@ reset value.
 ======= ============ ====== ============== =================================================
 Address Name         Access Reset          Fields
 ======= ============ ====== ============== =================================================
-0x00    ID           RO     ``0x41434B02`` block identifier
+0x00    ID           RO     ``0x41434B03`` block identifier (``0x41434B02`` in releases 1.1
+                                           and 1.2)
 0x01    CONTROL      RW     ``0x00000001`` bit 0 enable, bit 1 start BIST (reads 0),
-                                           bit 2 credit_invalid
+                                           bit 2 credit_invalid, bit 3 mig_req (release 1.3)
 0x02    COALESCE     RW     8              bits 3:0 coalescing limit
 0x03    AGE          RW     4              bits 2:0 age limit
 0x04    SWEEP_WAIT   RW     64             bits 7:0 cycles a sweep step may wait
@@ -253,7 +254,15 @@ With CONTROL bit 2 (``credit_invalid``) set, every ACK header (syndrome class
 for an invalid credit count, in place of the decision's credits, and its CRC
 is computed over that value. RNR NAK and NAK headers are unchanged. The QP
 state keeps the decisions' credits, so once the bit is cleared, later ACK
-headers carry them again. Every write to CONTROL writes bits 0 and 2 together.
+headers carry them again. Every write to CONTROL writes bits 0, 2 and 3
+together, and a read returns all three.
+
+With CONTROL bit 3 (``mig_req``) set, every header (ACK, RNR NAK and NAK)
+carries MigReq 1, which is header bit 14, so byte 1 reads ``0x40``, and its
+CRC is computed over that byte. Setting MigReq changes the CRC by a constant:
+bits 159:128 are those of the header with MigReq 0, XOR ``0xCAFB7B7D``. With
+the bit clear, headers are as in release 1.2. The QPs of this chip run without
+alternate paths, so they are in the migrated state, for which MigReq is 1.
 
 The core takes a CONTROL write in one core cycle, the same cycle in which it
 loads the write's answer. A header reads ``credit_invalid`` in the cycle in
@@ -270,6 +279,16 @@ queue) keep the old setting. Seen at the header port, this means:
   answered the write, and none after the response has left the ring node
   if ``hdr_ready`` stayed high in between,
 * every header's CRC is computed over the credit field that it carries.
+
+A header reads ``mig_req`` one cycle later, in the last build stage (H4), and
+MigReq and its share of the CRC then stay with the header in the header queue
+and the output register. The same four rules hold for ``mig_req`` and every
+header, ACK, RNR NAK and NAK alike: no header that leaves before the ring node
+takes the CONTROL write carries the new setting, once one header carries it
+every later header does until the next CONTROL write, at most five headers
+with the old setting leave after the core has answered the write, and a header
+offered on the link keeps its whole word, MigReq and CRC included, until it is
+taken.
 
 Reading CTX_LOAD returns 0 with no error. A write to a read-only register is
 ignored and answered without error. A context load goes ahead whatever CONTROL
@@ -379,7 +398,7 @@ overwritten by the init pass anyway.
 
 A ring reset alone (``ring_rst_n``) empties the ring node and holds
 ``ring_in_ready`` and ``ring_out_valid`` low. The core keeps running, with its
-registers, ``credit_invalid`` included. A request that has already crossed to
+registers, ``credit_invalid`` and ``mig_req`` included. A request that has already crossed to
 the core is either carried out whole or not at all, and its response is lost.
 
 Test
@@ -389,6 +408,19 @@ In test mode (``test_mode`` 1) the memories' read data is forced to 0 and no
 memory access is made while ``scan_en`` is 1. There are 16 scan chains from
 ``scan_in[i]`` to ``scan_out[i]``, balanced within 5%. The scan order is
 delivered with the layout.
+
+Changes since release 1.2
+-------------------------
+
+Release 1.3 is the 1 GHz grade of release 1.2 with CONTROL bit 3
+(``mig_req``), made in metal alone on the grade's spare cells. It sets MigReq
+and its share of the CRC in every header, as described under Header word and
+Registers. A core reset clears the bit and a ring reset keeps it, like the
+other CONTROL bits. A CONTROL write that a core reset catches unanswered is
+answered with ``error`` 1 and leaves the reset value, and a BIST start is a
+CONTROL write, so it writes bits 0, 2 and 3. The ID register reads
+``0x41434B03``. Ports, pins, timing at the ports and everything else are as in
+release 1.2, and the 800 MHz release keeps the function of release 1.1.
 
 Changes since release 1.0
 -------------------------

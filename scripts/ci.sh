@@ -28,6 +28,9 @@ step eco-model python3 -m pytest -q build/ackgen_eco/src/model
 step eco-signoff-function signoff run signoff/ackgen_eco.toml --only lock,design,bench,mutants --out build/ci-signoff-eco
 step grade-signoff-function signoff run signoff/ackgen_1g.toml --only lock,design --out build/ci-signoff-1g
 step grade-flow make --no-print-directory GRADE=1g CI_BUILD=build/ci_1g ci-flow
+step mig-sources make --no-print-directory mig-sources
+step mig-model python3 -m pytest -q build/ackgen_1g_eco/src/model
+step mig-signoff-function signoff run signoff/ackgen_1g_eco.toml --only lock,design,bench --out build/ci-signoff-mig
 
 [ -n "$failed_steps" ] && echo "failed steps:$failed_steps"
 echo "$passed passed, $failed failed"
