@@ -558,3 +558,67 @@ Review of the 1 GHz grade plan
        get no SLVT of their own.
      - the grade's closure record: the table of endpoints under +250 ps at
        release 1.0 with their slack at 1 GHz, and the SLVT share
+
+Review of the metal-only ECO plan on the 1 GHz grade
+----------------------------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 9 30 23
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 20
+     - CRC inversions between the output register and the pins miss the
+       port budget. Only two groups lie on that path, with 8 XOR-capable
+       cells of the 23 needed, and an XOR2 80 um from its pin takes about
+       106 ps against 90.5 ps of register-to-pin slack.
+     - serious
+     - The inversions go on the finished CRC in H4, or on one input of a
+       gate of its XOR tree that reaches that bit alone, ahead of the queue
+       and the output register. MigReq travels with its header in spare
+       flops. Each inversion is kept only where the start's slack at SS
+       leaves at least 110 ps after an estimate of the gate and the wire.
+     - sign-off port slack and setup at SS on the ECO, the ECO record's
+       timing of the new paths
+   * - 21
+     - A load mux with an inverter on the ``hdr_ready`` path breaks the
+       setup goal. The path has about +53 ps against a goal of +47.3 ps.
+     - serious
+     - The queue and output registers use plain clock leaves, so no flop
+       can move to a gated clock. Each new flop's mux taps its select once,
+       from a buffer or inverter of size 4 or more with the most slack, and
+       makes the complement with an inverter of its own group, which delays
+       only the new flop's path. Two earlier layouts that tapped both
+       polarities from the nearest copies left +12.2 ps on an existing queue
+       path (behind an OR3) and +19.2 ps on the worst output register path
+       on the flow's extraction, where the start has +50.2 ps.
+     - sign-off setup at SS and the ECO's setup goal, the ECO record's
+       timing before and after
+   * - 22
+     - The flop count was two where the structure needs six.
+     - minor
+     - Six flops: ``mig_req`` beside the CONTROL registers, four queue flops
+       and the output flop around the header region, each joined to a chain.
+     - the ECO record's table of cells against groups, ``make check-scan``
+       and the flush on the ECO layout
+   * - 23
+     - Two figures were misquoted (324 logic gates and 36 tie cells, not 360
+       gates, and +52.7 ps as the flow's extraction of ``hdr_ready``).
+     - minor
+     - Both corrected in the plan of cells against groups.
+     - the hand-off's spare-cell list
+   * - 24
+     - The project's own spare and scan checks would fail on the ECO layout,
+       since they expect every spare input tied, every output open and every
+       spare flop off the chains.
+     - minor
+     - The checks take the used spares from the ECO's list, judge them as
+       logic (wired, on a chain) and the rest as spares. Each was seen to
+       fail on a bad input: a listed spare still tied, a listed flop off the
+       chains, an unlisted spare flop on a chain, a name that is no spare.
+     - ``make check-cases`` and ``make check-scan-cases``, and the spare,
+       scan and hand-off checks on the ECO layout

@@ -1200,6 +1200,108 @@ name and report them apart, and the hand-off carries a list of them (name,
 cell, place), which ``make handoff-check`` reads back against the final
 database.
 
+Metal-only ECO on the 1 GHz grade
+---------------------------------
+
+Release 1.3 adds CONTROL bit 3 (``mig_req``) to the grade, which sets the BTH
+MigReq bit in every header. It is made in metal alone on the grade's release
+1.2 database with its spare cells, so no cell is added, removed, moved or
+resized, fill stays, and the grade's base layers are exactly as released. The
+level is ``ackgen_1g_eco``, built in build/ackgen_1g_eco.
+
+Logic
+~~~~~
+
+Setting MigReq changes the header's CRC by a constant, because the CRC is
+linear in the message: 23 of its 32 bits invert (mask ``0xCAFB7B7D``). The RTL
+(eco/mig_req/rtl.patch, applied after release 1.1's patches) takes
+``mig_req`` in H4, XORs the mask into the finished CRC there, and carries the
+bit with its header: ``queue_mig[0..3]`` beside the queue entries and
+``out_mig`` beside the output register, each loading with its stage. Nothing
+is added between the output register and the pins, where the port budget has
+about 90 ps left.
+
+In the layout each CRC bit takes its inversion on a net that every path into
+its queue entries and output register passes, or on one input of a gate of
+its XOR tree that reaches that bit alone. An inversion is an XOR2, or an AOI22
+with a NOR2 or an OAI22 with a NAND2, which make an XOR from one polarity of
+each input, or an AO22, AOI22 or OAI22 alone where an inverter already gives
+both polarities of the CRC net. ``flow/metal_eco_nets.py`` chooses, bit by bit
+from the most constrained, the nearest group whose cells fit, within 60 um
+and, for a net that a full adder or a delay cell drives, 28 um. It takes the
+start's slack at SS from ``flow/metal_eco_slack.tcl`` and keeps only choices
+that leave the data path at least 110 ps after an estimate of what the gate
+and the wire add, and that ``mig_req`` reaches in time.
+
+``mig_req`` reaches the inversions through a tree of spare buffers: the
+buffer beside the register drives up to four group buffers, and each of those
+drives its own group and up to four more, so no load is more than three
+buffers from the register. Groups that need the complement make it with their
+own inverter. A first version with one buffer for all 23 inversions had a
+slew of 420 ps at its far end, against the kit's limit of 320 ps.
+
+The register holds the complement of ``mig_req``, so that its QN output gives
+the bit itself: D is ``write ? ~data[3] : ~(mig_req & reset_n)`` from an AO22
+and a NAND2, with the CONTROL write select, ``request_data[3]``'s QN and the
+core reset taken from nets of ``cfg_credit_invalid``'s logic. The queue and
+output flops also hold complements. Each queue flop loads through an AOI22 (or
+OAI22) on its entry's write enable, tapped once from a strong driver with the
+most slack, and an own inverter for the complement. The output flop loads
+through an AO22 on ``out_load`` and an AOI22 on the queue-pop select, which
+passes a buffer for hold at FF. Its QN drives the existing port buffer of
+``hdr_data[14]``, which was on a tie cell. The queue read select is three
+AO22s on the read pointer. The ID's bit 0 and the read-back of bit 3 each
+replace the inverter that drove the answer register's D pin with an OAI22
+whose B inputs both take that inverter's input, which adds a term to the
+answer without a new stage.
+
+Spare cells used
+~~~~~~~~~~~~~~~~
+
+The edit uses 77 of the 396 spare cells in 14 of the 36 groups, and leaves
+319: all six flops of the plan, 33 cells for the 23 inversions, nine buffers
+and seven inverters for ``mig_req``, eight cells for the queue entries, seven
+for the output register and its read select, and six for CONTROL bit 3, its
+read-back and the ID. The header region's four grid points lie inside the
+keep-out, so the groups around it serve it. Every choice and its reason is in
+the ECO's log and list (build/ackgen_1g_eco/spares_used.txt, carried into the
+hand-off's spare-cell list with a ``use`` column).
+
+Routing
+~~~~~~~
+
+``flow/metal_eco.tcl`` makes the netlist edit on the grade's routed database
+and removes the wires of the nets whose pins changed (150). The detailed
+router moves the neighbours of the nets that it routes whatever their wire
+type, so ``flow/metal_route.tcl`` routes those nets in a scratch session read
+from the DEF in which every other net's wiring is turned into special wiring,
+and ``flow/metal_eco_splice.py`` splices their routes into the edited DEF.
+Every other net keeps its wires exactly. ``flow/metal_final.tcl`` checks
+wiring and antennas, extracts, times the new paths and writes the views. An
+antenna would be mended by routing, because a diode would be a new cell.
+
+Scan
+~~~~
+
+Each used flop joins a chain ahead of a flop of its own clock leaf, by moving
+its SI and SE and the next flop's SI. Where the next flop is on another
+branch, a spare buffer would delay the new shift path for hold at FF. The
+chains stay within 5% and the scan order is written again.
+
+Start and sign-off
+~~~~~~~~~~~~~~~~~~
+
+The ECO starts from the grade's routed database as ``make`` rebuilds it.
+``make check-base-fingerprint`` compares that start's cells, places,
+orientations and connections with release 1.2's through the committed
+fingerprint eco/mig_req/base.fingerprint, so that no flow change moves the
+base under the ECO. ``signoff/ackgen_1g_eco.toml`` holds ports, pins, pin
+order, outline, base layers and the clock tree to that start and sets goals of
+no added, removed, moved or resized cell, no more rerouted nets than nets
+whose pins changed, setup at SS of at least +47.3 ps and hold at FF of at least
++15 ps. ``make mig-layers`` compares the start's and the final GDS layer by
+layer and fails on any change outside M2 to M7 and V1 to V6.
+
 Models
 ------
 

@@ -667,6 +667,9 @@ def main():
     plan.pin(out_next, "B2", "eco_out_mig_held")
     plan.pin(out_flop, "D", "eco_out_mig_next")
 
+    # Groups' own drivers of mig_req and its complement
+    local = {}
+
     # Queue entries, each loading with its entry's write enable
     plan.comment("MigReq of the queue entries")
     queue_nets = []
@@ -674,17 +677,22 @@ def main():
         # Each entry's register and load mux go to the group nearest its write enable's two polarities, which lie
         # on the hdr_ready path
         target = plan.at(plan.nearest(f"queue_push_{entry}", "positive", centre, header))
-        label = f"register u_header.queue_mig[{entry}] (complement)"
+        label = f"register u_header.queue_mig[{entry}]"
         best = min((plan.distance(plan.places[cells["flop"]], target), name) for name, cells in plan.free.items()
                    if "flop" in cells and ("aoi22" in cells or "oai22" in cells)
-                   and ("inverter1" in cells or "inverter0" in cells))
+                   and "inverter1" in cells and "inverter0" in cells)
         entry_group = best[1]
         queue_flop, kind = plan.take(["flop"], target, label, entry_group)
         load, kind = plan.take(["aoi22", "oai22"], places[queue_flop], f"queue_mig[{entry}] load select",
                                entry_group)
-        complement, kind_n = plan.take(["inverter1", "inverter0"], places[queue_flop],
+        complement, kind_n = plan.take(["inverter1"], places[queue_flop],
                                        f"queue_mig[{entry}] load select complement", entry_group)
-        net = f"u_header.queue_mig[{entry}]"
+        mig_n, kind_n = plan.take(["inverter0"], places[queue_flop], "mig_req complement", entry_group)
+        local[entry_group] = {"mig": "eco_mig_req_a", "mig_n": f"eco_mig_req_n_{entry_group}"}
+        plan.drive(mig_n, "Y", local[entry_group]["mig_n"])
+        plan.pin(mig_n, "A", "eco_mig_req_a")
+        # The queue flops hold queue_mig itself, so that their start state matches the RTL's
+        net = f"eco_queue_mig_{entry}_n"
         queue_nets.append(net)
         plan.drive(queue_flop, "QN", net)
         plan.drive(load, "Y", f"eco_queue_mig_{entry}_next")
@@ -692,11 +700,11 @@ def main():
         push_n = f"eco_queue_push_{entry}_n"
         plan.drive(complement, "Y", push_n)
         plan.pin(complement, "A", push)
-        # AOI22: ~(push & mig | ~push & q), OAI22: ~((~push | mig) & (push | q)), both push ? ~mig : ~q
+        # AOI22: ~(push & ~mig | ~push & ~q), OAI22: ~((~push | ~mig) & (push | ~q)), both push ? mig : q
         if kind == "aoi22":
-            pins = (push, "eco_mig_req_a", push_n, net)
+            pins = (push, local[entry_group]["mig_n"], push_n, net)
         else:
-            pins = (push_n, "eco_mig_req_a", push, net)
+            pins = (push_n, local[entry_group]["mig_n"], push, net)
         for pin, source in zip(("A1", "A2", "B1", "B2"), pins):
             plan.pin(load, pin, source)
         plan.pin(queue_flop, "D", f"eco_queue_mig_{entry}_next")
@@ -714,7 +722,7 @@ def main():
                                (queue_nets[first], read[0][1], queue_nets[second], read[0][0])):
             plan.pin(gate, pin, source)
         pairs.append(f"eco_queue_mig_{first}{second}")
-    gate, kind = plan.take(["ao22"], places[out_flop], "queue_mig read select", exclude=crc_groups)
+    gate, kind = plan.take(["aoi22"], places[out_flop], "queue_mig read select", exclude=crc_groups)
     plan.drive(gate, "Y", "eco_queue_mig")
     for pin, source in zip(("A1", "A2", "B1", "B2"), (pairs[0], read[1][1], pairs[1], read[1][0])):
         plan.pin(gate, pin, source)
@@ -739,7 +747,6 @@ def main():
         ("oai22_nand2", ["oai22", "nand2"], True, False, 2),
         ("ao22_inverter", ["ao22", "inverter1"], True, False, 2),
     ]
-    local = {}
     pending = dict(candidates)
     choices = []
     while pending:
