@@ -526,7 +526,7 @@ MIG_CHECKS := GRADE=1g BUILD=$(MIG_BUILD) SIGNOFF_RUN=$(MIG_SIGNOFF_OUT) RESET_R
     HOT_SPOTS_RUN=$(MIG_SIGNOFF_OUT) SPARES_USED=$(MIG_BUILD)/spares_used.txt
 # Interconnect and via layers that a metal-only change may touch: M2 to M7 and V1 to V6, drawn
 MIG_LAYERS := 20/0 30/0 40/0 50/0 60/0 70/0 21/0 25/0 35/0 45/0 55/0 65/0
-.PHONY: mig-signoff mig-checks mig-checks-layout mig-checks-start mig-layers
+.PHONY: mig-signoff mig-checks mig-checks-layout mig-checks-start mig-layers mig-picture
 mig-signoff: $(MIG_BUILD)/final.gds $(MIG_BUILD)/synth.v
 	$(MAKE) check-base-fingerprint
 	signoff run signoff/$(TOP)_1g_eco.toml $(SIGNOFF_FLAGS) --out $(MIG_SIGNOFF_OUT); \
@@ -543,6 +543,10 @@ mig-checks-layout:
 mig-checks-start:
 	$(MAKE) check-floorplan FLOORPLAN_DESIGN=$(GRADE_BUILD)/global.odb CHECK_ITEMS="keepout utilization aspect layers" \
 	    CHECK_WORK=$(MIG_BUILD)/checks/start SPARES_USED=
+mig-picture: $(MIG_BUILD)/final.odb
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(MIG_BUILD)/final.def PICTURE=$(MIG_BUILD)/final.png \
+	    openroad -exit -no_splash flow/picture.tcl > $(MIG_BUILD)/logs/final_picture.log 2>&1
+
 mig-layers: $(MIG_BUILD)/final.gds
 	$(PYTHON_EXE) scripts/gds_layers.py $(GRADE_BUILD)/final.gds $(MIG_BUILD)/final.gds --top $(TOP) \
 	    --allow $(MIG_LAYERS) --report $(MIG_BUILD)/layers.tsv

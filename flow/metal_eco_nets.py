@@ -346,7 +346,12 @@ class Plan:
             # A tap slows every path through the net, so the copy with the most slack is taken
             slack = self.slack.get("/".join(self.design.driver[net]), (0.0, 0.0))[0] if self.slack else 0.0
             return (self.distance(self.at(net), self.at(near)) + weak - TAP_SLACK_WEIGHT * slack, net)
-        return min(found, key=cost)
+        chosen = min(found, key=cost)
+        support = sorted({self.design.variable(source)[0] for source in self.design.support(chosen)} - {None})
+        print(f"eco: net {chosen} is {label}, {polarity}, driven by {self.design.cells[self.design.driver[chosen][0]][0]}"
+              f" (proved over all {2 ** len(support)} values of its {len(support)} sources; "
+              f"{len(found)} nets of that function in the cone)")
+        return chosen
 
     def pin(self, instance, pin, net):
         self.lines.append(f"eco_pin {{{instance}}} {pin} {{{net}}}")

@@ -35,6 +35,24 @@ ackgen_1g,setup_slack_ns,0.05728
 ackgen_1g,synth_cells,32999
 ackgen_1g,timed_endpoints,30558
 ackgen_1g,wire_length_um,351012
+ackgen_1g_eco,bench_decisions_per_kcycle,1000
+ackgen_1g_eco,bench_headers_per_kcycle,1000
+ackgen_1g_eco,bench_latency_cycles,11
+ackgen_1g_eco,bench_window_end_ns,44842
+ackgen_1g_eco,bench_window_start_ns,41840
+ackgen_1g_eco,cell_area_um2,6204.39
+ackgen_1g_eco,core_area_um2,19147.6
+ackgen_1g_eco,die_area_um2,20379.3
+ackgen_1g_eco,excepted_endpoints,920
+ackgen_1g_eco,exceptions,12
+ackgen_1g_eco,hold_slack_ns,0.017534
+ackgen_1g_eco,max_delays_ns,1
+ackgen_1g_eco,period_ns,1
+ackgen_1g_eco,power_mw,55.895
+ackgen_1g_eco,setup_slack_ns,0.057923
+ackgen_1g_eco,synth_cells,32877
+ackgen_1g_eco,timed_endpoints,30584
+ackgen_1g_eco,wire_length_um,353778
 ackgen_eco,bench_decisions_per_kcycle,1000
 ackgen_eco,bench_headers_per_kcycle,1000
 ackgen_eco,bench_latency_cycles,11
