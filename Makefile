@@ -549,7 +549,7 @@ mig-picture: $(MIG_BUILD)/final.odb
 
 mig-layers: $(MIG_BUILD)/final.gds
 	$(PYTHON_EXE) scripts/gds_layers.py $(GRADE_BUILD)/final.gds $(MIG_BUILD)/final.gds --top $(TOP) \
-	    --allow $(MIG_LAYERS) --report $(MIG_BUILD)/layers.tsv
+	    --allow $(MIG_LAYERS) --report $(MIG_BUILD)/layers.tsv --picture $(MIG_BUILD)/layers.png
 
 clean:
 	rm -rf $(BUILD)

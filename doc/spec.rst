@@ -1243,14 +1243,16 @@ slew of 420 ps at its far end, against the kit's limit of 320 ps.
 The register holds the complement of ``mig_req``, so that its QN output gives
 the bit itself: D is ``write ? ~data[3] : ~(mig_req & reset_n)`` from an AO22
 and a NAND2, with the CONTROL write select, ``request_data[3]``'s QN and the
-core reset taken from nets of ``cfg_credit_invalid``'s logic. The queue and
-output flops also hold complements. Each queue flop loads through an AOI22 (or
-OAI22) on its entry's write enable, tapped once from a strong driver with the
-most slack, and an own inverter for the complement. The output flop loads
+core reset taken from nets of ``cfg_credit_invalid``'s logic. The output flop
+holds a complement too, but each queue flop holds ``queue_mig`` itself, so
+that its unreset start state matches the RTL's and the equivalence checks can
+pair it. It loads through an AOI22 (or OAI22) on its entry's write enable,
+tapped once from a strong driver with the most slack, with inverters of its
+group for the enable's and ``mig_req``'s complements. The output flop loads
 through an AO22 on ``out_load`` and an AOI22 on the queue-pop select, which
 passes a buffer for hold at FF. Its QN drives the existing port buffer of
-``hdr_data[14]``, which was on a tie cell. The queue read select is three
-AO22s on the read pointer. The ID's bit 0 and the read-back of bit 3 each
+``hdr_data[14]``, which was on a tie cell. The queue read select is two
+AO22s and an AOI22 on the read pointer. The ID's bit 0 and the read-back of bit 3 each
 replace the inverter that drove the answer register's D pin with an OAI22
 whose B inputs both take that inverter's input, which adds a term to the
 answer without a new stage.
@@ -1258,10 +1260,10 @@ answer without a new stage.
 Spare cells used
 ~~~~~~~~~~~~~~~~
 
-The edit uses 77 of the 396 spare cells in 14 of the 36 groups, and leaves
-319: all six flops of the plan, 33 cells for the 23 inversions, nine buffers
-and seven inverters for ``mig_req``, eight cells for the queue entries, seven
-for the output register and its read select, and six for CONTROL bit 3, its
+The edit uses 77 of the 396 spare cells in 13 of the 36 groups, and leaves
+319: six flops, 34 cells for the 23 inversions, eight buffers and seven
+inverters for ``mig_req``, twelve cells for the queue entries, nine for the
+output register and its read select, and seven for CONTROL bit 3, its
 read-back and the ID. The header region's four grid points lie inside the
 keep-out, so the groups around it serve it. Every choice and its reason is in
 the ECO's log and list (build/ackgen_1g_eco/spares_used.txt, carried into the

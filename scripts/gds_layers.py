@@ -11,6 +11,27 @@ def layers(layout):
             ((index, layout.get_info(index)) for index in layout.layer_indexes())}
 
 
+# The block's outline and every shape that differs, drawn alone so that a metal change stands out
+def draw(layout, cell, differences, path):
+    import klayout.lay as lay
+    picture = db.Layout()
+    picture.dbu = layout.dbu
+    top = picture.create_cell(cell.name)
+    outline = picture.layer(0, 0)
+    top.shapes(outline).insert(db.Box(cell.bbox()))
+    for key, region in sorted(differences.items()):
+        # Grow thin wires so that they show at the picture's resolution
+        top.shapes(picture.layer(*key)).insert(region.sized(int(0.15 / layout.dbu)))
+    view = lay.LayoutView()
+    view.set_config("background-color", "#000000")
+    view.set_config("grid-visible", "false")
+    view.show_layout(picture, False)
+    view.max_hier()
+    view.add_missing_layers()
+    view.zoom_fit()
+    view.save_image(path, 1400, 1000)
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("start")
@@ -19,6 +40,7 @@ def main():
     parser.add_argument("--allow", nargs="*", default=[], metavar="LAYER/DATATYPE",
                         help="layers that may differ; any other difference fails")
     parser.add_argument("--report", required=True)
+    parser.add_argument("--picture", help="PNG of the outline and the shapes that differ, one colour a layer")
     arguments = parser.parse_args()
 
     start = db.Layout()
@@ -36,6 +58,7 @@ def main():
     final_layers = layers(final)
     rows = []
     changed = []
+    differences = {}
     for key in sorted(set(start_layers) | set(final_layers)):
         regions = []
         for layout, cell, known in ((start, cells[0], start_layers), (final, cells[1], final_layers)):
@@ -50,6 +73,7 @@ def main():
         rows.append((name, regions[0].count(), regions[1].count(), area))
         if not difference.is_empty():
             changed.append(name)
+            differences[key] = difference
 
     unexpected = [name for name in changed if name not in arguments.allow]
     with open(arguments.report, "w") as file:
@@ -59,6 +83,8 @@ def main():
     for name, before, after, area in rows:
         if name in changed:
             print(f"  {name}: {before} -> {after} merged polygons, {area:.3f} um2 differ")
+    if arguments.picture:
+        draw(final, cells[1], differences, arguments.picture)
     verdict = "FAIL" if unexpected else "PASS"
     print(f"check gds-layers: {verdict} {len(changed)} of {len(rows)} layers differ "
           f"({', '.join(changed) or 'none'}){'; not allowed: ' + ', '.join(unexpected) if unexpected else ''}")
