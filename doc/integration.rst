@@ -15,8 +15,9 @@ The ECO kept every port, pin, outline, placed cell and clock buffer of release
 1.0 and added 61 cells. The figures in these notes come from the ECO's whole
 sign-off run on commit 4904936 and from ``make handoff`` and
 ``make handoff-check`` on its database. Release 1.2 adds a 1 GHz grade of
-release 1.1 for the same slot, whose differences are in the last section. The
-README keeps the targets against the latest results.
+release 1.1 for the same slot, and release 1.3 changes that grade in metal
+alone; their differences are in the last two sections. The README keeps the
+targets against the latest results.
 
 Hand-off views
 --------------
@@ -735,3 +736,63 @@ the final layout.
 A spare flop that a change puts to use is clocked already. It stays off the
 chains unless the change also wires its SI and SE into a chain, and the scan
 order must then be written again.
+
+Release 1.3: MigReq on the 1 GHz grade
+---------------------------------------
+
+Release 1.3 is the 1 GHz grade with CONTROL bit 3 (``mig_req``), which sets
+the BTH MigReq bit in every header and its share of the CRC, and the ID
+register reads ``0x41434B03`` (interface specification, section Changes since
+release 1.2). Only the grade has it, as level ``ackgen_1g_eco``. The 800 MHz
+implementation stays at release 1.1, with ID ``0x41434B02`` and no bit 3. A
+chip that needs the bit at 800 MHz can run the grade there, since its hold
+figures do not depend on the period.
+
+The change was made in metal alone on the grade's release 1.2 database. Its
+cells, places, orientations and fill are those of release 1.2, so the base
+layers, M1, M8 and M9 are unchanged. M2 to M7 and the vias V1 to V6 differ,
+along 149 nets that were routed again, and every other net keeps its wires.
+Ports, pins, outline, keep-out, bumps, clock tree and the timing at the ports
+are as in release 1.2.
+
+The change uses 77 spare cells in 13 groups: six flops (``mig_req`` beside
+the CONTROL registers, four beside the header queue and one beside the
+output register) and 71 gates, buffers and inverters. 319 spare cells are
+left, 30 flops among them, in all 36 groups. The hand-off's ``spares.txt``
+gains a sixth column, ``use``, which reads ``spare`` for a cell still free and
+names the function of a used one. A used cell is wired as logic (its inputs off
+the tie net, its output driving pins), and the six used flops are on the scan
+chains. ``make handoff-check`` reads the list back in that form.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure (sign-off, ``--record`` run of commit 5c763ab)
+     - 1 GHz grade, release 1.2
+     - release 1.3
+   * - setup at SS, worst path
+     - +57.3 ps
+     - +57.9 ps
+   * - hold at FF
+     - +17.3 ps
+     - +17.5 ps
+   * - port skew
+     - 13.8 ps
+     - 13.6 ps
+   * - power of the virus run
+     - 55.85 mW
+     - 55.90 mW
+   * - static IR at the run's power
+     - 1.08% VDD, 1.02% VSS
+     - 1.08% VDD, 1.02% VSS
+   * - scan
+     - 16 chains of 439 to 440 flops
+     - 16 chains of 439 to 441 flops; the scan order is new
+   * - cells
+     - 43,955, 396 spare
+     - 43,955, 77 of the spares used
+
+The views of release 1.3 come from the ECO's database: ``make signoff``
+writes them to ``build/ackgen_1g_eco/handoff/`` after the ECO's sign-off run.
+

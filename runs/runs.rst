@@ -38,6 +38,10 @@ record that area.
    "release 1.2 run: release 1.0, ECO and grade sign-off (all PASS with the release bars; grade's monitor check fails)", b878d48, sign-off, +64.4 (grade), 0, +21.7 (grade), 0, 0, "43,935", "6,197.4", 1 GHz speed grade
    "1 GHz grade at placement density 0.55, --record (PASS; every project check passes)", 8eacf34, sign-off, +57.3, 0, +17.3, 0, 0, "43,955", "6,204.4", 1 GHz speed grade
    "release 1.2 run: release 1.0, ECO and grade sign-off (all PASS with the release bars; every project check passes on the ECO's and the grade's layouts)", e9e5ab1, sign-off, +57.3 (grade), 0, +17.3 (grade), 0, 0, "43,955", "6,204.4", 1 GHz speed grade
+   "MigReq ECO, one buffer for the CRC inversions (flow)", before 1a42fce, ECO layout, -17.9 (flow), 0, +11.0 (flow), 0, 0, "43,955", "6,204.4", metal-only ECO
+   "MigReq ECO, whole sign-off (equiv and rtl fail: queue flops unpaired)", before 1a42fce, sign-off, +55.7, 0, +18.0, 0, 0, "43,955", "6,204.4", metal-only ECO
+   "MigReq ECO, queue flops hold queue_mig (equiv, rtl PASS)", before 18d877c, sign-off partial, not run, not run, not run, 0, not run, "43,955", "6,204.4", metal-only ECO
+   "MigReq ECO, --record (PASS; every project check passes)", 5c763ab, sign-off, +57.9, 0, +17.5, 0, 0, "43,955", "6,204.4", metal-only ECO
 
 The first whole sign-off met timing in the functional mode (+222 ps setup,
 +2.2 ps hold) and failed only in shift mode, on a combinational ring port path
