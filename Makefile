@@ -479,7 +479,7 @@ GRADE_BUILD := build/$(TOP)_1g
 MIG_SDC := constraints/func_1g.sdc
 INPUTS_mig_layout := $(GRADE_BUILD)/final.odb $(GRADE_BUILD)/final.def $(GRADE_BUILD)/final.v $(GRADE_BUILD)/scan_order.txt \
     $(GRADE_BUILD)/eco.spef flow/metal_eco_slack.tcl flow/metal_eco_nets.py flow/functional_eco_nets.py flow/metal_eco.tcl flow/metal_route.tcl flow/metal_eco_splice.py \
-    flow/metal_final.tcl flow/reports.tcl flow/setup.tcl tools/tools.mk $(PNR_HOOKS) $(MIG_SDC)
+    flow/metal_final.tcl flow/spares_used.tcl flow/reports.tcl flow/setup.tcl tools/tools.mk $(PNR_HOOKS) $(MIG_SDC)
 $(ECO_STAMPS)/mig_layout.sum: $(GRADE_BUILD)/final.odb
 $(ECO_STAMPS)/mig_layout.sum: FORCE
 	@mkdir -p $(@D)
@@ -503,13 +503,13 @@ $(MIG_BUILD)/final.odb: $(ECO_STAMPS)/mig_layout.sum
 	cat $(MIG_BUILD)/logs/nets.log
 	mv $(MIG_BUILD)/edits_scan_order.txt $(MIG_BUILD)/scan_order.txt
 	BUILD_DIR=$(MIG_BUILD) SDC=$(MIG_SDC) ECO_START=$(GRADE_BUILD)/final.odb ECO_EDITS=$(MIG_BUILD)/edits.tcl \
-	    ECO_USED=$(MIG_BUILD)/spares_used.txt $(LAYOUT) flow/metal_eco.tcl > $(MIG_BUILD)/logs/edit.log 2>&1
+	    SPARES_USED=$(MIG_BUILD)/spares_used.txt $(LAYOUT) flow/metal_eco.tcl > $(MIG_BUILD)/logs/edit.log 2>&1
 	grep "^eco:" $(MIG_BUILD)/logs/edit.log
 	BUILD_DIR=$(MIG_BUILD) SDC=$(MIG_SDC) $(LAYOUT) flow/metal_route.tcl > $(MIG_BUILD)/logs/route.log 2>&1
 	grep "^route:" $(MIG_BUILD)/logs/route.log
 	python3 flow/metal_eco_splice.py $(MIG_BUILD)/edited.def $(MIG_BUILD)/routed_scratch.def \
 	    $(MIG_BUILD)/changed_nets.txt --output $(MIG_BUILD)/spliced.def
-	BUILD_DIR=$(MIG_BUILD) SDC=$(MIG_SDC) ECO_USED=$(MIG_BUILD)/spares_used.txt $(LAYOUT) flow/metal_final.tcl \
+	BUILD_DIR=$(MIG_BUILD) SDC=$(MIG_SDC) SPARES_USED=$(MIG_BUILD)/spares_used.txt $(LAYOUT) flow/metal_final.tcl \
 	    > $(MIG_BUILD)/logs/final.log 2>&1
 	grep -E "^eco:|^worst slack|^tns" $(MIG_BUILD)/logs/final.log
 

@@ -1,5 +1,6 @@
 # Metal-only ECO of the 1 GHz grade: netlist edit on the routed database, spare cells only
 source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] spares_used.tcl]
 
 read_db $::env(ECO_START)
 set block [ord::get_db_block]
@@ -70,13 +71,7 @@ source $::env(ECO_EDITS)
 global_connect
 
 # Spares left unused keep their protection
-set used {}
-set channel [open $::env(ECO_USED)]
-gets $channel
-while {[gets $channel line] >= 0} {
-    lappend used [lindex [split $line \t] 0]
-}
-close $channel
+set used [dict keys [read_spares_used]]
 foreach inst [$block getInsts] {
     if {[regexp {^spare_\d+_\d+_\w+$} [$inst getName]] && [lsearch -exact $used [$inst getName]] < 0} {
         $inst setDoNotTouch 1

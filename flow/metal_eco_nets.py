@@ -393,35 +393,6 @@ def reach(design, start, blocked=()):
     return ends
 
 
-# Where a CRC bit takes its inversion: the last net that every path into the queue and the output register passes
-def crc_node(design, bit):
-    data_ends = {(design.register(f"u_header.queue[{entry}][{bit}]"), "D") for entry in range(4)}
-    data_ends.add((design.register(f"u_header.out_header[{bit}]"), "D"))
-    instance = design.driver[register_pin(design, f"u_header.queue[0][{bit}]", "D")][0]
-    net = dict(design.inputs(instance))["B1"]
-    chain = [net]
-    while design.cells[design.driver[net][0]][0].startswith(SINGLE_INPUT):
-        net = dict(design.inputs(design.driver[net][0]))["A"]
-        chain.append(net)
-    chain.reverse()
-    sources = [register_pin(design, f"u_header.h4_crc_first[{bit}]", "QN")]
-    sources += [source for pin, source in design.inputs(design.driver[chain[0]][0])]
-    choices = []
-    for node in chain:
-        ends = reach(design, node)
-        if not ends <= data_ends or not data_ends <= ends:
-            continue
-        if any(reach(design, source, blocked={node}) & data_ends for source in sources):
-            continue
-        driver = design.cells[design.driver[node][0]][0]
-        other = dict(design.inputs(design.driver[node][0]))["A"] if driver.startswith("INV") else None
-        choices.append((node, other))
-    if not choices:
-        sys.exit(f"metal_eco_nets: CRC bit {bit} has no net that every path to the queue and output register passes")
-    both = [choice for choice in choices if choice[1] is not None]
-    return both[-1] if both else choices[0]
-
-
 # Cells whose output drives a few tens of microns of wire within the slew limit
 STRONG = re.compile(r"^(INV|BUF|XOR2|XNOR2|NAND2|NOR2|AND2|OR2|SDFH)x\d+f?_")
 LINEAR = ("FAx", "XOR2", "XNOR2")

@@ -1,5 +1,6 @@
 # ECO database from the spliced DEF: legality, wiring, parasitics, timing of the new paths and the views
 source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] spares_used.tcl]
 source [file join [file dirname [info script]] reports.tcl]
 
 set ::clock_tree_built 1
@@ -22,13 +23,7 @@ read_spef $build/final.spef
 report_stage metal_eco
 
 # New paths: the used flops' inputs, the answer bits and the registers behind the CRC inversions
-set used {}
-set channel [open $::env(ECO_USED)]
-gets $channel
-while {[gets $channel line] >= 0} {
-    lappend used [lindex [split $line \t] 0]
-}
-close $channel
+set used [dict keys [read_spares_used]]
 proc pin_slack {name} {
     set pin [get_pins [string map [list "\[" "\\\[" "\]" "\\\]"] $name]]
     list [get_property $pin slack_max] [get_property $pin slack_min]
