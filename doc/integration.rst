@@ -768,7 +768,7 @@ chains. ``make handoff-check`` reads the list back in that form.
    :header-rows: 1
    :widths: 40 30 30
 
-   * - Figure (sign-off, ``--record`` run of commit 5c763ab)
+   * - Figure (sign-off, release run of commit 3d72f0d)
      - 1 GHz grade, release 1.2
      - release 1.3
    * - setup at SS, worst path

@@ -6,7 +6,11 @@ header) to the grade in metal alone, on the grade's routed release 1.2
 database and its spare cells (specification, section Metal-only ECO on the
 1 GHz grade). ``make GRADE=1g mig-gds`` builds it in build/ackgen_1g_eco and
 ``make GRADE=1g mig-signoff`` signs it off. Figures below are from the
-``--record`` run on commit 5c763ab unless a run is named.
+``--record`` run on commit 5c763ab unless a run is named. The release run of
+commit 3d72f0d (``make signoff SIGNOFF_FLAGS=--release`` in a fresh clone,
+110 minutes) rebuilt the same final DEF byte for byte and gave the same
+figures, with SIGNOFF PASS for all four levels
+(``runs/signoff_release13_excerpt.txt``).
 
 Start
 -----

@@ -42,6 +42,7 @@ record that area.
    "MigReq ECO, whole sign-off (equiv and rtl fail: queue flops unpaired)", before 1a42fce, sign-off, +55.7, 0, +18.0, 0, 0, "43,955", "6,204.4", metal-only ECO
    "MigReq ECO, queue flops hold queue_mig (equiv, rtl PASS)", before 18d877c, sign-off partial, not run, not run, not run, 0, not run, "43,955", "6,204.4", metal-only ECO
    "MigReq ECO, --record (PASS; every project check passes)", 5c763ab, sign-off, +57.9, 0, +17.5, 0, 0, "43,955", "6,204.4", metal-only ECO
+   "release 1.3 run: release 1.0, functional ECO, grade and MigReq ECO sign-off (all PASS with the release bars; every project check passes)", 3d72f0d, sign-off, +57.9 (MigReq), 0, +17.5 (MigReq), 0, 0, "43,955", "6,204.4", metal-only ECO
 
 The first whole sign-off met timing in the functional mode (+222 ps setup,
 +2.2 ps hold) and failed only in shift mode, on a combinational ring port path

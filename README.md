@@ -9,11 +9,48 @@ results into NAKs, and sends a ready-made BTH and AETH with a partial CRC-32 and
 a destination index from four 256x34 context banks. Registers, QP context loads
 and memory BIST go through a 100 MHz register ring. The block is one flat level
 in ASAP7 at 800 MHz, with a second implementation at 1 GHz for the chip's
-faster bin.
+faster bin, which release 1.3 changed in metal alone.
 
-![Routed layout of the 1 GHz grade](runs/ackgen_1g.png)
+![Wiring that the metal-only ECO of release 1.3 changed on the 1 GHz grade](runs/ackgen_1g_eco_change.png)
 
 ## Targets and results
+
+Release 1.3 gives the 1 GHz grade CONTROL bit 3 (`mig_req`), which sets the
+BTH MigReq bit in every header with its CRC, and the ID 0x41434B03, as level
+`ackgen_1g_eco`. It was made in metal alone on the grade's release 1.2
+database: no cell was added, removed, moved or resized, 77 of the 396 spare
+cells were wired in, and only M2 to M7 and V1 to V6 changed
+(`runs/12_metal_eco.rst`). The 800 MHz release keeps release 1.1's function.
+
+The release run was one `make signoff` in a fresh clone of commit 3d72f0d
+with an empty build folder, with the sign-off command's release bars
+(`SIGNOFF_FLAGS=--release`), in 110 minutes, exit 0. It built and signed off
+the release 1.0 layout, applied and signed off the functional ECO, built and
+signed off the grade, made the metal-only ECO on the grade's database and
+signed it off, ran every project check on the three later layouts, and wrote
+and read back their hand-offs. All four verdicts were **SIGNOFF PASS**
+(`ackgen`: 29 passed, `ackgen_eco`: 30 passed, `ackgen_1g`: 29 passed,
+`ackgen_1g_eco`: 31 passed, each with its record check), and every project
+check passed. The grade's final DEF was byte for byte the one that the base
+fingerprint was taken from. Excerpt: `runs/signoff_release13_excerpt.txt`.
+
+All columns come from the release run of commit 3d72f0d. Later commits change
+the README, the records and the documents, and take an unused function out of
+one ECO script and a list reader out of two; the ECO rebuilt from them gives
+the same final DEF byte for byte.
+
+The metal-only ECO's own targets, as goals of its sign-off configuration:
+
+| Goal | Limit | Result |
+|---|---|---|
+| cells added, removed, moved, resized | 0 each | 0, 0, 0, 0 |
+| nets rerouted | no more than the nets whose pins changed (150 at the goal's setting; the ECO changes 149) | 149 |
+| setup slack at SS, functional mode | at least +47.3 ps (release 1.2's +57.3 ps less 10) | +57.9 ps |
+| hold slack at FF | at least +15 ps | +17.5 ps |
+| frozen | ports, pins, pin order, outline, base layers and clock tree kept | kept, with no exception |
+| base under the ECO | cells, places, orientations and connections of release 1.2 (committed fingerprint) | `make check-base-fingerprint` passes |
+| layers changed | M2 to M7 and V1 to V6 only | those 12 of the 46 layers (`make mig-layers`) |
+| faults planted in the new logic | caught by the bench | 4 of 4 (CRC bit left uninverted, bit kept through a core reset, read-back dropped, offered word changing while `hdr_ready` is low) |
 
 Release 1.2 adds a 1 GHz speed grade, `ackgen_1g`, to release 1.1. Release
 1.1 is release 1.0 with one functional ECO: CONTROL bit 2 (`credit_invalid`)
@@ -25,7 +62,7 @@ again at a 1.0 ns core period in the same outline, pins, keep-out, bump grid
 and macro placement, with 396 spare cells in its base layers
 (`runs/11_speed_grade.rst`).
 
-The release run was one `make signoff` in a fresh clone of commit e9e5ab1
+Release 1.2's run was one `make signoff` in a fresh clone of commit e9e5ab1
 with an empty build folder, with the sign-off command's release bars
 (`SIGNOFF_FLAGS=--release`), in 77 minutes, exit 0. It built and signed off
 the release 1.0 layout, applied and signed off the ECO, built and signed off
@@ -38,35 +75,32 @@ commit b878d48, failed the grade's monitor check (1,446 mW/mm2 against a bar
 of 1,568); commit 8eacf34 places the grade at a lower density, which clears
 it (`runs/11_speed_grade.rst`, runs 6 to 8).
 
-Both columns come from the release run of commit e9e5ab1. Later commits
-change only the README and the records.
+| Target | Limit | 800 MHz, release 1.1 (ECO layout) | 1 GHz grade | 1 GHz grade with MigReq, release 1.3 | From |
+|---|---|---|---|---|---|
+| Core clock | 1.25 ns (800 MHz); 1.0 ns for the grade; SS 0.63 V 100 C, 5% OCV, 35 ps setup uncertainty | setup slack +179.1 ps (func), +492.1 ps (shift) | +57.3 ps (func), +330.2 ps (shift) | +57.9 ps (func), +302.0 ps (shift) | sign-off slack |
+| Hold | at FF, 10 ps uncertainty; at least +15 ps for the grade | +10.6 ps in both modes | +17.3 ps in both modes | +17.5 ps in both modes | sign-off slack, goals |
+| Ports | 500 ps in, 625 ps out, ring 4.5 ns | met at every corner, port skew 15.4 ps | met at every corner, port skew 13.8 ps | met at every corner, port skew 13.6 ps | sign-off slack, clocks |
+| Throughput (virus run) | 1,000 decisions and 1,000 headers per kcycle | 1,000 and 1,000 | 1,000 and 1,000 | 1,000 and 1,000 | bench `+test=virus` |
+| Latency | 13 cycles at most | 11 cycles | 11 cycles | 11 cycles | bench `+test=latency` |
+| Cells | about 50,000 planned, 100,000 ceiling | 33,457 synthesized, 40,938 placed, 5,893.7 um2 | 32,999 synthesized, 43,955 placed (396 spare), 6,204.4 um2 | 32,877 synthesized (patched RTL), 43,955 placed, 77 of the spares used, 6,204.4 um2 | sign-off size, placement |
+| Vt mix | SLVT at most 35% of cells | 0.3% | 0.2% (90 cells) | 0.2% | `make check-vt` |
+| Outline | about 1.4:1, 53% starting utilization; die 20,300 to 20,400 um2 | 168.48 x 120.96 um (1.39:1, 20,379 um2), 52.6% | the same die, 52.6% with the spares (0.26% of it) | the same die and cells, 52.6% at the grade's start | `make check-floorplan`, sign-off goals |
+| Keep-out | 24 x 24 um north-east of centre, nothing below M8, no bump | clean, centred in a bump cell at (124.24, 80.48) | clean, same place, no spare cell in it | clean, same place | `make check-floorplan` |
+| Monitor among the hottest logic | ring of 12 um around the keep-out at least as dense as 90% of such rings elsewhere | 1,196 mW/mm2 (bar 1,180) | 1,430 mW/mm2 (bar 1,385) | 1,437 mW/mm2 (bar 1,386) | `make check-monitor-ring` |
+| Layers | signals to M7, M8 and M9 power | met | met | met; only M2 to M7 and V1 to V6 changed | sign-off routing, `make check-floorplan` |
+| Scan | 16 chains within 5%, no unknown captured | 16 chains of 439 to 440 flops, one lockup latch, every chain flushed | the same, with the 36 spare flops off the chains | 16 chains of 439 to 441 flops, every chain flushed, the 6 used spare flops on them and 30 off | `make check-scan` |
+| Clock tree | skew 80 ps, insertion 350 ps | 31.6 ps skew, 239.9 ps insertion at SS | 36.1 ps skew, 260.6 ps insertion at SS, spare flops included | 36.2 ps skew, 260.7 ps insertion at SS | `make check-clock` |
+| Static IR at 1.25 times virus power | 3% per rail, so 2.4% at the run's own power | VDD 0.86%, VSS 0.77% (plain grid 1.11% and 1.08%) | VDD 1.08%, VSS 1.02% (plain grid 1.35% and 1.27%) | VDD 1.08%, VSS 1.02% (plain grid of the grade 1.35% and 1.27%) | sign-off ir, `make ir-compare` |
+| SRAM power | 3 mW each at one access per cycle; 3.72 mW at 1 GHz | 3.01 mW and up | 3.73 mW and up (bar 3.72) | 3.73 mW and up (bar 3.72) | `make check-sram-power` |
+| Power of the virus run | | 44.87 mW (36.1 mW in the SRAMs) | 55.85 mW (44.74 mW in the SRAMs) | 55.90 mW (44.74 mW in the SRAMs) | sign-off power |
+| Reset | no control output unknown after reset | none, on the patched RTL and the ECO's netlist | none, on the patched RTL and the grade's netlist | none, on the MigReq RTL and the ECO's netlist | `make check-reset` |
+| Memory BIST | all twelve macros, in simulation on the final netlist | passes, and a stuck read bit in a state and a context bank is named | passes | passes | sign-off gatesim, `+test=bist`, `+test=bist_fault` |
+| DRC, LVS | no error class beyond a stock block's | 0 markers outside the stock rules, LVS clean | 0 markers outside the stock rules, LVS clean | 0 markers outside the stock rules, LVS clean | sign-off drc, lvs |
+| Coverage | 90% of lines and branches | 99.2% and 97.9% | 99.2% and 97.9% | 99.2% and 97.9% | sign-off coverage |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30 and 20 of 20 by the design's own bench | 28 of 30 and 20 of 20 by the design's own bench | 28 of 30 and 20 of 20 by the design's own bench; 4 of 4 planted faults caught | sign-off mutants |
+| Hand-off views | GDS, LEF, Liberty SS and FF, netlist, SPEF, SDC, scan order, IR maps; spare-cell list for the grade | all from the ECO's database and read back; models within 0.8 ps of flat timing at the ports | all from the grade's database and read back; models within 0.8 ps of flat timing; 396 spare cells listed and found in place | all from the ECO's database and read back; models within 0.8 ps of flat timing; 396 spare cells listed, 77 of them wired as logic | `make handoff-check` |
 
-| Target | Limit | 800 MHz, release 1.1 (ECO layout) | 1 GHz grade | From |
-|---|---|---|---|---|
-| Core clock | 1.25 ns (800 MHz); 1.0 ns for the grade; SS 0.63 V 100 C, 5% OCV, 35 ps setup uncertainty | setup slack +179.1 ps (func), +492.1 ps (shift) | +57.3 ps (func), +330.2 ps (shift) | sign-off slack |
-| Hold | at FF, 10 ps uncertainty; at least +15 ps for the grade | +10.6 ps in both modes | +17.3 ps in both modes | sign-off slack, goals |
-| Ports | 500 ps in, 625 ps out, ring 4.5 ns | met at every corner, port skew 15.4 ps | met at every corner, port skew 13.8 ps | sign-off slack, clocks |
-| Throughput (virus run) | 1,000 decisions and 1,000 headers per kcycle | 1,000 and 1,000 | 1,000 and 1,000 | bench `+test=virus` |
-| Latency | 13 cycles at most | 11 cycles | 11 cycles | bench `+test=latency` |
-| Cells | about 50,000 planned, 100,000 ceiling | 33,457 synthesized, 40,938 placed, 5,893.7 um2 | 32,999 synthesized, 43,955 placed (396 spare), 6,204.4 um2 | sign-off size, placement |
-| Vt mix | SLVT at most 35% of cells | 0.3% | 0.2% (90 cells) | `make check-vt` |
-| Outline | about 1.4:1, 53% starting utilization; die 20,300 to 20,400 um2 | 168.48 x 120.96 um (1.39:1, 20,379 um2), 52.6% | the same die, 52.6% with the spares (0.26% of it) | `make check-floorplan`, sign-off goals |
-| Keep-out | 24 x 24 um north-east of centre, nothing below M8, no bump | clean, centred in a bump cell at (124.24, 80.48) | clean, same place, no spare cell in it | `make check-floorplan` |
-| Monitor among the hottest logic | ring of 12 um around the keep-out at least as dense as 90% of such rings elsewhere | 1,196 mW/mm2 (bar 1,180) | 1,430 mW/mm2 (bar 1,385) | `make check-monitor-ring` |
-| Layers | signals to M7, M8 and M9 power | met | met | sign-off routing, `make check-floorplan` |
-| Scan | 16 chains within 5%, no unknown captured | 16 chains of 439 to 440 flops, one lockup latch, every chain flushed | the same, with the 36 spare flops off the chains | `make check-scan` |
-| Clock tree | skew 80 ps, insertion 350 ps | 31.6 ps skew, 239.9 ps insertion at SS | 36.1 ps skew, 260.6 ps insertion at SS, spare flops included | `make check-clock` |
-| Static IR at 1.25 times virus power | 3% per rail, so 2.4% at the run's own power | VDD 0.86%, VSS 0.77% (plain grid 1.11% and 1.08%) | VDD 1.08%, VSS 1.02% (plain grid 1.35% and 1.27%) | sign-off ir, `make ir-compare` |
-| SRAM power | 3 mW each at one access per cycle; 3.72 mW at 1 GHz | 3.01 mW and up | 3.73 mW and up (bar 3.72) | `make check-sram-power` |
-| Power of the virus run | | 44.87 mW (36.1 mW in the SRAMs) | 55.85 mW (44.74 mW in the SRAMs) | sign-off power |
-| Reset | no control output unknown after reset | none, on the patched RTL and the ECO's netlist | none, on the patched RTL and the grade's netlist | `make check-reset` |
-| Memory BIST | all twelve macros, in simulation on the final netlist | passes, and a stuck read bit in a state and a context bank is named | passes | sign-off gatesim, `+test=bist`, `+test=bist_fault` |
-| DRC, LVS | no error class beyond a stock block's | 0 markers outside the stock rules, LVS clean | 0 markers outside the stock rules, LVS clean | sign-off drc, lvs |
-| Coverage | 90% of lines and branches | 99.2% and 97.9% | 99.2% and 97.9% | sign-off coverage |
-| Mutants | 26 of 30, 14 of 20 in control | 28 of 30 and 20 of 20 by the design's own bench | 28 of 30 and 20 of 20 by the design's own bench | sign-off mutants |
-| Hand-off views | GDS, LEF, Liberty SS and FF, netlist, SPEF, SDC, scan order, IR maps; spare-cell list for the grade | all from the ECO's database and read back; models within 0.8 ps of flat timing at the ports | all from the grade's database and read back; models within 0.8 ps of flat timing; 396 spare cells listed and found in place | `make handoff-check` |
-
-The ECO's own targets, as goals of its sign-off configuration:
+The functional ECO's own targets (release 1.1), as goals of its sign-off configuration:
 
 | Goal | Limit | Result |
 |---|---|---|
@@ -92,17 +126,43 @@ the IR figures are estimates, as the sign-off command notes.
 
 ## Status
 
-Release 1.2 is closed: the release run of commit e9e5ab1 gave SIGNOFF PASS
+Release 1.3 is closed: the release run of commit 3d72f0d gave SIGNOFF PASS
 with the release bars for the release 1.0 configuration
-(`signoff/ackgen.toml`), the ECO's (`signoff/ackgen_eco.toml`) and the 1 GHz
-grade's (`signoff/ackgen_1g.toml`), every project check passed on the ECO's
-and the grade's layouts in the same run, and both hand-offs were read back.
+(`signoff/ackgen.toml`), the functional ECO's (`signoff/ackgen_eco.toml`),
+the 1 GHz grade's (`signoff/ackgen_1g.toml`) and the grade's metal-only ECO
+(`signoff/ackgen_1g_eco.toml`), every project check passed on the layouts of
+both ECOs and the grade in the same run, and their hand-offs were read back.
 There is no `signoff/pending` or `tb/pending` in the project: no item is
 open at sign-off. The release 1.0 RTL, bench, SRAM models, constraints,
-design file and the ECO's patches are locked, and the grade runs release
-1.1's bench unchanged.
+design file, the ECO's patches and the grade's constraints and configuration
+are locked, and the grade runs release 1.1's bench unchanged.
 
 What is still open or weak:
+
+* The metal-only ECO uses 77 spare cells where its plan counted six flops
+  and about 35 gates. A single buffer for `mig_req` left slews of 420 ps at
+  the far inversions, and full adders' sums drove the CRC nets too weakly for
+  groups 30 um away, so `mig_req` has a tree of eight buffers with an
+  inverter in each group that needs its complement, and an XOR takes two
+  cells where only one polarity of its net exists.
+* The ECO keeps hold at FF by +17.5 ps against its goal of +15, and the
+  choice of each inversion net rests on an estimate of what the gate and the
+  wire add; sign-off's slack is what stands behind it.
+* The bench counts old MigReq headers only from 14 core cycles after the
+  node takes a CONTROL write, since the core's answer is not visible at the
+  ports, so the limit of five after the answer is checked against that
+  bound. The CONTROL write in the first core cycle after a reset is found
+  from the switch point of a sweep of reset lengths rather than seen. No
+  drawn mutant fell in the MigReq logic; four planted faults there are
+  caught.
+* A CONTROL write that the ring node takes on the first edge of a ring reset
+  is carried out with its response lost, and one taken on the second edge is
+  not. The interface allows both ("either carried out whole or not at all,
+  and its response is lost"), and the bench accepts either.
+* The base fingerprint was taken from the grade's layout as this machine's
+  `make` rebuilds it; the release run's grade DEF is byte for byte that
+  layout, and release 1.2's run recorded the same DEF, so the fingerprint is
+  release 1.2's by that chain rather than by a file kept from release 1.2.
 
 * The grade's monitor check passes only at the lower placement density, by
   45 mW/mm2.
@@ -124,18 +184,20 @@ What is still open or weak:
   OpenROAD tree builder stops on such a flop. Each group's tie cell drives
   24 pins, which the layout tool warns of. Two groups stand inside the skid
   buffer's region without belonging to it, which legalization accepts.
-* The ECO finds the nets it cuts by random evaluation of the start netlist. A
-  rare function can match a wrong net; two such matches were found on the way
-  by sign-off's `equiv` and `rtl`, which stand behind every run.
+* The functional ECO of release 1.1 finds the nets it cuts by random
+  evaluation of the start netlist. A rare function can match a wrong net; two
+  such matches were found on the way by sign-off's `equiv` and `rtl`, which
+  stand behind every run. The metal-only ECO of release 1.3 proves each net
+  over every value of its sources instead.
 * Two CRC bits (`h4_crc_first[18]` and `[29]`) of the ECO are copied cones,
   because the equivalence check's conflict limit could not relate the start's
   parity trees to the resynthesized ones. Sign-off's `rtl` check rests 32 of
   the grade's 22,124 compare points (the CRC registers among them) on 20,000
   random cycles rather than a proof.
 * The bench can't see when the core answers a CONTROL write, so a delay of the
-  new setting by up to about three core cycles would pass. A core reset while
-  a CONTROL write is taken but unanswered, and a ring reset that cuts one, are
-  not tested. No drawn mutant fell in the ECO's logic; 15 planted there by
+  new setting by up to about three core cycles would pass. Release 1.1's
+  bench does not test a core reset while a CONTROL write is taken but
+  unanswered, or a ring reset that cuts one; release 1.3's bench does. No drawn mutant fell in the ECO's logic; 15 planted there by
   hand were caught but for a 3-cycle delay that the interface allows.
 * The sign-off command takes 12 bench runs at most, so the ECO's cases follow
   the ring run (`+test=ring +credit`) after a core reset rather than forming a
@@ -161,11 +223,12 @@ What is still open or weak:
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model tests, the own checks' bad inputs, the sign-off command's lock, design, bench, mutant and coverage checks, the flow through global placement with the floorplan check, equivalence and the early checks; the ECO's patched model tests and its lock, design, bench and mutant checks; the grade's lock and design checks and its flow through global placement with the same checks |
-| `make signoff` | every stage to GDS on both grids for the release and the grade; for each, the whole sign-off run, the plain grid's power and drop, the IR maps before and after on one scale, the hot-spot reports and the project's own checks; the functional ECO, its whole sign-off run, checks and hand-off; the grade's hand-off and its table of endpoints under +250 ps at release 1.0 (`SIGNOFF_FLAGS=--release` for the release bars) |
+| `make ci` | the test command: model tests, the own checks' bad inputs, the sign-off command's lock, design, bench, mutant and coverage checks, the flow through global placement with the floorplan check, equivalence and the early checks; the ECO's patched model tests and its lock, design, bench and mutant checks; the grade's lock and design checks and its flow through global placement with the same checks; the MigReq level's patched model tests and its lock, design and bench checks |
+| `make signoff` | every stage to GDS on both grids for the release and the grade; for each, the whole sign-off run, the plain grid's power and drop, the IR maps before and after on one scale, the hot-spot reports and the project's own checks; the functional ECO, its whole sign-off run, checks and hand-off; the grade's hand-off and its table of endpoints under +250 ps at release 1.0; the metal-only ECO on the grade, its whole sign-off run, checks, layer comparison and hand-off (`SIGNOFF_FLAGS=--release` for the release bars) |
 | `make gds`, `make handoff`, `make handoff-check` | the release 1.0 layout to GDS, the hand-off views in `build/ackgen/handoff/`, and those views read back as the chip reads them (with `BUILD=build/ackgen_eco`, the ECO's) |
 | `make GRADE=1g gds`, `make GRADE=1g handoff`, `make GRADE=1g level-signoff` | the same for the 1 GHz grade in `build/ackgen_1g`, from the patched sources |
 | `make eco-sources`, `make eco-synth`, `make eco`, `make eco-signoff` | the patched sources in `build/ackgen_eco/src`, their synthesis, the functional ECO on the release 1.0 database, and its sign-off, checks and hand-off |
+| `make mig-sources`, `make mig-synth`, `make mig-gds`, `make GRADE=1g mig-signoff` | the MigReq sources in `build/ackgen_1g_eco/src`, their synthesis, the metal-only ECO on the grade's routed database, and its sign-off, checks and hand-off; `make check-base-fingerprint` and `make mig-layers` check the base under it and the layers it changed |
 | `make hot-spots`, `make ir-compare`, `make check-monitor-ring` | power density and the ten hottest tiles of a virus run, two runs' IR maps on one scale, the monitor ring against the block |
 | `make model` | the two Murphi models (outside CI; installs rumur if missing) |
 | `make check-cases` | each own check on its bad input, which must fail |
@@ -182,12 +245,12 @@ and Python 3 with pytest.
 |---|---|
 | `doc/` | the specification, the interface specification, the review table, the integration notes |
 | `rtl/`, `sim/` | the release 1.0 RTL, one module per file, and our behavioural SRAM models |
-| `eco/` | the functional ECO of release 1.1 as patches to the RTL, the bench and the model (locked) |
+| `eco/` | the functional ECO of release 1.1 as patches to the RTL, the bench and the model (locked); `eco/mig_req/` the MigReq patches of release 1.3 and the base fingerprint |
 | `tb/` | the self-checking testbench (twelve runs) and the BIST fault run |
 | `model/` | the Python reference model and its tests, the Murphi models |
 | `constraints/` | the SDC of each mode, for the 800 MHz release and for the 1 GHz grade (`*_1g.sdc`) |
-| `flow/` | the layout flow, one Tcl file per stage, the spare cells and the functional ECO |
-| `scripts/`, `tests/cases/` | the project's own checks and their bad inputs |
-| `signoff/` | the sign-off configurations of release 1.0, the ECO and the 1 GHz grade, the locked limits and the open items |
+| `flow/` | the layout flow, one Tcl file per stage, the spare cells, the functional ECO and the metal-only ECO (`metal_*`) |
+| `scripts/`, `tests/cases/` | the project's own checks and their bad inputs, and the faults planted in the MigReq logic (`tests/cases/faults/`) |
+| `signoff/` | the sign-off configurations of release 1.0, the ECO, the 1 GHz grade and its metal-only ECO, and the locked limits |
 | `tools/` | everything that names a particular tool |
 | `runs/` | the run table, records of the runs that decided something, report excerpts, pictures |
