@@ -3,7 +3,8 @@
 TOP := ackgen
 THREADS ?= 4
 
-# Speed grade: empty for the 800 MHz release, 1g for the 1 GHz grade of release 1.1
+# Implementation: empty for the 800 MHz release, 1g for the 1 GHz grade of release 1.2, compact for the compact
+# outline at 800 MHz of release 1.4
 GRADE ?=
 LEVEL := $(TOP)$(if $(GRADE),_$(GRADE))
 
@@ -11,6 +12,8 @@ LEVEL := $(TOP)$(if $(GRADE),_$(GRADE))
 GRID ?= reinforced
 BUILD ?= build/$(LEVEL)$(if $(filter plain,$(GRID)),_plain)
 ECO_BUILD := build/$(TOP)_eco
+MIG_BUILD := build/$(TOP)_1g_eco
+MIG_SOURCES := $(MIG_BUILD)/src
 
 include tools/tools.mk
 
@@ -34,6 +37,28 @@ VT_RECOVERY_FLOOR := 50
 GATE_GROUP_SPAN := 60
 PLACE_DENSITY := 0.55
 SRAM_POWER_MW := 3.72
+else ifeq ($(GRADE),compact)
+# The compact outline takes release 1.3's sources, the release RTL with both ECOs' patches, at the release's
+# period and constraints, in a core of 146.88 x 103.68 um. Its hold margin covers the 15 ps that it must keep at
+# sign-off, and spare cells are placed by region of logic.
+RTL ?= $(addprefix $(MIG_SOURCES)/,$(RELEASE_RTL))
+DESIGN_FILE := $(MIG_SOURCES)/design_compact.json
+FUNC_SDC := constraints/func.sdc
+SHIFT_SDC := constraints/shift.sdc
+SETUP_MARGIN := 0
+HOLD_MARGIN := 25
+HOLD_GOAL := 15
+SPARE_CELLS := region
+SKID_AT_WEST_EDGE := 1
+VT_RECOVERY_FLOOR :=
+GATE_GROUP_SPAN := 60
+PLACE_DENSITY := 0.75
+SRAM_POWER_MW := 3.0
+CORE_WIDTH := 146.88
+CORE_HEIGHT := 103.68
+SPINE_WIDTH := 30.0
+CONTEXT_CHANNEL := 3.4
+UTILIZATION_TARGET := 67.0
 else ifeq ($(GRADE),)
 RTL ?= $(RELEASE_RTL)
 DESIGN_FILE := design.json
@@ -49,8 +74,16 @@ GATE_GROUP_SPAN :=
 PLACE_DENSITY := 0.62
 SRAM_POWER_MW := 3.0
 else
-$(error GRADE is empty or 1g)
+$(error GRADE is empty, 1g or compact)
 endif
+
+# Outline of the release and the grade, as fixed at RTL freeze: 53% starting utilization at 1.4:1
+CORE_WIDTH ?= 164.16
+CORE_HEIGHT ?= 116.64
+SPINE_WIDTH ?= 32.0
+CONTEXT_CHANNEL ?= 5.4
+UTILIZATION_TARGET ?= 53.0
+BUMPS_FILE := signoff/bumps$(if $(filter compact,$(GRADE)),_compact).toml
 
 # Kit views
 PLATFORM := $(FLOW_HOME)/platforms/asap7
@@ -73,6 +106,7 @@ PNR_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQ* DHL* DLL* SDFL*
 
 export PLATFORM_DIR := $(PLATFORM)
 export LEF_FILES SLOW_LIBS FAST_LIBS THREADS PNR_DONT_USE GRID SETUP_MARGIN HOLD_MARGIN HOLD_GOAL SPARE_CELLS SKID_AT_WEST_EDGE VT_RECOVERY_FLOOR GATE_GROUP_SPAN PLACE_DENSITY
+export CORE_WIDTH CORE_HEIGHT SPINE_WIDTH CONTEXT_CHANNEL UTILIZATION_TARGET BUMPS_FILE
 export BUILD_DIR := $(BUILD)
 export SDC := $(FUNC_SDC)
 export SCAN_ORDER_FILE := $(BUILD)/scan_order.txt
@@ -93,7 +127,8 @@ picture: $(BUILD)/place.png
 # A stage is redone when the sum of its inputs or the grade's settings change, not when their dates do.
 FLOW_SETTINGS = GRID=$(GRID) SETUP_MARGIN=$(SETUP_MARGIN) HOLD_MARGIN=$(HOLD_MARGIN) HOLD_GOAL=$(HOLD_GOAL) SPARE_CELLS=$(SPARE_CELLS) \
     SKID_AT_WEST_EDGE=$(SKID_AT_WEST_EDGE) VT_RECOVERY_FLOOR=$(VT_RECOVERY_FLOOR) \
-    GATE_GROUP_SPAN=$(GATE_GROUP_SPAN) PLACE_DENSITY=$(PLACE_DENSITY)
+    GATE_GROUP_SPAN=$(GATE_GROUP_SPAN) PLACE_DENSITY=$(PLACE_DENSITY)$(if $(filter compact,$(GRADE)), \
+    CORE_WIDTH=$(CORE_WIDTH) CORE_HEIGHT=$(CORE_HEIGHT) SPINE_WIDTH=$(SPINE_WIDTH) CONTEXT_CHANNEL=$(CONTEXT_CHANNEL))
 $(STAMPS)/%.sum: FORCE
 	@mkdir -p $(@D)
 	@{ sha256sum $(INPUTS_$*) && echo "settings $(FLOW_SETTINGS)"; } > $@.$$$$; \
@@ -110,7 +145,7 @@ INPUTS_route := $(BUILD)/cts.odb flow/route.tcl flow/straps.tcl flow/reports.tcl
 INPUTS_eco := $(BUILD)/route.odb flow/eco.tcl flow/reports.tcl $(FLOW_COMMON)
 INPUTS_final := $(BUILD)/eco.odb flow/final.tcl $(FLOW_COMMON)
 
-$(STAMPS)/synth.sum: $(if $(GRADE),$(ECO_SOURCES)/design.json)
+$(STAMPS)/synth.sum: $(if $(filter 1g,$(GRADE)),$(ECO_SOURCES)/design.json) $(if $(filter compact,$(GRADE)),$(MIG_SOURCES)/design.json)
 $(STAMPS)/floorplan.sum: $(BUILD)/synth.v
 $(STAMPS)/pdn.sum: $(BUILD)/floorplan.odb
 $(STAMPS)/global.sum: $(BUILD)/pdn.odb
@@ -157,9 +192,19 @@ closure-endpoints: $(BUILD)/$(CLOSURE_STAGE).odb
 	grep "^closure:" $(LOGS)/closure_$(CLOSURE_STAGE).log || echo "closure: cannot run, see $(LOGS)/closure_$(CLOSURE_STAGE).log"; \
 	exit $$status
 
-# Bump feed points for sign-off, kept in signoff/ so that its configuration can include them
+# Worst setup slack by closure group on a stage of this build (place, cts, global_route, route or final), with the
+# endpoints under CLOSURE_WINDOW_PS in a table
+CLOSURE_GROUP_INPUT = $(BUILD)/$(if $(filter global_route,$(CLOSURE_STAGE)),cts,$(CLOSURE_STAGE)).odb
+.PHONY: closure-groups
+closure-groups: $(CLOSURE_GROUP_INPUT)
+	CLOSURE_STAGE=$(CLOSURE_STAGE) $(LAYOUT) flow/closure_groups.tcl > $(LOGS)/closure_groups_$(CLOSURE_STAGE).log 2>&1; \
+	status=$$?; grep "^closure:" $(LOGS)/closure_groups_$(CLOSURE_STAGE).log || \
+	    echo "closure: cannot run, see $(LOGS)/closure_groups_$(CLOSURE_STAGE).log"; exit $$status
+
+# Bump feed points for sign-off, kept in signoff/ so that its configuration can include them. Each die has its
+# own: the release and the grade share one outline and signoff/bumps.toml, the compact outline has its own file.
 bumps: $(BUILD)/pdn.odb
-	cp $(BUILD)/bumps.toml signoff/bumps.toml
+	cp $(BUILD)/bumps.toml $(BUMPS_FILE)
 
 # Hand-off views
 # Each corner's timing model is written in a session that loads that corner alone, from constraints without
@@ -301,12 +346,12 @@ ci:
 	scripts/ci.sh
 
 # Whole sign-off from a clean checkout
-# For each grade the reinforced grid is the design. The plain grid is built and judged for power and drop only,
-# to give the IR map before the hot-spot straps. The four layouts are built side by side, each on its own
-# threads, and the ECO starts from the release's. SIGNOFF_FLAGS takes --record or --release.
+# For each implementation the reinforced grid is the design. The plain grid is built and judged for power and
+# drop only, to give the IR map before the hot-spot straps. The six layouts are built four at a time, each on its
+# own threads, and the ECOs start from the release's and the grade's. SIGNOFF_FLAGS takes --record or --release.
 SIGNOFF_OUT := build/signoff/$(LEVEL)
 SIGNOFF_FLAGS ?=
-LAYOUTS := layout-reinforced layout-plain layout-1g-reinforced layout-1g-plain
+LAYOUTS := layout-reinforced layout-plain layout-1g-reinforced layout-1g-plain layout-compact-reinforced layout-compact-plain
 .PHONY: $(LAYOUTS) level-signoff
 layout-reinforced:
 	$(MAKE) GRADE= gds
@@ -316,6 +361,10 @@ layout-1g-reinforced:
 	$(MAKE) GRADE=1g gds
 layout-1g-plain:
 	$(MAKE) GRADE=1g GRID=plain gds
+layout-compact-reinforced:
+	$(MAKE) GRADE=compact gds
+layout-compact-plain:
+	$(MAKE) GRADE=compact GRID=plain gds
 
 # The grade's two layouts share the patched sources, so those are made once before them.
 signoff:
@@ -326,14 +375,17 @@ signoff:
 	$(MAKE) GRADE= eco-signoff
 	$(MAKE) GRADE=1g level-signoff
 	$(MAKE) GRADE=1g mig-signoff
-	cat build/signoff/$(TOP).status $(ECO_SIGNOFF_OUT).status build/signoff/$(TOP)_1g.status $(MIG_SIGNOFF_OUT).status
+	$(MAKE) GRADE=compact level-signoff
+	cat build/signoff/$(TOP).status $(ECO_SIGNOFF_OUT).status build/signoff/$(TOP)_1g.status $(MIG_SIGNOFF_OUT).status \
+	    build/signoff/$(TOP)_compact.status
 	grep -qx "signoff exit 0" build/signoff/$(TOP).status
 	grep -qx "signoff exit 0" $(ECO_SIGNOFF_OUT).status
 	grep -qx "signoff exit 0" build/signoff/$(TOP)_1g.status
 	grep -qx "signoff exit 0" $(MIG_SIGNOFF_OUT).status
+	grep -qx "signoff exit 0" build/signoff/$(TOP)_compact.status
 
-# One grade's sign-off, its IR maps before and after the hot-spot straps and its project checks. The release's
-# hand-off views come from the ECO's database, the grade's from its own.
+# One implementation's sign-off, its IR maps before and after the hot-spot straps and its project checks. The
+# release's hand-off views come from the ECO's database, the grade's and the compact's from their own.
 level-signoff: $(BUILD)/final.gds
 	signoff run signoff/$(LEVEL).toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT); echo "signoff exit $$?" > $(SIGNOFF_OUT).status
 	signoff run signoff/$(LEVEL).toml -D layout=$(LEVEL)_plain --only power,ir --out $(SIGNOFF_OUT)_plain
@@ -345,7 +397,7 @@ level-signoff: $(BUILD)/final.gds
 	$(MAKE) hot-spots GRID=plain
 	$(MAKE) hot-spots
 	$(MAKE) -k checks check-scan SIGNOFF_RUN=$(SIGNOFF_OUT) $(if $(GRADE),handoff handoff-check)
-	$(if $(GRADE),$(MAKE) closure-endpoints CLOSURE_STAGE=place && $(MAKE) closure-endpoints CLOSURE_STAGE=final)
+	$(if $(filter 1g,$(GRADE)),$(MAKE) closure-endpoints CLOSURE_STAGE=place && $(MAKE) closure-endpoints CLOSURE_STAGE=final)
 
 # Functional ECO of release 1.1
 # The release 1.0 sources stay as they are. The ECO's RTL, bench and model are the release's with the patches
@@ -434,8 +486,6 @@ eco-checks-start:
 # Metal-only ECO of the 1 GHz grade, release 1.3
 # Its RTL, bench and model are release 1.1's with the patches in eco/mig_req/ applied after eco/'s, in a copy of
 # their own; its layout is the grade's routed database edited in metal alone.
-MIG_BUILD := build/$(TOP)_1g_eco
-MIG_SOURCES := $(MIG_BUILD)/src
 MIG_RTL := $(addprefix $(MIG_SOURCES)/,$(RELEASE_RTL))
 MIG_PATCHES := $(sort $(wildcard eco/mig_req/*.patch))
 MIG_BENCH_EXTEND := --extend "+test=ring" "+credit +mig" --extend "+test=reset_core" "+mig" --extend "+test=reset_ring" "+mig"
@@ -454,6 +504,7 @@ $(MIG_SOURCES)/design.json: $(ECO_STAMPS)/mig_sources.sum
 	for patch in $(ECO_PATCHES) $(MIG_PATCHES); do patch --quiet --no-backup-if-mismatch -p1 -d $(MIG_SOURCES) < $$patch || exit 1; done
 	python3 scripts/eco_design.py design.json $(MIG_SOURCES) $(MIG_BENCH_EXTEND) --clock clk 1.0 \
 	    --sdc constraints/func_1g.sdc > $@.new
+	python3 scripts/eco_design.py design.json $(MIG_SOURCES) $(MIG_BENCH_EXTEND) > $(MIG_SOURCES)/design_compact.json
 	mv $@.new $@
 
 # files.synth of the ECO: the patched RTL synthesized at the grade's period, for equivalence with its layout

@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] path_groups.tcl]
 
 # Endpoints that had less than +250 ps at release 1.0, with their slack on a stage of this build, by group
 # The release's endpoints and slacks come from its sign-off run at SS in the functional mode.
@@ -14,32 +15,6 @@ if {$stage in {eco final}} {
     read_spef $build/eco.spef
 } else {
     estimate_parasitics -placement
-}
-
-proc group_of {endpoint startpoint} {
-    set ports [lmap name [list $endpoint $startpoint] {expr {[string first . $name] < 0 && [string first / $name] < 0}}]
-    if {1 in $ports} {
-        return ports
-    }
-    if {[string match u_ring.u_node.request* $startpoint] || [string match u_ring.u_regs.answer* $startpoint]} {
-        return crossings
-    }
-    if {[string match *u_macro $startpoint]} {
-        return sram_read
-    }
-    if {[string match *u_macro/* $endpoint]} {
-        return a_stage
-    }
-    if {[string match u_header.* $endpoint]} {
-        return h3_and_crc
-    }
-    if {[regexp {^u_(merge|update|intake)\.} $startpoint] || [regexp {^u_(merge|update|intake)\.} $endpoint]} {
-        return merge_loop
-    }
-    if {[string match u_sched.* $endpoint]} {
-        return scheduler
-    }
-    return other
 }
 
 proc slack_at {endpoint} {

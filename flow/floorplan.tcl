@@ -26,12 +26,18 @@ foreach inst [$block getInsts] {
 }
 
 # Outline
-# The outline was fixed at RTL freeze, where 53% starting utilization at 1.4:1 gave this core. It is
-# a whole number of 2.16 um steps, which are whole numbers of rows, sites and M4 and M5 tracks.
+# The release's outline was fixed at RTL freeze, where 53% starting utilization at 1.4:1 gave a core of
+# 164.16 x 116.64 um; the compact outline's core is 146.88 x 103.68 um. Each is a whole number of 2.16 um
+# steps, which are whole numbers of rows, sites and M4 and M5 tracks, and comes from make as numbers.
 set grid 2.16
 set margin $grid
-set core_width 164.16
-set core_height 116.64
+set core_width $::env(CORE_WIDTH)
+set core_height $::env(CORE_HEIGHT)
+foreach {name value} [list width $core_width height $core_height] {
+    if {abs($value / $grid - round($value / $grid)) > 1e-6} {
+        error "core $name $value um is not a whole number of $grid um steps"
+    }
+}
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
 
@@ -69,13 +75,14 @@ proc macros_of {master_name} {
 # shorts the M4 supply rail of a bank that abuts it.
 # The west column stands just inside the first bump column, so that the bump feeding it has supply on both
 # sides and no bank sits at the die edge. The spine holds about 1,400 um2 of merge buffer, update, bank
-# logic, tree buffers and hold cells over the core's height at about 40% density, so it is 32 um wide.
+# logic, tree buffers and hold cells over the core's height at about 40% density, so it is 32 um wide in the
+# release; the compact outline gives it 30 um (SPINE_WIDTH).
 set core_box [$block getCoreArea]
 set core_bottom [expr {[$core_box yMin] / double($dbu)}]
 set bank_width 16.72
 set bank_height 21.6
 set bank_pitch [expr {$bank_height + 0.192}]
-set spine_width 32.0
+set spine_width $::env(SPINE_WIDTH)
 set west_x [snap [expr {[lindex $bump_columns 0] + 4.0}] 0.432]
 set east_x [snap [expr {$west_x + $bank_width + $spine_width}] 0.432]
 set column_y [snap [expr {$centre_y - 2 * $bank_pitch}] $grid]
@@ -92,10 +99,11 @@ for {set bank 0} {$bank < 8} {incr bank} {
 
 # Context banks
 # A row on the south edge east of the spine, flush with the core so that no short rows lie below them, and
-# mirrored so that their pins face the header builder. The 5.4 um channels carry the pin wiring only.
+# mirrored so that their pins face the header builder. The channels carry the pin wiring only: 5.4 um in the
+# release, 3.4 um in the compact outline (CONTEXT_CHANNEL).
 set context_width 8.93
 set context_height 42.0
-set context_pitch [expr {$context_width + 5.4}]
+set context_pitch [expr {$context_width + $::env(CONTEXT_CHANNEL)}]
 set context_x [snap [expr {$east_x + $bank_width + 6.0}] 0.432]
 set context_banks [macros_of fakeram7_256x34]
 for {set bank 0} {$bank < 4} {incr bank} {

@@ -20,15 +20,16 @@ foreach inst [$block getInsts] {
 set free [expr {[$core dx] * double([$core dy]) - 24.0 * 24.0 * $dbu * $dbu}]
 puts [format "global: utilization at the start of placement %.1f%%" [expr {100.0 * $used / $free}]]
 
-# First placement, for the scan order
-global_placement -density 0.62 -skip_io
+# First placement, for the scan order, at the release's density or the level's own where that is higher
+global_placement -density [expr {max(0.62, $::env(PLACE_DENSITY))}] -skip_io
 
 # Chains by location
 source [file join [file dirname [info script]] scan_stitch.tcl]
 global_connect
 
-# Spare cells for later metal-only changes, on the free sites that global placement left
-if {$::env(SPARE_CELLS)} {
+# Spare cells for later metal-only changes, on the free sites that global placement left: on a grid over the
+# core (SPARE_CELLS 1) or by region of logic (SPARE_CELLS region)
+if {$::env(SPARE_CELLS) ne "0"} {
     source [file join [file dirname [info script]] spares.tcl]
     global_connect
 }

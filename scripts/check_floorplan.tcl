@@ -77,14 +77,14 @@ proc show {name problems} {
 }
 
 # Keep-out
-set keepout {}
+# It is found here, apart from its item, because the bumps and utilization items need it too.
+set hard_blockages [lmap blockage [$block getBlockages] {expr {[$blockage isSoft] ? [continue] : $blockage}}]
+set keepout [expr {[llength $hard_blockages] == 1 ? [box_of [[lindex $hard_blockages 0] getBBox]] : ""}]
 item keepout {
     set problems {}
-    set hard [lmap blockage [$block getBlockages] {expr {[$blockage isSoft] ? [continue] : $blockage}}]
-    if {[llength $hard] != 1} {
-        error "[llength $hard] placement blockages, expected one"
+    if {[llength $hard_blockages] != 1} {
+        error "[llength $hard_blockages] placement blockages, expected one"
     }
-    set keepout [box_of [[lindex $hard 0] getBBox]]
     lassign $keepout left bottom right top
     set width [microns [expr {$right - $left}]]
     set height [microns [expr {$top - $bottom}]]
@@ -262,8 +262,16 @@ item bumps {
 }
 
 # Utilization at the start of placement
+# Each level is judged against its own starting target (UTILIZATION_TARGET, in percent) within 1.5 points.
 # Spare cells are judged with the rest, and their share is printed apart.
 item utilization {
+    if {![info exists ::env(UTILIZATION_TARGET)] || $::env(UTILIZATION_TARGET) eq ""} {
+        error "UTILIZATION_TARGET is not set"
+    }
+    set target $::env(UTILIZATION_TARGET)
+    if {![string is double -strict $target]} {
+        error "UTILIZATION_TARGET '$target' is not a number"
+    }
     if {$keepout eq ""} {
         error "no keep-out"
     }
@@ -287,12 +295,20 @@ item utilization {
     set percent [expr {100.0 * $used / $free}]
     puts [format "  utilization: %.1f%%, of which %d spare cells take %.2f um2 (%.2f%%)" $percent $spares \
         [expr {$spare_area / $dbu / $dbu}] [expr {100.0 * $spare_area / $free}]]
-    judge utilization [expr {abs($percent - 53.0) <= 1.5}] [format "%.1f%%" $percent] "53.0+-1.5%"
+    judge utilization [expr {abs($percent - $target) <= 1.5}] [format "%.1f%%" $percent] [format "%.1f+-1.5%%" $target]
 }
 
 # Spare cells
-# Each must stand clear of the keep-out and of every macro.
+# Each must stand clear of the keep-out and of every macro grown by its 1.0 um halo. Spares placed by region
+# of logic (SPARE_CELLS region) carry the index of their region in flow/spare_regions.tcl as the first number
+# of their name. Every region must then have a group, and each of its groups must lie in the region or at its
+# edge, with a cell of the region within 10 um of the group's centre.
 item spares {
+    if {![info exists ::env(SPARE_CELLS)] || $::env(SPARE_CELLS) eq ""} {
+        error "SPARE_CELLS is not set"
+    }
+    set by_region [expr {$::env(SPARE_CELLS) eq "region"}]
+    set halo [expr {round(1.0 * $dbu)}]
     set problems {}
     set obstacles {}
     foreach blockage [$block getBlockages] {
@@ -302,11 +318,14 @@ item spares {
     }
     foreach inst [$block getInsts] {
         if {[[$inst getMaster] isBlock]} {
-            lappend obstacles "macro [$inst getName]" [box_of [$inst getBBox]]
+            lassign [box_of [$inst getBBox]] left bottom right top
+            lappend obstacles "macro [$inst getName] or its halo" [list [expr {$left - $halo}] \
+                [expr {$bottom - $halo}] [expr {$right + $halo}] [expr {$top + $halo}]]
         }
     }
     set spares 0
     set groups {}
+    set members {}
     foreach inst [$block getInsts] {
         if {![is_spare $inst]} {
             continue
@@ -318,11 +337,14 @@ item spares {
             lappend problems "[$inst getName] is not placed"
             continue
         }
-        foreach {name box} $obstacles {
-            if {[overlap [box_of [$inst getBBox]] $box]} {
+        set box [box_of [$inst getBBox]]
+        foreach {name obstacle} $obstacles {
+            if {[overlap $box $obstacle]} {
                 lappend problems "[$inst getName] overlaps $name"
             }
         }
+        lassign $box left bottom right top
+        dict lappend members $group [list [expr {($left + $right) / 2.0}] [expr {($bottom + $top) / 2.0}]]
     }
     set used [used_spares]
     foreach name [dict keys $used] {
@@ -335,6 +357,84 @@ item spares {
         append line ", [dict size $used] listed as used"
     }
     puts $line
+
+    # Groups against their regions
+    # A cell's distance is to the nearest group of any region, since a change may take a neighbour's spares.
+    if {$by_region} {
+        source [file join [file dirname [info script]] .. flow spare_regions.tcl]
+        set region_count [expr {[llength $::spare_regions] / 2}]
+        set centres {}
+        set region_groups {}
+        dict for {group points} $members {
+            set region [lindex [split $group _] 0]
+            if {$region >= $region_count} {
+                lappend problems "group spare_$group names region $region, which does not exist"
+                continue
+            }
+            set x [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / [llength $points]}]
+            set y [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points]}]
+            lappend centres [list $x $y]
+            dict lappend region_groups $region [list $group $x $y]
+        }
+
+        set cells {}
+        foreach inst [$block getInsts] {
+            if {[is_spare $inst] || [[$inst getMaster] isBlock] || [$inst getPlacementStatus] eq "NONE"} {
+                continue
+            }
+            set region [spare_region_of [$inst getName]]
+            if {$region >= 0} {
+                lassign [box_of [$inst getBBox]] left bottom right top
+                dict lappend cells $region [list [expr {($left + $right) / 2.0}] [expr {($bottom + $top) / 2.0}]]
+            }
+        }
+
+        set reach [expr {10.0 * $dbu}]
+        for {set region 0} {$region < $region_count} {incr region} {
+            set name [spare_region_name $region]
+            set own [expr {[dict exists $region_groups $region] ? [dict get $region_groups $region] : {}}]
+            set points [expr {[dict exists $cells $region] ? [dict get $cells $region] : {}}]
+            if {![llength $own]} {
+                lappend problems "region $name has no spare group"
+            }
+            foreach entry $own {
+                lassign $entry group group_x group_y
+                set near 0
+                foreach point $points {
+                    if {hypot([lindex $point 0] - $group_x, [lindex $point 1] - $group_y) <= $reach} {
+                        set near 1
+                        break
+                    }
+                }
+                if {!$near} {
+                    lappend problems [format "group spare_%s at %.2f %.2f um has no cell of region %s within 10 um" \
+                        $group [microns $group_x] [microns $group_y] $name]
+                }
+            }
+            if {![llength $points] || ![llength $centres]} {
+                puts "  spares: region $name, [llength $own] [expr {[llength $own] == 1 ? "group" : "groups"}],\
+                    [llength $points] placed cells"
+                continue
+            }
+            set distances {}
+            foreach point $points {
+                lassign $point x y
+                set nearest Inf
+                foreach centre $centres {
+                    set nearest [expr {min($nearest, hypot($x - [lindex $centre 0], $y - [lindex $centre 1]))}]
+                }
+                lappend distances $nearest
+            }
+            set distances [lsort -real $distances]
+            set count [llength $distances]
+            set middle [expr {$count / 2}]
+            set median [expr {$count % 2 ? [lindex $distances $middle] :
+                ([lindex $distances [expr {$middle - 1}]] + [lindex $distances $middle]) / 2.0}]
+            puts [format "  spares: region %s, %d %s, %d cells, nearest group median %.1f um, worst %.1f um" \
+                $name [llength $own] [expr {[llength $own] == 1 ? "group" : "groups"}] $count [microns $median] \
+                [microns [lindex $distances end]]]
+        }
+    }
     show spares $problems
     judge spares [expr {[llength $problems] == 0}] [llength $problems] 0
 }

@@ -8,7 +8,7 @@ RESET_SIMULATE ?= $(SCAN_SIMULATE)
 RESET_RTL ?= $(RTL)
 
 FLOORPLAN_DESIGN ?= $(BUILD)/global.odb
-FLOORPLAN_BUMPS ?= $(firstword $(wildcard signoff/bumps.toml) $(BUILD)/power_sources.toml)
+FLOORPLAN_BUMPS ?= $(firstword $(wildcard $(BUMPS_FILE)) $(BUILD)/power_sources.toml)
 FLOORPLAN_SCAN_ORDER ?= $(BUILD)/scan_order.txt
 FLOORPLAN_FLOW_FILES ?= $(wildcard flow/*.tcl)
 CLOCK_STAGE ?= final
@@ -40,9 +40,10 @@ spares_used_option = $(if $(1),--spares-used $(1))
 .PHONY: hot-spots-cells hot-spots check-monitor-ring ir-compare
 checks: check-floorplan check-clock check-vt check-reset check-sram-power check-monitor-ring
 
-# floorplan_check <design> <bumps> <scan order> <flow scripts> [used spares]
+# floorplan_check <design> <bumps> <scan order> <flow scripts> [used spares] [utilization target]
+# The utilization target is the level's own unless a case gives another.
 floorplan_check = CHECK_DESIGN=$(1) CHECK_BUMPS=$(2) CHECK_SCAN_ORDER=$(3) CHECK_FLOW_FILES="$(4)" SPARES_USED=$(5) \
-    $(LAYOUT) scripts/check_floorplan.tcl
+    UTILIZATION_TARGET=$(or $(6),$(UTILIZATION_TARGET)) $(LAYOUT) scripts/check_floorplan.tcl
 
 # A run that prints no check line at all could not read its inputs.
 check-floorplan:
@@ -162,17 +163,25 @@ monitor_ring_case_run = $(call monitor_ring,$(CASES)/monitor_ring/$(1).tsv,$(HOT
 HANDOFF_CASE := $(CASES)/handoff
 HANDOFF_SCAN_CASE = $(call handoff_scan,$(HANDOFF_CASE)/scan/netlist.v,$(HANDOFF_CASE)/scan/$(1).txt,handoff_case)
 HANDOFF_PINS_CASE = $(call handoff_pins,$(HANDOFF_CASE)/pins,handoff_case,$(HANDOFF_CASE)/pins/layout.def)
-HANDOFF_SPARES_CASE = $(call handoff_spares,$(HANDOFF_CASE)/spares/spares.txt,$(HANDOFF_CASE)/spares/layout.def)
-FLOORPLAN_SPARES_CASE_RUN = CHECK_ITEMS=spares $(call floorplan_check,$(CASES)/floorplan/spares/design.def,,,)
+# The spare cases set SPARE_CELLS themselves, so that they give the same result at every level.
+HANDOFF_SPARES_CASE = SPARE_CELLS=1 $(call handoff_spares,$(HANDOFF_CASE)/spares/spares.txt,$(HANDOFF_CASE)/spares/layout.def)
+FLOORPLAN_SPARES_CASE_RUN = SPARE_CELLS=1 CHECK_ITEMS=spares $(call floorplan_check,$(CASES)/floorplan/spares/$(1).def,,,)
 USED_FLOORPLAN_CASE := $(CASES)/floorplan/spares_used
-used_floorplan_case_run = CHECK_ITEMS="spares scan" $(call floorplan_check,$(USED_FLOORPLAN_CASE)/design.def,,$(strip \
+used_floorplan_case_run = SPARE_CELLS=1 CHECK_ITEMS="spares scan" $(call floorplan_check,$(USED_FLOORPLAN_CASE)/design.def,,$(strip \
     $(USED_FLOORPLAN_CASE)/$(1)),,$(USED_FLOORPLAN_CASE)/$(2))
+region_floorplan_case_run = SPARE_CELLS=region CHECK_ITEMS=spares $(call floorplan_check,$(strip \
+    $(CASES)/floorplan/spare_regions/$(1).def),,,)
+# utilization_case_run <design> <target>
+utilization_case_run = CHECK_ITEMS=utilization $(call floorplan_check,$(CASES)/floorplan/utilization/$(1).def,,,,,$(2))
+UTILIZATION_UNSET_CASE_RUN = CHECK_ITEMS=utilization CHECK_DESIGN=$(CASES)/floorplan/utilization/design_53.def $(strip \
+    env -u UTILIZATION_TARGET $(LAYOUT) scripts/check_floorplan.tcl)
 CLOCK_USED_LIST := $(CASES)/clock/spares_used.txt
 HANDOFF_SCAN_USED = $(call handoff_scan,$(HANDOFF_CASE)/scan/$(1).v,$(HANDOFF_CASE)/scan/$(2).txt,handoff_case,$(strip \
     $(HANDOFF_CASE)/scan/$(3)))
 USED_SPARES_CASE := $(HANDOFF_CASE)/spares_used
-used_spares_case_run = $(call handoff_spares,$(USED_SPARES_CASE)/$(1),$(USED_SPARES_CASE)/layout.def,$(strip \
-    $(USED_SPARES_CASE)/$(2)))
+# used_spares_case_run <spare list> <used spares> [spare placement]
+used_spares_case_run = SPARE_CELLS=$(or $(3),1) $(call handoff_spares,$(USED_SPARES_CASE)/$(1),$(strip \
+    $(USED_SPARES_CASE)/layout.def),$(USED_SPARES_CASE)/$(2))
 
 # The moved and rewired layouts are the small DEF with one cell's x changed and one pin taken to another
 # net, made by sed in the case folder. The rerouted one changes a wire alone and must pass. A sed that
@@ -188,7 +197,16 @@ FINGERPRINT_TRUNCATED := '/^END PINS/,$$d'
 
 check-cases:
 	$(call expect,floorplan-bad,$(FLOORPLAN_CASE_RUN),keepout bumps utilization aspect pins macros scan layers)
-	$(call expect,floorplan-spares,$(FLOORPLAN_SPARES_CASE_RUN),spares)
+	$(call expect,floorplan-utilization-53-at-67,$(call utilization_case_run,design_53,67.0),utilization)
+	$(call expect,floorplan-utilization-67-at-53,$(call utilization_case_run,design_67,53.0),utilization)
+	$(call expect,floorplan-utilization-53,$(call utilization_case_run,design_53,53.0),,utilization)
+	$(call expect,floorplan-utilization-67,$(call utilization_case_run,design_67,67.0),,utilization)
+	$(call expect,floorplan-utilization-unset,$(UTILIZATION_UNSET_CASE_RUN),utilization)
+	$(call expect,floorplan-spares,$(call FLOORPLAN_SPARES_CASE_RUN,design),spares)
+	$(call expect,floorplan-spares-halo,$(call FLOORPLAN_SPARES_CASE_RUN,halo),spares)
+	$(call expect,floorplan-spare-regions,$(call region_floorplan_case_run,good),,spares)
+	$(call expect,floorplan-spare-regions-missing,$(call region_floorplan_case_run,missing_group),spares)
+	$(call expect,floorplan-spare-regions-outside,$(call region_floorplan_case_run,outside_group),spares)
 	$(call expect,floorplan-spares-used,$(call used_floorplan_case_run,scan_order.txt,spares_used.txt),,spares scan)
 	$(call expect,floorplan-spares-used-unlisted,$(call used_floorplan_case_run,unlisted_order.txt,spares_used.txt),$(strip \
 	    scan),spares)
@@ -244,6 +262,9 @@ check-cases:
 	$(call expect,handoff-spares-used-tied,$(call used_spares_case_run,tied_spares.txt,tied_used.txt),handoff-spares)
 	$(call expect,handoff-spares-used-unknown,$(call used_spares_case_run,spares.txt,unknown_used.txt),handoff-spares)
 	$(call expect,handoff-spares-used-no-column,$(call used_spares_case_run,five_column.txt,used.txt),handoff-spares)
+	$(call expect,handoff-spares-region,$(call used_spares_case_run,region_spares.txt,used.txt,region),,handoff-spares)
+	$(call expect,handoff-spares-region-wrong,$(call used_spares_case_run,wrong_region.txt,used.txt,region),handoff-spares)
+	$(call expect,handoff-spares-region-no-column,$(call used_spares_case_run,spares.txt,used.txt,region),handoff-spares)
 	$(call expect,handoff-views-missing,$(call handoff_views,$(HANDOFF_CASE)/pins,handoff_case,$(HANDOFF_CASE)/pins/layout.def),handoff-files handoff-gds)
 	$(call expect,fingerprint-good,python3 scripts/base_fingerprint.py $(FINGERPRINT_CASE)/layout.def $(strip \
 	    --check $(FINGERPRINT_CASE)/layout.fingerprint),,base-fingerprint)

@@ -1,5 +1,6 @@
 # Spare cell list of the hand-off read back against the final layout
 source [file join [file dirname [info script]] .. flow spares_used.tcl]
+source [file join [file dirname [info script]] .. flow spare_regions.tcl]
 
 foreach lef $::env(LEF_FILES) {
     read_lef $lef
@@ -12,15 +13,23 @@ set problems {}
 set used [read_spares_used]
 
 # Listed cells against the layout
-# The list of a layout with used spares has a sixth column, the use of each cell: spare or its function.
+# Spares placed by region of logic (SPARE_CELLS region) have a region column after the orientation, and a
+# layout with used spares has a last column, the use of each cell: spare or its function.
 set channel [open $::env(HANDOFF_SPARES)]
-set header [gets $channel]
-set columns [llength [split $header \t]]
-if {$header ni [list "name\tcell\tx_um\ty_um\torientation" "name\tcell\tx_um\ty_um\torientation\tuse"]} {
-    error "$::env(HANDOFF_SPARES) does not begin with the header 'name cell x_um y_um orientation' or that and 'use'"
+set header [split [gets $channel] \t]
+set columns [llength $header]
+if {[lrange $header 0 4] ne {name cell x_um y_um orientation} || [lrange $header 5 end] ni {{} region use {region use}}} {
+    error "$::env(HANDOFF_SPARES) does not begin with the header 'name cell x_um y_um orientation',\
+        optionally followed by 'region' and 'use'"
 }
-if {$columns == 5 && [dict size $used]} {
+set with_region [expr {"region" in $header}]
+set with_use [expr {"use" in $header}]
+if {!$with_use && [dict size $used]} {
     lappend problems "the list has no use column, and [dict size $used] spare cells are used"
+}
+set by_region [expr {[info exists ::env(SPARE_CELLS)] && $::env(SPARE_CELLS) eq "region"}]
+if {$by_region && !$with_region} {
+    lappend problems "the list has no region column, and the spares are placed by region"
 }
 set listed [dict create]
 while {[gets $channel line] >= 0} {
@@ -32,9 +41,22 @@ while {[gets $channel line] >= 0} {
         lappend problems "unreadable line '$line'"
         continue
     }
-    lassign $fields name cell x y orient use
+    lassign $fields name cell x y orient
     dict set listed $name 1
-    if {$columns == 6} {
+    if {$with_region} {
+        set region [lindex $fields 5]
+        set wanted ""
+        if {[regexp {^spare_(\d+)_} $name -> index]} {
+            set wanted [spare_region_name $index]
+        }
+        if {$wanted eq ""} {
+            lappend problems "$name is listed in region '$region', but its name gives no region"
+        } elseif {$region ne $wanted} {
+            lappend problems "$name is listed in region '$region', its name gives '$wanted'"
+        }
+    }
+    if {$with_use} {
+        set use [lindex $fields end]
         set wanted [expr {[dict exists $used $name] ? [dict get $used $name] : "spare"}]
         if {$use ne $wanted} {
             lappend problems "$name is listed for use '$use', the used-spare list gives '$wanted'"
