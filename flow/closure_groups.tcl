@@ -11,21 +11,16 @@ if {$stage in {cts global_route route eco final}} {
     set ::clock_tree_built 1
 }
 open_stage [expr {$stage eq "global_route" ? "cts" : $stage}]
-switch $stage {
-    global_route {
-        set_routing_layers -signal M2-M7 -clock M2-M7
-        global_route
-        estimate_parasitics -global_routing
-    }
-    route {
-        read_spef $build/route.spef
-    }
-    eco - final {
-        read_spef $build/eco.spef
-    }
-    default {
-        estimate_parasitics -placement
-    }
+if {$stage eq "global_route"} {
+    set_routing_layers -signal M2-M7 -clock M2-M7
+    global_route
+    estimate_parasitics -global_routing
+} elseif {$stage eq "route"} {
+    read_spef $build/route.spef
+} elseif {$stage in {eco final}} {
+    read_spef $build/eco.spef
+} else {
+    estimate_parasitics -placement
 }
 
 set paths [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max $reach \

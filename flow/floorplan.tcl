@@ -134,7 +134,9 @@ foreach layer {M1 M2 M3 M4 M5 M6 M7} {
 # queue and output registers, the CRC trees, and the clock buffers that serve them), at about 1.7 W/mm2
 # against 0.7 for the scheduler. Its cells are held within 12 um of the keep-out, where the ring around the
 # monitor lies. The ring is about 1,700 um2 against 1,070 um2 of header cells, so other cells still share it,
-# and its east side is 20 um from the header pins.
+# and its east side is 20 um from the header pins. In the compact outline the spine packs to about 70%, and the
+# update stage (about 1.4 W/mm2) joins the header there (HEADER_REGION_UNITS), so that the ring stays among
+# the densest places.
 set ring 12.0
 set header_box [list [expr {$keepout_x - $half - $ring}] [expr {$keepout_y - $half - $ring}] \
     [expr {$keepout_x + $half + $ring}] [expr {$keepout_y + $half + $ring}]]
@@ -143,8 +145,10 @@ $region setRegionType INCLUSIVE
 odb::dbBox_create $region {*}[lmap value $header_box {expr {round($value * $dbu)}}]
 set group [odb::dbGroup_create $region u_header]
 foreach inst [$block getInsts] {
-    if {[string match u_header.* [$inst getName]]} {
-        $group addInst $inst
+    foreach unit $::env(HEADER_REGION_UNITS) {
+        if {[string match $unit.* [$inst getName]]} {
+            $group addInst $inst
+        }
     }
 }
 

@@ -31,6 +31,8 @@ step grade-flow make --no-print-directory GRADE=1g CI_BUILD=build/ci_1g ci-flow
 step mig-sources make --no-print-directory mig-sources
 step mig-model python3 -m pytest -q build/ackgen_1g_eco/src/model
 step mig-signoff-function signoff run signoff/ackgen_1g_eco.toml --only lock,design,bench --out build/ci-signoff-mig
+step compact-signoff-function signoff run signoff/ackgen_compact.toml --only lock,design --out build/ci-signoff-compact
+step compact-flow make --no-print-directory GRADE=compact CI_BUILD=build/ci_compact ci-flow
 
 [ -n "$failed_steps" ] && echo "failed steps:$failed_steps"
 echo "$passed passed, $failed failed"
