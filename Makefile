@@ -204,6 +204,20 @@ closure-groups: $(CLOSURE_GROUP_INPUT)
 	status=$$?; grep "^closure:" $(LOGS)/closure_groups_$(CLOSURE_STAGE).log || \
 	    echo "closure: cannot run, see $(LOGS)/closure_groups_$(CLOSURE_STAGE).log"; exit $$status
 
+# Crowded places of the global route after the clock tree, as a report and a map over the floorplan
+.PHONY: congestion
+congestion: $(BUILD)/cts.odb
+	$(LAYOUT) flow/congestion.tcl > $(LOGS)/congestion.log 2>&1; status=$$?; \
+	grep "^congestion:" $(LOGS)/congestion.log || echo "congestion: cannot run, see $(LOGS)/congestion.log"; \
+	[ $$status = 0 ] && $(PYTHON_EXE) scripts/congestion_map.py $(BUILD)/congestion.rpt --def $(BUILD)/cts.def \
+	    --picture $(BUILD)/congestion.png
+
+# Cell density of each floorplan region of the final layout, and where each unit's cells lie
+.PHONY: region-density
+region-density:
+	@$(cell_table)
+	@python3 scripts/region_density.py $(HOT_SPOTS_CELLS) --def $(BUILD)/final.def
+
 # Bump feed points for sign-off, kept in signoff/ so that its configuration can include them. Each die has its
 # own: the release and the grade share one outline and signoff/bumps.toml, the compact outline has its own file.
 bumps: $(BUILD)/pdn.odb
