@@ -7,8 +7,9 @@ budgets. Each finding below comes with the case that fails, worked through
 the plan, and the fix that the specification now carries. The interface
 specification then had a second review, and its six cases follow in a second
 table. The protocol and pipeline models, and the changes that the RTL and the
-layout needed later, gave the third. The plan of the functional ECO of release
-1.1 had a review of its own, in the fourth table.
+layout needed later, gave the third. The plans of the functional ECO of
+release 1.1, the 1 GHz grade, the metal-only ECO on the grade and the compact
+outline had reviews of their own, in the last four tables.
 
 Bench runs are named by their ``+test=`` argument, with the part of the run in
 parentheses. ``make model`` runs the protocol and pipeline models.
@@ -622,3 +623,74 @@ Review of the metal-only ECO plan on the 1 GHz grade
        chains, an unlisted spare flop on a chain, a name that is no spare.
      - ``make check-cases`` and ``make check-scan-cases``, and the spare,
        scan and hand-off checks on the ECO layout
+
+Review of the compact outline plan
+----------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 9 30 23
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 25
+     - The monitor-ring check has no place to compare with. In 151.20 x
+       108.00 um with a 26 um spine, the only rings at least 36 um from the
+       keep-out lie over the spine, and they cover 882 of their
+       1,728 um\ :sup:`2` with macro, short of the half free that the check
+       asks, so the check fails as unable to run.
+     - serious
+     - The spine gets 30 um (29.94 um after snapping), paid by the context
+       channels, which gives 330 places. The rule is unchanged. With the
+       release's regions the ring then read 1,136 mW/mm2 against a bar of
+       1,357, because the spine packed to 71%, so the update stage joins the
+       header region around the keep-out, and the ring reads 1,416 against
+       1,278.
+     - the monitor-ring check on the compact layout, with its count of
+       places, in ``make signoff``
+   * - 26
+     - The plan changed the starting-utilization target without saying so,
+       and the floorplan check, which CI runs, would fail the compact outline
+       at 67% against 53% within 1.5 points.
+     - serious
+     - The specification states the change for this level alone. The
+       floorplan check takes the level's band from the Makefile (53% for the
+       release and the grade, 67% for the compact outline, each within
+       1.5 points) and fails as unable to run without one.
+     - the floorplan check in CI and in ``make signoff`` on every level, and
+       ``make check-cases``: a 53.7% design fails at 67% and a 67.1% design
+       fails at 53%
+   * - 27
+     - The locked power goal failed on the figure it came from (44.87 mW
+       against release 1.1's 44.8713 mW), before the MigReq logic, the spare
+       flops and the hold cells add to it.
+     - serious
+     - The goal is dropped from the locked limits. The record compares the
+       virus run's power with the release's.
+     - the compact record's power before and after
+   * - 28
+     - The west strip is 17.28 um, too narrow for the scheduler, whose
+       1,550 um\ :sup:`2` of cells would fill 86% of it.
+     - serious
+     - The scheduler gets no region and spreads over the west strip and the
+       spine, where its narrow interface (a 10-bit set and a 10-bit pick)
+       costs no wide bus. The skid buffer stays at the west edge beside the
+       ``dec_*`` pins.
+     - placement density by region and the worst paths by group in the
+       compact record, sign-off setup at SS
+   * - 29
+     - One bump file cannot serve two dies. The release's bump at x 24.24 um
+       lies 8.64 um off the compact grid's column, so whichever level was
+       built first would be checked and analysed with the other's feed
+       points.
+     - minor
+     - Each die has its own file: ``make bumps`` writes
+       ``signoff/bumps.toml`` for the release and the grade and
+       ``signoff/bumps_compact.toml`` for the compact outline, and each
+       configuration includes its own. The floorplan check holds every bump to
+       the grid of the die it judges.
+     - sign-off ``grid`` and ``ir`` and the floorplan check's bump item on
+       every level in one ``make signoff``

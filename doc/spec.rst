@@ -1304,6 +1304,286 @@ whose pins changed, setup at SS of at least +47.3 ps and hold at FF of at least
 +15 ps. ``make mig-layers`` compares the start's and the final GDS layer by
 layer and fails on any change outside M2 to M7 and V1 to V6.
 
+Compact outline at 800 MHz
+--------------------------
+
+The chip's floorplan needs about a fifth of each ACKGEN's area back, so
+release 1.4 adds a third implementation in a smaller outline, the level
+``ackgen_compact``. It carries release 1.3's function: the release 1.0 RTL
+with release 1.1's patches and the MigReq patch, ID 0x41434B03, 32 merge
+buffer entries, the pipeline of 11 cycles and twelve macros. The bench and
+the model are release 1.3's as well. It runs at 800 MHz with the release's
+constraints (``constraints/func.sdc`` and ``shift.sdc``), and only the outline
+and the layout change.
+
+``make GRADE=compact`` builds it in build/ackgen_compact from the sources that
+``make mig-sources`` patches, with the design file
+``build/ackgen_1g_eco/src/design_compact.json`` (release 1.3's, at the
+release's period and constraints) and the sign-off configuration
+``signoff/ackgen_compact.toml``. Its sign-off limits are the release's, with a
+die of at most 16,400 um\ :sup:`2` and hold at FF of at least +15 ps.
+
+Outline
+~~~~~~~
+
+The chip's slot replaces the 53% starting utilization of the requirements
+with a die of at most 16,400 um\ :sup:`2` at about 1.4:1, for this level
+alone. The core keeps the 2.16 um steps and margin of the release.
+
+.. list-table:: Compact outline
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Item
+     - Value
+   * - standard cells, every flop counted as its scan twin
+     - 5,201 um\ :sup:`2`
+   * - spare cells, 36 groups
+     - 49 um\ :sup:`2`
+   * - taps and end caps
+     - about 120 um\ :sup:`2`
+   * - eight state banks and four context banks
+     - 4,390 um\ :sup:`2`
+   * - core, 1.42:1, 68 by 48 steps of 2.16 um
+     - 146.88 x 103.68 um, 15,229 um\ :sup:`2`
+   * - core less the 576 um\ :sup:`2` keep-out
+     - 14,653 um\ :sup:`2`
+   * - starting utilization
+     - 66.6%
+   * - die, with a 2.16 um margin on each side
+     - 151.20 x 108.00 um, 16,330 um\ :sup:`2`, 1.40:1
+
+The floorplan check judges each level against its own band: 53% within
+1.5 points for the release and the grade, and 67% within 1.5 points for the
+compact outline. After timing repair, hold cells and the tree the cells take
+about 5,900 um\ :sup:`2` at 800 MHz, so the standard-cell area outside the
+macros and the keep-out ends near 58% full.
+
+Floorplan by region
+~~~~~~~~~~~~~~~~~~~
+
+The data flow and the regions are the release's, and the widths shrink by
+17.28 um. The bump grid sets the first two columns as in the release: the
+first bump column lies at x = 15.60 um, and the west bank column stands 4 um
+east of it, snapped to 19.44 um.
+
+.. list-table:: Columns from west to east (core from x = 2.16 to 149.04 um)
+   :header-rows: 1
+   :widths: 34 20 14 32
+
+   * - Region
+     - x (um)
+     - Width
+     - Holds
+   * - west strip
+     - 2.16 to 19.44
+     - 17.28 um
+     - intake, skid buffer, part of the scheduler
+   * - west bank column (S0 to S3)
+     - 19.44 to 36.16
+     - 16.72 um
+     - 
+   * - spine
+     - 36.16 to 66.10
+     - 29.94 um
+     - route and A stages, U, merge buffer, BIST, most of the scheduler
+   * - east bank column (S4 to S7)
+     - 66.10 to 82.82
+     - 16.72 um
+     - 
+   * - gap west of the context row
+     - 82.82 to 88.99
+     - 6.17 um
+     - ring node, BIST
+   * - context row (C0 to C3) and channels
+     - 88.99 to 135.07
+     - 46.08 um
+     - four banks of 8.93 um, channels of 3.17 to 3.60 um
+   * - east strip
+     - 135.07 to 149.04
+     - 13.97 um
+     - output register and queue beside the ``hdr_*`` pins
+
+The bank columns are 87.0 um tall and stand from y = 10.80 to 97.78 um, in
+the middle of the 103.68 um core. The context banks stand on the south edge,
+from the core bottom to y = 44.16 um, and the header region and keep-out lie
+above them. The channels between the context banks are set to 3.4 um, the
+width of their pin wiring, and the macro origins snap to 0.432 um, which gives
+3.17 to 3.60 um.
+
+The spine is 30 um wide (SPINE_WIDTH), which snaps to 29.94 um. That is
+2 um narrower than the release's, so its logic sits near 49% rather than 40%,
+and it leaves the monitor-ring check places to compare with (see below). The
+context channels give the rest of the 17.28 um, and the east strip keeps
+14 um for the output register and queue.
+
+The header region is the release's, the keep-out and a ring of 12 um around
+it, and in the compact outline the update stage joins the header builder in
+it (``HEADER_REGION_UNITS``). The first layout kept the release's regions and
+its spine packed to about 70%, so rings over the spine outran the ring around
+the keep-out (see below). The update stage is the hottest unit next to the
+header (about 1.4 W/mm\ :sup:`2` of cell area in the virus run against 1.7
+for the header and 0.6 for the scheduler), and in the release it already sat
+mostly beside the header region.
+
+The scheduler cannot stay whole in the west strip. In the release it took
+about 1,550 um\ :sup:`2` of cells there, at 51% of a 26 um strip, and in
+17.28 um it would fill 86%. Its interface is narrow (a 10-bit QP set from
+the update stage and a 10-bit pick into the header builder), so its eight
+groups can lie apart without a wide bus between them. We give it no region
+and let the timing-driven placement spread it over the west strip and the
+spine, which have 1,785 and 3,105 um\ :sup:`2` free. With the intake and skid
+buffer (about 110 um\ :sup:`2`) and the spine's own logic (about
+1,500 um\ :sup:`2` in the release) that is about 3,150 um\ :sup:`2` of cells in
+4,890 um\ :sup:`2`, or 64%. The part east of the east column (about
+3,500 um\ :sup:`2` free outside the context row and the keep-out) is left to
+the header builder, the update stage and the merge buffer entries that sit
+next to it in the release. The skid buffer's 96 word registers are held at the
+west edge, as on the grade, so that the intake stays beside the ``dec_*``
+pins while the scheduler shares the strip.
+
+The pins keep their order and edges. The east edge holds its 172 pins at
+0.384 um in 66 um, centred at y = 54.00 um, and the south edge its 134 ring
+pins at 0.384 um, centred at x = 75.60 um.
+
+Keep-out, bumps and monitor ring
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The keep-out follows the bump grid by the release's rule: centred in the bump
+cell 40 um east and 20 um north of the die centre, at (115.60, 74.00), from
+x = 103.60 to 127.60 um and y = 62.00 to 86.00 um. The bump columns are at
+x = 15.60, 55.60, 95.60 and 135.60 um and the rows at y = 14.00, 54.00 and
+94.00 um, still 4 x 3, VDD and VSS alternating. The release's bumps lie
+8.64 um off these columns in x, so each die has its own feed points:
+``make GRADE=compact bumps`` writes ``signoff/bumps_compact.toml``, which the
+compact configuration includes, and ``signoff/bumps.toml`` stays the release's
+and the grade's.
+
+The monitor-ring check keeps its rule. It compares the ring around the
+keep-out with rings at every other place, on a 1 um grid, where the keep-out
+would cover no macro, at least half the ring is free of macros and the ring
+stays 36 um or more off the present keep-out on one axis. In this die the
+only such places lie over the spine: the east part is too narrow beside the
+keep-out, and the west strip is narrower than 24 um. A 26 um spine would give
+none (a ring there has 882 of its 1,728 um\ :sup:`2` over the bank columns),
+28 um about 32 places and 30 um about 330, so the spine's 30 um give the
+comparison its population. A check with no place to compare with still fails.
+Over the spine a ring is about half macro, so its logic counts over half the
+area, and the ring around the keep-out must hold enough of the hottest logic
+to stay ahead of it, which is why the update stage joins the header there.
+
+Power grid
+~~~~~~~~~~
+
+The grid is the release's: M5 to M7 at the same pitches, the M8 and M9 mesh
+at 6.4 um, M5 full over every bank and the bank entry straps. The hot-spot
+straps come from this layout's own drop estimate after the tree, as in the
+release, and the plain grid is built beside it for the IR maps before the
+reinforcement.
+
+Flow settings
+~~~~~~~~~~~~~
+
+The compact outline runs the release's scripts with these settings, which the
+Makefile sets for ``GRADE=compact`` and the content stamps include.
+
+.. list-table:: Flow settings of the compact outline
+   :header-rows: 1
+   :widths: 26 18 56
+
+   * - Setting
+     - Value
+     - Why
+   * - ``CORE_WIDTH``, ``CORE_HEIGHT``
+     - 146.88, 103.68 um
+     - the outline above
+   * - ``SPINE_WIDTH``
+     - 30 um
+     - the monitor-ring comparison and the spine's routing
+   * - ``CONTEXT_CHANNEL``
+     - 3.4 um
+     - the context banks' pin wiring
+   * - ``HEADER_REGION_UNITS``
+     - header, update stage
+     - the ring around the keep-out
+   * - ``PLACE_DENSITY``
+     - 0.75
+     - target density of both placements. The release's 0.62 lies below
+       the 67% that the cells need at the start. A trial at 0.65 spread the
+       cells no better for routing (the router's crowding warning covered
+       11% of the die against 9%) and lost 21 ps of setup after routing.
+   * - ``HOLD_MARGIN``, ``HOLD_GOAL``
+     - 25 ps, 15 ps
+     - as on the grade, because hold at FF must reach +15 ps, which the
+       release's 15 ps margin (+10.6 ps reached) does not give
+   * - ``SKID_AT_WEST_EDGE``
+     - on
+     - the skid buffer's word registers stay beside the ``dec_*`` pins while
+       the scheduler shares the strip
+   * - ``GATE_GROUP_SPAN``
+     - 60 um
+     - as on the grade, for the slew of the clock gate copies
+   * - ``SPARE_CELLS``
+     - region
+     - spare groups by region of logic, below
+   * - ``SETUP_MARGIN``, ``VT_RECOVERY_FLOOR``
+     - 0, none
+     - as in the release
+
+Spare cells by region
+~~~~~~~~~~~~~~~~~~~~~
+
+The compact outline carries spare cells as the grade does (the same group of
+eleven cells, inputs on the group's tie cell, outputs open, the flop's clock on
+``clk``, FIRM and dont-touch, off the scan chains), about 1% of the cells.
+They are placed by region of logic rather than on a grid (``SPARE_CELLS`` is
+``region``), because on the grade the header region's grid points fell inside
+the keep-out and a change there had to reach 14 to 25 um for its CRC work.
+
+.. list-table:: Spare regions, at the start of placement (``make check-floorplan``)
+   :header-rows: 1
+   :widths: 20 44 12 24
+
+   * - Region
+     - Instances
+     - Groups
+     - Nearest group, median and worst
+   * - output
+     - output register and queue (``u_header.queue*``, ``u_header.out_*``)
+     - 2
+     - 6.0 and 14.3 um
+   * - header
+     - header builder and CRC around the keep-out (``u_header``)
+     - 5
+     - 6.0 and 14.5 um
+   * - intake
+     - ``u_intake``
+     - 2
+     - 5.9 and 23.0 um
+   * - scheduler
+     - ``u_sched``
+     - 11
+     - 5.3 and 14.5 um
+   * - spine
+     - merge buffer, update, bank logic
+     - 14
+     - 5.9 and 17.1 um
+   * - ring
+     - ring node and registers (``u_ring``)
+     - 2
+     - 10.9 and 29.0 um
+
+``flow/spare_regions.tcl`` lists the regions. After global placement each
+region gets groups in proportion to its cell area, at least two. Its cells are
+split into that many clusters by location, and each group stands at the
+region's cell nearest a cluster's centre, among those outside the keep-out
+and every macro grown by its 1 um halo. A group is named
+``spare_<region>_<group>_<cell>``, the first number being the region's
+place in that list. The floorplan check reports each region's distances from
+its cells to the nearest group and fails if a region has no group, a group
+has no cell of its region within 10 um, or a spare overlaps the keep-out or a
+macro's halo. The hand-off's spare list gains a ``region`` column.
+
 Models
 ------
 

@@ -53,6 +53,24 @@ ackgen_1g_eco,setup_slack_ns,0.057923
 ackgen_1g_eco,synth_cells,32877
 ackgen_1g_eco,timed_endpoints,30584
 ackgen_1g_eco,wire_length_um,353778
+ackgen_compact,bench_decisions_per_kcycle,1000
+ackgen_compact,bench_headers_per_kcycle,1000
+ackgen_compact,bench_latency_cycles,11
+ackgen_compact,bench_window_end_ns,45748
+ackgen_compact,bench_window_start_ns,41996
+ackgen_compact,cell_area_um2,6104.03
+ackgen_compact,core_area_um2,15228.5
+ackgen_compact,die_area_um2,16329.6
+ackgen_compact,excepted_endpoints,920
+ackgen_compact,exceptions,12
+ackgen_compact,hold_slack_ns,0.022173
+ackgen_compact,max_delays_ns,1.25
+ackgen_compact,period_ns,1.25
+ackgen_compact,power_mw,44.936
+ackgen_compact,setup_slack_ns,0.170633
+ackgen_compact,synth_cells,33045
+ackgen_compact,timed_endpoints,30448
+ackgen_compact,wire_length_um,330487
 ackgen_eco,bench_decisions_per_kcycle,1000
 ackgen_eco,bench_headers_per_kcycle,1000
 ackgen_eco,bench_latency_cycles,11
