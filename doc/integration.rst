@@ -15,8 +15,9 @@ The ECO kept every port, pin, outline, placed cell and clock buffer of release
 1.0 and added 61 cells. The figures in these notes come from the ECO's whole
 sign-off run on commit 4904936 and from ``make handoff`` and
 ``make handoff-check`` on its database. Release 1.2 adds a 1 GHz grade of
-release 1.1 for the same slot, and release 1.3 changes that grade in metal
-alone; their differences are in the last two sections. The README keeps the
+release 1.1 for the same slot, release 1.3 changes that grade in metal
+alone, and release 1.4 puts release 1.3's function at 800 MHz into a smaller
+slot; their differences are in the last three sections. The README keeps the
 targets against the latest results.
 
 Hand-off views
@@ -796,3 +797,161 @@ chains. ``make handoff-check`` reads the list back in that form.
 The views of release 1.3 come from the ECO's database: ``make signoff``
 writes them to ``build/ackgen_1g_eco/handoff/`` after the ECO's sign-off run.
 
+Release 1.4: compact outline at 800 MHz
+---------------------------------------
+
+Release 1.4 is a third implementation, level ``ackgen_compact``, for a chip
+slot about a fifth smaller. It has release 1.3's function at 800 MHz: CONTROL
+bits 0, 2 and 3 (``credit_invalid`` and ``mig_req`` included) and the ID
+``0x41434B03``, with the same ports, registers, pipeline of 11 cycles and
+twelve SRAMs. Its constraints are the release's (``ackgen_func.sdc`` and
+``ackgen_shift.sdc`` in the hand-off, 1.25 ns, 500 ps in and 625 ps out). The
+views come from its own database: ``make signoff`` writes them to
+``build/ackgen_compact/handoff/`` after its sign-off run.
+
+The die is 151.20 x 108.00 um (16,330 um\ :sup:`2`, 1.40:1), with signal
+wiring on M1 to M7 and only power on M8 and M9, as before. Every pin keeps its
+edge, layer, pitch and order, and each group stays centred on its edge, so
+only the coordinates change.
+
+.. list-table:: Pin positions of release 1.4 (pin centres along the edge)
+   :header-rows: 1
+   :widths: 24 9 8 22 22 15
+
+   * - Ports
+     - Edge
+     - Layer
+     - First
+     - Last
+     - Pitch
+   * - ``dec_valid``, ``dec_ready``
+     - west
+     - M4
+     - y 39.900 um
+     - y 40.476 um
+     - 0.576 um
+   * - ``dec_data[0]`` to ``[47]``
+     - west
+     - M4
+     - y 41.052 um
+     - y 68.124 um
+     - 0.576 um
+   * - ``hdr_valid``, ``hdr_ready``
+     - east
+     - M4
+     - y 21.180 um
+     - y 21.564 um
+     - 0.384 um
+   * - ``hdr_data[0]`` to ``[169]``
+     - east
+     - M4
+     - y 21.948 um
+     - y 86.844 um
+     - 0.384 um
+   * - ``ring_clk``, ``ring_rst_n``, ``ring_in_valid``, ``ring_in_ready``
+     - south
+     - M5
+     - x 50.076 um
+     - x 51.228 um
+     - 0.384 um
+   * - ``ring_in_data[0]`` to ``[63]``
+     - south
+     - M5
+     - x 51.612 um
+     - x 75.804 um
+     - 0.384 um
+   * - ``ring_out_valid``, ``ring_out_ready``
+     - south
+     - M5
+     - x 76.188 um
+     - x 76.572 um
+     - 0.384 um
+   * - ``ring_out_data[0]`` to ``[63]``
+     - south
+     - M5
+     - x 76.956 um
+     - x 101.148 um
+     - 0.384 um
+   * - ``clk``, ``rst_n``
+     - north
+     - M5
+     - x 50.844 um
+     - x 51.420 um
+     - 0.576 um
+   * - ``scan_en``, ``test_mode``
+     - north
+     - M5
+     - x 56.604 um
+     - x 57.180 um
+     - 0.576 um
+   * - ``scan_in[0]`` to ``[15]``
+     - north
+     - M5
+     - x 57.756 um
+     - x 66.396 um
+     - 0.576 um
+   * - ``scan_out[0]`` to ``[15]``
+     - north
+     - M5
+     - x 66.972 um
+     - x 75.612 um
+     - 0.576 um
+
+The die centre is at (75.60, 54.00) um. The bumps follow the same rule on the
+smaller die, 4 x 3 on 40 um with 16 um pads and the same checkerboard as the
+release's table: columns at x 15.60, 55.60, 95.60 and 135.60 um, rows at
+y 14.00, 54.00 and 94.00 um, VSS at (15.60, 94.00) and alternating from
+there. The IR figures feed the grid at these bumps alone. The keep-out for the
+monitor is 24 x 24 um from x 103.60 to 127.60 um and y 62.00 to 86.00 um,
+centred at (115.60, 74.00) um, 40 um east and 20 um north of the die centre,
+with no cell, no wire and no supply below M8 in it and no bump over it. The
+header builder and the update stage are held within 12 um of it, and in the
+virus run that ring holds 2.45 mW at 1,416 mW/mm2, denser than all 330 rings
+of the same size elsewhere in the block (``make check-monitor-ring``).
+
+The block carries 396 spare cells in 36 groups, placed by region of logic
+(output register and queue, header and CRC, intake, scheduler, spine, ring).
+The hand-off's ``spares.txt`` has the grade's five columns and a sixth,
+``region``, and a group's cells are named ``spare_<region>_<group>_<cell>``.
+All are unused: inputs on the group's tie cell, outputs open, the 36 flops
+clocked from the ``clk`` tree and off the scan chains.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure (sign-off, ``--record`` run of commit 853c2cd's layout)
+     - 800 MHz, release 1.1
+     - compact outline, release 1.4
+   * - die
+     - 168.48 x 120.96 um
+     - 151.20 x 108.00 um
+   * - setup at SS, worst path
+     - +179.1 ps
+     - +170.6 ps
+   * - hold at FF
+     - +10.6 ps
+     - +22.2 ps
+   * - port skew
+     - 15.4 ps
+     - 9.4 ps
+   * - power of the virus run
+     - 44.87 mW
+     - 44.94 mW
+   * - static IR at the run's power
+     - 0.86% VDD, 0.77% VSS
+     - 0.91% VDD, 0.76% VSS
+   * - scan
+     - 16 chains of 439 to 440 flops
+     - 16 chains of 440 to 441 flops, new scan order
+   * - cells
+     - 40,938
+     - 43,104, 396 spare
+
+The clock latency to the registers is 178.8 to 216.5 ps (mean 196.8 ps) on
+``clk`` and 89.5 to 102.3 ps on ``ring_clk`` at the slow corner, and 107.5 to
+132.4 ps and 54.2 to 61.6 ps at the fast corner, with the SRAMs' clock pins up
+to 218.6 ps and 129.1 ps. The timing models were within 0.9 ps of flat timing
+at every port (``make handoff-check``). Hold at FF inside the block has
++22.2 ps, about 12 ps more than the release, which leaves room for the 4 to
+6 ps that flat timing at the top can take.

@@ -590,7 +590,9 @@ keep-out, and it is 53%. The plan sized the die at about 176 x 126 um from
 50,000 cells at about 0.14 um\ :sup:`2` each. The design came out smaller,
 and at the RTL freeze (commit 2a75432) the outline was fixed at the figures
 below. From then on the floorplan takes the core as fixed numbers, and the
-floorplan check still reports the starting utilization against 53%.
+floorplan check still judges the starting utilization against 53% within
+1.5 points. The compact outline of release 1.4 has a band of its own (section
+Compact outline at 800 MHz).
 
 .. list-table:: Outline
    :header-rows: 1
@@ -1386,7 +1388,7 @@ east of it, snapped to 19.44 um.
    * - spine
      - 36.16 to 66.10
      - 29.94 um
-     - route and A stages, U, merge buffer, BIST, most of the scheduler
+     - route and A stages, merge buffer, BIST, most of the scheduler
    * - east bank column (S4 to S7)
      - 66.10 to 82.82
      - 16.72 um
@@ -1402,7 +1404,7 @@ east of it, snapped to 19.44 um.
    * - east strip
      - 135.07 to 149.04
      - 13.97 um
-     - output register and queue beside the ``hdr_*`` pins
+     - buffers of the ``hdr_*`` pins
 
 The bank columns are 87.0 um tall and stand from y = 10.80 to 97.78 um, in
 the middle of the 103.68 um core. The context banks stand on the south edge,
@@ -1411,11 +1413,14 @@ above them. The channels between the context banks are set to 3.4 um, the
 width of their pin wiring, and the macro origins snap to 0.432 um, which gives
 3.17 to 3.60 um.
 
-The spine is 30 um wide (SPINE_WIDTH), which snaps to 29.94 um. That is
-2 um narrower than the release's, so its logic sits near 49% rather than 40%,
-and it leaves the monitor-ring check places to compare with (see below). The
-context channels give the rest of the 17.28 um, and the east strip keeps
-14 um for the output register and queue.
+Against the release, the west strip gives 8.64 um (the first bump column
+lies that much further west), the spine 2.16 um, the context row 6.05 um and
+the east strip 0.43 um. The spine is 30 um wide (``SPINE_WIDTH``), which snaps
+to 29.94 um. The release's spine logic (about 1,500 um\ :sup:`2`) would fill
+49% of it rather than 40%, and the width leaves the monitor-ring check places
+to compare with (see below). The output register and queue stay in the header
+region above the context row, within 12 um of the keep-out, and the east strip
+keeps 14 um for the buffers of the header pins.
 
 The header region is the release's, the keep-out and a ring of 12 um around
 it, and in the compact outline the update stage joins the header builder in
@@ -1426,9 +1431,9 @@ header (about 1.4 W/mm\ :sup:`2` of cell area in the virus run against 1.7
 for the header and 0.6 for the scheduler), and in the release it already sat
 mostly beside the header region.
 
-The scheduler cannot stay whole in the west strip. In the release it took
-about 1,550 um\ :sup:`2` of cells there, at 51% of a 26 um strip, and in
-17.28 um it would fill 86%. Its interface is narrow (a 10-bit QP set from
+The scheduler cannot stay whole in the west strip. In the release 97% of its
+1,548 um\ :sup:`2` of cells lie in the 25.92 um strip, at 50% density
+(``make region-density``), and in 17.28 um they would fill 87%. Its interface is narrow (a 10-bit QP set from
 the update stage and a 10-bit pick into the header builder), so its eight
 groups can lie apart without a wide bus between them. We give it no region
 and let the timing-driven placement spread it over the west strip and the
@@ -1464,10 +1469,10 @@ keep-out with rings at every other place, on a 1 um grid, where the keep-out
 would cover no macro, at least half the ring is free of macros and the ring
 stays 36 um or more off the present keep-out on one axis. In this die the
 only such places lie over the spine: the east part is too narrow beside the
-keep-out, and the west strip is narrower than 24 um. A 26 um spine would give
-none (a ring there has 882 of its 1,728 um\ :sup:`2` over the bank columns),
-28 um about 32 places and 30 um about 330, so the spine's 30 um give the
-comparison its population. A check with no place to compare with still fails.
+keep-out, and the west strip is narrower than 24 um. The plan counted no place
+for a 26 um spine (a ring there has 882 of its 1,728 um\ :sup:`2` over the
+bank columns) and about 32 for 28 um, and the check counts 330 at 29.94 um,
+so the spine's 30 um give the comparison its population. A check with no place to compare with still fails.
 Over the spine a ring is about half macro, so its logic counts over half the
 area, and the ring around the keep-out must hold enough of the hottest logic
 to stay ahead of it, which is why the update stage joins the header there.

@@ -43,6 +43,10 @@ record that area.
    "MigReq ECO, queue flops hold queue_mig (equiv, rtl PASS)", before 18d877c, sign-off partial, not run, not run, not run, 0, not run, "43,955", "6,204.4", metal-only ECO
    "MigReq ECO, --record (PASS; every project check passes)", 5c763ab, sign-off, +57.9, 0, +17.5, 0, 0, "43,955", "6,204.4", metal-only ECO
    "release 1.3 run: release 1.0, functional ECO, grade and MigReq ECO sign-off (all PASS with the release bars; every project check passes)", 3d72f0d, sign-off, +57.9 (MigReq), 0, +17.5 (MigReq), 0, 0, "43,955", "6,204.4", metal-only ECO
+   "compact outline, run 1: the release's regions (whole sign-off: only the record check fails; monitor check fails)", 06de635, sign-off, +157.1, 0, +19.3, 0, 0, "43,479", "6,160.7", compact outline
+   "compact outline, placement density 0.65 (flow, routed)", before 853c2cd, route, +125.9 (flow), 0, +25.0 (flow), 0, 0, "43,560", not recorded, compact outline
+   "compact outline, run 2: update stage in the header region (power; monitor check passes)", 853c2cd, sign-off partial, +152.0 (flow), 0, +22.7 (flow), 0, 0, "43,104", not recorded, compact outline
+   "compact outline, --record (PASS; every project check passes)", 853c2cd, sign-off, +170.6, 0, +22.2, 0, 0, "43,104", "6,104.0", compact outline
 
 The first whole sign-off met timing in the functional mode (+222 ps setup,
 +2.2 ps hold) and failed only in shift mode, on a combinational ring port path
