@@ -47,6 +47,7 @@ record that area.
    "compact outline, placement density 0.65 (flow, routed)", before 853c2cd, route, +125.9 (flow), 0, +25.0 (flow), 0, 0, "43,560", not recorded, compact outline
    "compact outline, run 2: update stage in the header region (power; monitor check passes)", 853c2cd, sign-off partial, +152.0 (flow), 0, +22.7 (flow), 0, 0, "43,104", not recorded, compact outline
    "compact outline, --record (PASS; every project check passes)", 853c2cd, sign-off, +170.6, 0, +22.2, 0, 0, "43,104", "6,104.0", compact outline
+   "release 1.4 run: release 1.0, functional ECO, grade, MigReq ECO and compact outline sign-off (all PASS with the release bars; every project check passes)", ce159f4, sign-off, +170.6 (compact), 0, +22.2 (compact), 0, 0, "43,104", "6,104.0", compact outline
 
 The first whole sign-off met timing in the functional mode (+222 ps setup,
 +2.2 ps hold) and failed only in shift mode, on a combinational ring port path

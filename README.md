@@ -9,11 +9,52 @@ results into NAKs, and sends a ready-made BTH and AETH with a partial CRC-32 and
 a destination index from four 256x34 context banks. Registers, QP context loads
 and memory BIST go through a 100 MHz register ring. The block is one flat level
 in ASAP7 at 800 MHz, with a second implementation at 1 GHz for the chip's
-faster bin, which release 1.3 changed in metal alone.
+faster bin, which release 1.3 changed in metal alone, and a third in a
+compact outline at 800 MHz (release 1.4).
 
-![Wiring that the metal-only ECO of release 1.3 changed on the 1 GHz grade](runs/ackgen_1g_eco_change.png)
+![Layout of the compact outline, release 1.4: 151.20 x 108.00 um, the monitor's keep-out north-east of centre](runs/ackgen_compact.png)
 
 ## Targets and results
+
+Release 1.4 puts release 1.3's function (the release 1.0 RTL with the
+functional ECO's and the MigReq patches, ID 0x41434B03) at 800 MHz into a die
+of 151.20 x 108.00 um, 16,330 um2 against the chip slot's 16,400 and 19.9%
+less than the release's 20,379, as level `ackgen_compact`. The RTL, the bench
+and the constraints are unchanged; only the outline and the layout are new
+(`runs/13_compact_outline.rst`, specification section Compact outline at
+800 MHz). Starting utilization is 66.6% against the level's own band of 67%
+within 1.5 points. The scheduler leaves the 17.28 um west strip for the
+spine, the spine is 30 um wide so that the monitor check has 330 places to
+compare with, and the update stage joins the header around the keep-out,
+which keeps the monitor's ring the densest in the block.
+
+The release run was one `make signoff` in a fresh clone of commit ce159f4
+with an empty build folder, with the sign-off command's release bars
+(`SIGNOFF_FLAGS=--release`), in 185 minutes, exit 0. It built and signed off
+the release 1.0 layout, the functional ECO, the grade, the grade's
+metal-only ECO and the compact outline, ran the project checks on each of
+the five layouts, and wrote and read back the hand-offs of the ECO, the
+grade, the metal-only ECO and the compact outline.
+All five verdicts were **SIGNOFF PASS** (`ackgen`: 29 passed, `ackgen_eco`:
+30, `ackgen_1g`: 29, `ackgen_1g_eco`: 31, `ackgen_compact`: 29, each with its
+record check), and every project check passed. The release's and the
+grade's final DEFs were byte for byte those of the release 1.3 run, and the
+compact outline's that of its `--record` run. The compact outline's figures
+in this README come from this run. Excerpt: `runs/signoff_release14_excerpt.txt`.
+
+| Compact outline target | Limit | Result |
+|---|---|---|
+| die | at most 16,400 um2, about 1.4:1 | 151.20 x 108.00 um, 16,330 um2, 1.40:1 |
+| starting utilization | 67% within 1.5 points (this level's band) | 66.6% |
+| hold slack at FF | at least +15 ps (locked goal) | +22.2 ps |
+| power of the virus run | no goal, compared with the release's 44.87 mW | 44.94 mW |
+| monitor ring | at least as dense as 90% of the rings elsewhere | 1,416 mW/mm2 against 1,278, denser than all 330 |
+| spare cells | about 1% of the cells, groups in every region of logic, none in the keep-out or a macro's halo | 396 cells in 36 groups, 2 to 14 groups a region, median distance to a group 5.3 to 10.9 um |
+| pins | same order on the same edges | kept, centred on the new edges |
+| releases 1.0 to 1.3 | keep building and signing off, final DEFs unchanged | all four signed off in the same run; the release's and the grade's final DEFs byte for byte those of the release 1.3 run |
+
+
+### Release 1.3
 
 Release 1.3 gives the 1 GHz grade CONTROL bit 3 (`mig_req`), which sets the
 BTH MigReq bit in every header with its CRC, and the ID 0x41434B03, as level
@@ -22,7 +63,7 @@ database: no cell was added, removed, moved or resized, 77 of the 396 spare
 cells were wired in, and only M2 to M7 and V1 to V6 changed
 (`runs/12_metal_eco.rst`). The 800 MHz release keeps release 1.1's function.
 
-The release run was one `make signoff` in a fresh clone of commit 3d72f0d
+Release 1.3's run was one `make signoff` in a fresh clone of commit 3d72f0d
 with an empty build folder, with the sign-off command's release bars
 (`SIGNOFF_FLAGS=--release`), in 110 minutes, exit 0. It built and signed off
 the release 1.0 layout, applied and signed off the functional ECO, built and
@@ -34,10 +75,10 @@ and read back their hand-offs. All four verdicts were **SIGNOFF PASS**
 check passed. The grade's final DEF was byte for byte the one that the base
 fingerprint was taken from. Excerpt: `runs/signoff_release13_excerpt.txt`.
 
-All columns come from the release run of commit 3d72f0d. Later commits change
-the README, the records and the documents, and take an unused function out of
-one ECO script and a list reader out of two; the ECO rebuilt from them gives
-the same final DEF byte for byte.
+The table's release 1.1, grade and release 1.3 columns come from the release
+run of commit 3d72f0d; the release 1.4 run rebuilt those layouts byte for
+byte and gave the same slack, power, IR, clock and monitor-ring figures. The compact outline's column
+comes from the release 1.4 run of commit ce159f4.
 
 The metal-only ECO's own targets, as goals of its sign-off configuration:
 
@@ -75,30 +116,30 @@ commit b878d48, failed the grade's monitor check (1,446 mW/mm2 against a bar
 of 1,568); commit 8eacf34 places the grade at a lower density, which clears
 it (`runs/11_speed_grade.rst`, runs 6 to 8).
 
-| Target | Limit | 800 MHz, release 1.1 (ECO layout) | 1 GHz grade | 1 GHz grade with MigReq, release 1.3 | From |
-|---|---|---|---|---|---|
-| Core clock | 1.25 ns (800 MHz); 1.0 ns for the grade; SS 0.63 V 100 C, 5% OCV, 35 ps setup uncertainty | setup slack +179.1 ps (func), +492.1 ps (shift) | +57.3 ps (func), +330.2 ps (shift) | +57.9 ps (func), +302.0 ps (shift) | sign-off slack |
-| Hold | at FF, 10 ps uncertainty; at least +15 ps for the grade | +10.6 ps in both modes | +17.3 ps in both modes | +17.5 ps in both modes | sign-off slack, goals |
-| Ports | 500 ps in, 625 ps out, ring 4.5 ns | met at every corner, port skew 15.4 ps | met at every corner, port skew 13.8 ps | met at every corner, port skew 13.6 ps | sign-off slack, clocks |
-| Throughput (virus run) | 1,000 decisions and 1,000 headers per kcycle | 1,000 and 1,000 | 1,000 and 1,000 | 1,000 and 1,000 | bench `+test=virus` |
-| Latency | 13 cycles at most | 11 cycles | 11 cycles | 11 cycles | bench `+test=latency` |
-| Cells | about 50,000 planned, 100,000 ceiling | 33,457 synthesized, 40,938 placed, 5,893.7 um2 | 32,999 synthesized, 43,955 placed (396 spare), 6,204.4 um2 | 32,877 synthesized (patched RTL), 43,955 placed, 77 of the spares used, 6,204.4 um2 | sign-off size, placement |
-| Vt mix | SLVT at most 35% of cells | 0.3% | 0.2% (90 cells) | 0.2% | `make check-vt` |
-| Outline | about 1.4:1, 53% starting utilization; die 20,300 to 20,400 um2 | 168.48 x 120.96 um (1.39:1, 20,379 um2), 52.6% | the same die, 52.6% with the spares (0.26% of it) | the same die and cells, 52.6% at the grade's start | `make check-floorplan`, sign-off goals |
-| Keep-out | 24 x 24 um north-east of centre, nothing below M8, no bump | clean, centred in a bump cell at (124.24, 80.48) | clean, same place, no spare cell in it | clean, same place | `make check-floorplan` |
-| Monitor among the hottest logic | ring of 12 um around the keep-out at least as dense as 90% of such rings elsewhere | 1,196 mW/mm2 (bar 1,180) | 1,430 mW/mm2 (bar 1,385) | 1,437 mW/mm2 (bar 1,386) | `make check-monitor-ring` |
-| Layers | signals to M7, M8 and M9 power | met | met | met; only M2 to M7 and V1 to V6 changed | sign-off routing, `make check-floorplan` |
-| Scan | 16 chains within 5%, no unknown captured | 16 chains of 439 to 440 flops, one lockup latch, every chain flushed | the same, with the 36 spare flops off the chains | 16 chains of 439 to 441 flops, every chain flushed, the 6 used spare flops on them and 30 off | `make check-scan` |
-| Clock tree | skew 80 ps, insertion 350 ps | 31.6 ps skew, 239.9 ps insertion at SS | 36.1 ps skew, 260.6 ps insertion at SS, spare flops included | 36.2 ps skew, 260.7 ps insertion at SS | `make check-clock` |
-| Static IR at 1.25 times virus power | 3% per rail, so 2.4% at the run's own power | VDD 0.86%, VSS 0.77% (plain grid 1.11% and 1.08%) | VDD 1.08%, VSS 1.02% (plain grid 1.35% and 1.27%) | VDD 1.08%, VSS 1.02% (plain grid of the grade 1.35% and 1.27%) | sign-off ir, `make ir-compare` |
-| SRAM power | 3 mW each at one access per cycle; 3.72 mW at 1 GHz | 3.01 mW and up | 3.73 mW and up (bar 3.72) | 3.73 mW and up (bar 3.72) | `make check-sram-power` |
-| Power of the virus run | | 44.87 mW (36.1 mW in the SRAMs) | 55.85 mW (44.74 mW in the SRAMs) | 55.90 mW (44.74 mW in the SRAMs) | sign-off power |
-| Reset | no control output unknown after reset | none, on the patched RTL and the ECO's netlist | none, on the patched RTL and the grade's netlist | none, on the MigReq RTL and the ECO's netlist | `make check-reset` |
-| Memory BIST | all twelve macros, in simulation on the final netlist | passes, and a stuck read bit in a state and a context bank is named | passes | passes | sign-off gatesim, `+test=bist`, `+test=bist_fault` |
-| DRC, LVS | no error class beyond a stock block's | 0 markers outside the stock rules, LVS clean | 0 markers outside the stock rules, LVS clean | 0 markers outside the stock rules, LVS clean | sign-off drc, lvs |
-| Coverage | 90% of lines and branches | 99.2% and 97.9% | 99.2% and 97.9% | 99.2% and 97.9% | sign-off coverage |
-| Mutants | 26 of 30, 14 of 20 in control | 28 of 30 and 20 of 20 by the design's own bench | 28 of 30 and 20 of 20 by the design's own bench | 28 of 30 and 20 of 20 by the design's own bench; 4 of 4 planted faults caught | sign-off mutants |
-| Hand-off views | GDS, LEF, Liberty SS and FF, netlist, SPEF, SDC, scan order, IR maps; spare-cell list for the grade | all from the ECO's database and read back; models within 0.8 ps of flat timing at the ports | all from the grade's database and read back; models within 0.8 ps of flat timing; 396 spare cells listed and found in place | all from the ECO's database and read back; models within 0.8 ps of flat timing; 396 spare cells listed, 77 of them wired as logic | `make handoff-check` |
+| Target | Limit | 800 MHz, release 1.1 (ECO layout) | 1 GHz grade | 1 GHz grade with MigReq, release 1.3 | Compact outline, release 1.4 | From |
+|---|---|---|---|---|---|---|
+| Core clock | 1.25 ns (800 MHz); 1.0 ns for the grade; SS 0.63 V 100 C, 5% OCV, 35 ps setup uncertainty | setup slack +179.1 ps (func), +492.1 ps (shift) | +57.3 ps (func), +330.2 ps (shift) | +57.9 ps (func), +302.0 ps (shift) | +170.6 ps (func), +559.8 ps (shift) | sign-off slack |
+| Hold | at FF, 10 ps uncertainty; at least +15 ps for the grade and the compact outline | +10.6 ps in both modes | +17.3 ps in both modes | +17.5 ps in both modes | +22.2 ps in both modes | sign-off slack, goals |
+| Ports | 500 ps in, 625 ps out, ring 4.5 ns | met at every corner, port skew 15.4 ps | met at every corner, port skew 13.8 ps | met at every corner, port skew 13.6 ps | met at every corner, port skew 9.4 ps | sign-off slack, clocks |
+| Throughput (virus run) | 1,000 decisions and 1,000 headers per kcycle | 1,000 and 1,000 | 1,000 and 1,000 | 1,000 and 1,000 | 1,000 and 1,000 | bench `+test=virus` |
+| Latency | 13 cycles at most | 11 cycles | 11 cycles | 11 cycles | 11 cycles | bench `+test=latency` |
+| Cells | about 50,000 planned, 100,000 ceiling | 33,457 synthesized, 40,938 placed, 5,893.7 um2 | 32,999 synthesized, 43,955 placed (396 spare), 6,204.4 um2 | 32,877 synthesized (patched RTL), 43,955 placed, 77 of the spares used, 6,204.4 um2 | 33,045 synthesized (release 1.3's RTL at 1.25 ns), 43,104 placed (396 spare), 6,104.0 um2 | sign-off size, placement |
+| Vt mix | SLVT at most 35% of cells | 0.3% | 0.2% (90 cells) | 0.2% | 0.5% | `make check-vt` |
+| Outline | about 1.4:1, 53% starting utilization; die 20,300 to 20,400 um2 | 168.48 x 120.96 um (1.39:1, 20,379 um2), 52.6% | the same die, 52.6% with the spares (0.26% of it) | the same die and cells, 52.6% at the grade's start | 151.20 x 108.00 um (1.40:1, 16,330 um2; the level's own limit is at most 16,400 um2 and 67% within 1.5 points), 66.6% | `make check-floorplan`, sign-off goals |
+| Keep-out | 24 x 24 um north-east of centre, nothing below M8, no bump | clean, centred in a bump cell at (124.24, 80.48) | clean, same place, no spare cell in it | clean, same place | clean, centred in a bump cell at (115.60, 74.00), no spare cell in it | `make check-floorplan` |
+| Monitor among the hottest logic | ring of 12 um around the keep-out at least as dense as 90% of such rings elsewhere | 1,196 mW/mm2 (bar 1,180) | 1,430 mW/mm2 (bar 1,385) | 1,437 mW/mm2 (bar 1,386) | 1,416 mW/mm2 (bar 1,278) | `make check-monitor-ring` |
+| Layers | signals to M7, M8 and M9 power | met | met | met; only M2 to M7 and V1 to V6 changed | met | sign-off routing, `make check-floorplan` |
+| Scan | 16 chains within 5%, no unknown captured | 16 chains of 439 to 440 flops, one lockup latch, every chain flushed | the same, with the 36 spare flops off the chains | 16 chains of 439 to 441 flops, every chain flushed, the 6 used spare flops on them and 30 off | 16 chains of 440 to 441 flops, every chain flushed, the 36 spare flops off the chains | `make check-scan` |
+| Clock tree | skew 80 ps, insertion 350 ps | 31.6 ps skew, 239.9 ps insertion at SS | 36.1 ps skew, 260.6 ps insertion at SS, spare flops included | 36.2 ps skew, 260.7 ps insertion at SS | 30.3 ps skew, 245.1 ps insertion at SS, spare flops included | `make check-clock` |
+| Static IR at 1.25 times virus power | 3% per rail, so 2.4% at the run's own power | VDD 0.86%, VSS 0.77% (plain grid 1.11% and 1.08%) | VDD 1.08%, VSS 1.02% (plain grid 1.35% and 1.27%) | VDD 1.08%, VSS 1.02% (plain grid of the grade 1.35% and 1.27%) | VDD 0.91%, VSS 0.76% (plain grid 1.08% and 1.01%) | sign-off ir, `make ir-compare` |
+| SRAM power | 3 mW each at one access per cycle; 3.72 mW at 1 GHz | 3.01 mW and up | 3.73 mW and up (bar 3.72) | 3.73 mW and up (bar 3.72) | 3.01 mW and up | `make check-sram-power` |
+| Power of the virus run | | 44.87 mW (36.1 mW in the SRAMs) | 55.85 mW (44.74 mW in the SRAMs) | 55.90 mW (44.74 mW in the SRAMs) | 44.94 mW (36.1 mW in the SRAMs) | sign-off power |
+| Reset | no control output unknown after reset | none, on the patched RTL and the ECO's netlist | none, on the patched RTL and the grade's netlist | none, on the MigReq RTL and the ECO's netlist | none, on release 1.3's RTL and the compact netlist | `make check-reset` |
+| Memory BIST | all twelve macros, in simulation on the final netlist | passes, and a stuck read bit in a state and a context bank is named | passes | passes | passes | sign-off gatesim, `+test=bist`, `+test=bist_fault` |
+| DRC, LVS | no error class beyond a stock block's | 0 markers outside the stock rules, LVS clean | 0 markers outside the stock rules, LVS clean | 0 markers outside the stock rules, LVS clean | 0 markers outside the stock rules, LVS clean | sign-off drc, lvs |
+| Coverage | 90% of lines and branches | 99.2% and 97.9% | 99.2% and 97.9% | 99.2% and 97.9% | 99.2% and 97.9% | sign-off coverage |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30 and 20 of 20 by the design's own bench | 28 of 30 and 20 of 20 by the design's own bench | 28 of 30 and 20 of 20 by the design's own bench; 4 of 4 planted faults caught | 28 of 30 and 20 of 20 by the design's own bench | sign-off mutants |
+| Hand-off views | GDS, LEF, Liberty SS and FF, netlist, SPEF, SDC, scan order, IR maps; spare-cell list for the grade | all from the ECO's database and read back; models within 0.8 ps of flat timing at the ports | all from the grade's database and read back; models within 0.8 ps of flat timing; 396 spare cells listed and found in place | all from the ECO's database and read back; models within 0.8 ps of flat timing; 396 spare cells listed, 77 of them wired as logic | all from its own database and read back; models within 0.9 ps of flat timing; 396 spare cells listed with their region and found in place | `make handoff-check` |
 
 The functional ECO's own targets (release 1.1), as goals of its sign-off configuration:
 
@@ -126,18 +167,37 @@ the IR figures are estimates, as the sign-off command notes.
 
 ## Status
 
-Release 1.3 is closed: the release run of commit 3d72f0d gave SIGNOFF PASS
+Release 1.4 is closed: the release run of commit ce159f4 gave SIGNOFF PASS
 with the release bars for the release 1.0 configuration
 (`signoff/ackgen.toml`), the functional ECO's (`signoff/ackgen_eco.toml`),
-the 1 GHz grade's (`signoff/ackgen_1g.toml`) and the grade's metal-only ECO
-(`signoff/ackgen_1g_eco.toml`), every project check passed on the layouts of
-both ECOs and the grade in the same run, and their hand-offs were read back.
-There is no `signoff/pending` or `tb/pending` in the project: no item is
-open at sign-off. The release 1.0 RTL, bench, SRAM models, constraints,
-design file, the ECO's patches and the grade's constraints and configuration
-are locked, and the grade runs release 1.1's bench unchanged.
+the 1 GHz grade's (`signoff/ackgen_1g.toml`), the grade's metal-only ECO
+(`signoff/ackgen_1g_eco.toml`) and the compact outline's
+(`signoff/ackgen_compact.toml`); every project check passed on the layouts
+of both ECOs, the grade and the compact outline in the same run, and their
+hand-offs were read back. There is no `signoff/pending` or `tb/pending` in
+the project: no item is open at sign-off. The release 1.0 RTL, bench, SRAM
+models, constraints, design file, the ECOs' patches, the grade's constraints
+and the compact outline's limits are locked; the grade runs release 1.1's
+bench and the compact outline release 1.3's, unchanged.
 
 What is still open or weak:
+
+* The compact outline's scheduler ended in the spine, not east of the east
+  bank column as planned: the timing-driven placement packs the spine to its
+  target density of 0.75 (70% of its free area, against the plan's 45%) and
+  leaves the west strip a quarter full. It routed with no violation and no
+  crowded place, and a trial at density 0.65 routed no better and lost 21 ps.
+* The compact outline's monitor check passes by 138 mW/mm2 (11%) because the
+  update stage joins the header around the keep-out. With the release's
+  regions the ring was denser than only 71% of the 330 places over the
+  spine. All of those places lie over the spine, so the comparison is
+  against one kind of logic.
+* The compact outline's two ring-node spare groups leave ring cells up to
+  29 um from a group (median 10.9 um); every other region has a group within
+  23 um of each of its cells.
+* The congestion map is an estimate from the placed nets' bounding boxes
+  (RUDY), with the router's own crowded places marked on it; after the tree
+  the router reported none in either compact run.
 
 * The metal-only ECO uses 77 spare cells where its plan counted six flops
   and about 35 gates. A single buffer for `mig_req` left slews of 420 ps at
@@ -223,10 +283,12 @@ What is still open or weak:
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model tests, the own checks' bad inputs, the sign-off command's lock, design, bench, mutant and coverage checks, the flow through global placement with the floorplan check, equivalence and the early checks; the ECO's patched model tests and its lock, design, bench and mutant checks; the grade's lock and design checks and its flow through global placement with the same checks; the MigReq level's patched model tests and its lock, design and bench checks |
-| `make signoff` | every stage to GDS on both grids for the release and the grade; for each, the whole sign-off run, the plain grid's power and drop, the IR maps before and after on one scale, the hot-spot reports and the project's own checks; the functional ECO, its whole sign-off run, checks and hand-off; the grade's hand-off and its table of endpoints under +250 ps at release 1.0; the metal-only ECO on the grade, its whole sign-off run, checks, layer comparison and hand-off (`SIGNOFF_FLAGS=--release` for the release bars) |
+| `make ci` | the test command: model tests, the own checks' bad inputs, the sign-off command's lock, design, bench, mutant and coverage checks, the flow through global placement with the floorplan check, equivalence and the early checks; the ECO's patched model tests and its lock, design, bench and mutant checks; the grade's lock and design checks and its flow through global placement with the same checks; the MigReq level's patched model tests and its lock, design and bench checks; the compact outline's lock and design checks and its flow through global placement with the same checks |
+| `make signoff` | every stage to GDS on both grids for the release, the grade and the compact outline; for each, the whole sign-off run, the plain grid's power and drop, the IR maps before and after on one scale, the hot-spot reports and the project's own checks; the functional ECO, its whole sign-off run, checks and hand-off; the grade's and the compact outline's hand-offs, and the grade's table of endpoints under +250 ps at release 1.0; the metal-only ECO on the grade, its whole sign-off run, checks, layer comparison and hand-off (`SIGNOFF_FLAGS=--release` for the release bars) |
 | `make gds`, `make handoff`, `make handoff-check` | the release 1.0 layout to GDS, the hand-off views in `build/ackgen/handoff/`, and those views read back as the chip reads them (with `BUILD=build/ackgen_eco`, the ECO's) |
 | `make GRADE=1g gds`, `make GRADE=1g handoff`, `make GRADE=1g level-signoff` | the same for the 1 GHz grade in `build/ackgen_1g`, from the patched sources |
+| `make GRADE=compact gds`, `make GRADE=compact level-signoff`, `make GRADE=compact bumps` | the same for the compact outline in `build/ackgen_compact`, from the MigReq sources; its bump feed points into `signoff/bumps_compact.toml` |
+| `make closure-groups CLOSURE_STAGE=place`, `make congestion`, `make region-density` | worst setup slack by closure group on a stage (place, cts, global_route, route, final), the routing demand and crowded places after the tree as a map, and cell density by floorplan region (with `GRADE=` as above) |
 | `make eco-sources`, `make eco-synth`, `make eco`, `make eco-signoff` | the patched sources in `build/ackgen_eco/src`, their synthesis, the functional ECO on the release 1.0 database, and its sign-off, checks and hand-off |
 | `make mig-sources`, `make mig-synth`, `make mig-gds`, `make GRADE=1g mig-signoff` | the MigReq sources in `build/ackgen_1g_eco/src`, their synthesis, the metal-only ECO on the grade's routed database, and its sign-off, checks and hand-off; `make check-base-fingerprint` and `make mig-layers` check the base under it and the layers it changed |
 | `make hot-spots`, `make ir-compare`, `make check-monitor-ring` | power density and the ten hottest tiles of a virus run, two runs' IR maps on one scale, the monitor ring against the block |
@@ -248,9 +310,9 @@ and Python 3 with pytest.
 | `eco/` | the functional ECO of release 1.1 as patches to the RTL, the bench and the model (locked); `eco/mig_req/` the MigReq patches of release 1.3 and the base fingerprint |
 | `tb/` | the self-checking testbench (twelve runs) and the BIST fault run |
 | `model/` | the Python reference model and its tests, the Murphi models |
-| `constraints/` | the SDC of each mode, for the 800 MHz release and for the 1 GHz grade (`*_1g.sdc`) |
-| `flow/` | the layout flow, one Tcl file per stage, the spare cells, the functional ECO and the metal-only ECO (`metal_*`) |
+| `constraints/` | the SDC of each mode, for the 800 MHz release and the compact outline, and for the 1 GHz grade (`*_1g.sdc`) |
+| `flow/` | the layout flow, one Tcl file per stage, the spare cells (on a grid, or by the regions of `spare_regions.tcl`), the functional ECO and the metal-only ECO (`metal_*`) |
 | `scripts/`, `tests/cases/` | the project's own checks and their bad inputs, and the faults planted in the MigReq logic (`tests/cases/faults/`) |
-| `signoff/` | the sign-off configurations of release 1.0, the ECO, the 1 GHz grade and its metal-only ECO, and the locked limits |
+| `signoff/` | the sign-off configurations of release 1.0, the ECO, the 1 GHz grade, its metal-only ECO and the compact outline, the locked limits, and the bump feed points of each die (`bumps.toml`, `bumps_compact.toml`) |
 | `tools/` | everything that names a particular tool |
 | `runs/` | the run table, records of the runs that decided something, report excerpts, pictures |
