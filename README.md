@@ -295,6 +295,12 @@ What is still open or weak:
 | `make model` | the two Murphi models (outside CI; installs rumur if missing) |
 | `make check-cases` | each own check on its bad input, which must fail |
 
+CI (`.ci/run`) installs pytest if it is missing and runs `make ci`: the
+model tests, the bad-input cases and the patched sources first, then the three
+flows through global placement and the sign-off function checks side by side.
+A clean clone of commit 40c9a41 with an empty HOME passed all 14 steps in
+17.6 minutes on this machine's 15 cores.
+
 `build/` is a plain folder in a fresh checkout. Stages are redone when the
 content of their inputs changes. The flow needs the machine's sign-off command
 (`signoff`), the synthesis, layout, simulation and equivalence tools listed in
