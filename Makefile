@@ -4,7 +4,7 @@ TOP := ackgen
 THREADS ?= 4
 
 # Implementation: empty for the 800 MHz release, 1g for the 1 GHz grade of release 1.2, compact for the compact
-# outline at 800 MHz of release 1.4
+# outline at 800 MHz of release 1.4, compact_lp for its power recovery of release 1.5
 GRADE ?=
 LEVEL := $(TOP)$(if $(GRADE),_$(GRADE))
 
@@ -14,6 +14,7 @@ BUILD ?= build/$(LEVEL)$(if $(filter plain,$(GRID)),_plain)
 ECO_BUILD := build/$(TOP)_eco
 MIG_BUILD := build/$(TOP)_1g_eco
 MIG_SOURCES := $(MIG_BUILD)/src
+LP_SOURCES := build/$(TOP)_compact_lp/src
 
 include tools/tools.mk
 
@@ -37,12 +38,18 @@ VT_RECOVERY_FLOOR := 50
 GATE_GROUP_SPAN := 60
 PLACE_DENSITY := 0.55
 SRAM_POWER_MW := 3.72
-else ifeq ($(GRADE),compact)
+else ifneq ($(filter compact compact_lp,$(GRADE)),)
 # The compact outline takes release 1.3's sources, the release RTL with both ECOs' patches, at the release's
 # period and constraints, in a core of 146.88 x 103.68 um. Its hold margin covers the 15 ps that it must keep at
-# sign-off, and spare cells are placed by region of logic.
+# sign-off, and spare cells are placed by region of logic. The power recovery is the same outline with the clock
+# gates of eco/power/ added to those sources.
+ifeq ($(GRADE),compact)
 RTL ?= $(addprefix $(MIG_SOURCES)/,$(RELEASE_RTL))
 DESIGN_FILE := $(MIG_SOURCES)/design_compact.json
+else
+RTL ?= $(addprefix $(LP_SOURCES)/,$(RELEASE_RTL))
+DESIGN_FILE := $(LP_SOURCES)/design.json
+endif
 FUNC_SDC := constraints/func.sdc
 SHIFT_SDC := constraints/shift.sdc
 SETUP_MARGIN := 0
@@ -75,7 +82,7 @@ GATE_GROUP_SPAN :=
 PLACE_DENSITY := 0.62
 SRAM_POWER_MW := 3.0
 else
-$(error GRADE is empty, 1g or compact)
+$(error GRADE is empty, 1g, compact or compact_lp)
 endif
 
 # Outline of the release and the grade, as fixed at RTL freeze: 53% starting utilization at 1.4:1
@@ -85,7 +92,7 @@ SPINE_WIDTH ?= 32.0
 CONTEXT_CHANNEL ?= 5.4
 UTILIZATION_TARGET ?= 53.0
 HEADER_REGION_UNITS ?= u_header
-BUMPS_FILE := signoff/bumps$(if $(filter compact,$(GRADE)),_compact).toml
+BUMPS_FILE := signoff/bumps$(if $(filter compact%,$(GRADE)),_compact).toml
 
 # Kit views
 PLATFORM := $(FLOW_HOME)/platforms/asap7
@@ -129,7 +136,7 @@ picture: $(BUILD)/place.png
 # A stage is redone when the sum of its inputs or the grade's settings change, not when their dates do.
 FLOW_SETTINGS = GRID=$(GRID) SETUP_MARGIN=$(SETUP_MARGIN) HOLD_MARGIN=$(HOLD_MARGIN) HOLD_GOAL=$(HOLD_GOAL) SPARE_CELLS=$(SPARE_CELLS) \
     SKID_AT_WEST_EDGE=$(SKID_AT_WEST_EDGE) VT_RECOVERY_FLOOR=$(VT_RECOVERY_FLOOR) \
-    GATE_GROUP_SPAN=$(GATE_GROUP_SPAN) PLACE_DENSITY=$(PLACE_DENSITY)$(if $(filter compact,$(GRADE)), \
+    GATE_GROUP_SPAN=$(GATE_GROUP_SPAN) PLACE_DENSITY=$(PLACE_DENSITY)$(if $(filter compact%,$(GRADE)), \
     CORE_WIDTH=$(CORE_WIDTH) CORE_HEIGHT=$(CORE_HEIGHT) SPINE_WIDTH=$(SPINE_WIDTH) CONTEXT_CHANNEL=$(CONTEXT_CHANNEL) \
     HEADER_REGION_UNITS="$(HEADER_REGION_UNITS)")
 $(STAMPS)/%.sum: FORCE
@@ -148,7 +155,8 @@ INPUTS_route := $(BUILD)/cts.odb flow/route.tcl flow/straps.tcl flow/reports.tcl
 INPUTS_eco := $(BUILD)/route.odb flow/eco.tcl flow/reports.tcl $(FLOW_COMMON)
 INPUTS_final := $(BUILD)/eco.odb flow/final.tcl $(FLOW_COMMON)
 
-$(STAMPS)/synth.sum: $(if $(filter 1g,$(GRADE)),$(ECO_SOURCES)/design.json) $(if $(filter compact,$(GRADE)),$(MIG_SOURCES)/design.json)
+$(STAMPS)/synth.sum: $(if $(filter 1g,$(GRADE)),$(ECO_SOURCES)/design.json) $(if $(filter compact,$(GRADE)),$(MIG_SOURCES)/design.json) \
+    $(if $(filter compact_lp,$(GRADE)),$(LP_SOURCES)/design.json)
 $(STAMPS)/floorplan.sum: $(BUILD)/synth.v
 $(STAMPS)/pdn.sum: $(BUILD)/floorplan.odb
 $(STAMPS)/global.sum: $(BUILD)/pdn.odb
@@ -203,6 +211,17 @@ closure-groups: $(CLOSURE_GROUP_INPUT)
 	CLOSURE_STAGE=$(CLOSURE_STAGE) $(LAYOUT) flow/closure_groups.tcl > $(LOGS)/closure_groups_$(CLOSURE_STAGE).log 2>&1; \
 	status=$$?; grep "^closure:" $(LOGS)/closure_groups_$(CLOSURE_STAGE).log || \
 	    echo "closure: cannot run, see $(LOGS)/closure_groups_$(CLOSURE_STAGE).log"; exit $$status
+
+# Setup and hold into every clock gate's enable on the final database, in both modes at SS and at FF, one corner
+# and mode to a session
+.PHONY: gating-paths
+gating-paths: $(BUILD)/final.odb
+	@for mode in func shift; do for corner in slow fast; do \
+	    log=$(LOGS)/gating_$${mode}_$$corner.log; \
+	    SDC=constraints/$$mode$(if $(filter 1g,$(GRADE)),_1g).sdc GATING_MODE=$$mode CORNERS=$$corner \
+	        $(LAYOUT) flow/gating_paths.tcl > $$log 2>&1 || { echo "gating: $$mode $$corner cannot run, see $$log"; exit 1; }; \
+	    grep "^gating:" $$log; \
+	done; done
 
 # Crowded places of the global route after the clock tree, as a report and a map over the floorplan
 .PHONY: congestion
@@ -265,8 +284,9 @@ handoff: $(BUILD)/final.gds
 # and an item whose tool run ends before that line fails.
 HANDOFF_WORK := $(BUILD)/handoff_check
 HANDOFF_OPTIMISM_PS := 5
-.PHONY: handoff-check handoff-views handoff-pins handoff-timing handoff-sdc handoff-scan handoff-spares
-handoff-check: handoff-views handoff-pins handoff-timing handoff-sdc handoff-scan handoff-spares
+.PHONY: handoff-check handoff-views handoff-pins handoff-timing handoff-sdc handoff-scan handoff-spares handoff-lef
+handoff-check: handoff-views handoff-pins handoff-timing handoff-sdc handoff-scan handoff-spares \
+    $(if $(HANDOFF_LEF_REFERENCE),handoff-lef)
 
 # handoff_views <views> <top> <final DEF>
 handoff_views = $(PYTHON_EXE) scripts/handoff_views.py $(1) --top $(2) --def $(3)
@@ -301,6 +321,12 @@ handoff-timing:
 	    grep "^handoff-timing:" $$log || echo "handoff-timing: $$view $$corner did not finish, see $$log"; \
 	done; done
 	@$(call handoff_compare,$(HANDOFF_WORK))
+
+# The power recovery drops into the compact outline's slot, so its abstract must have release 1.4's footprint and
+# pin shapes. The reference is the compact's own hand-off, which make signoff writes first.
+HANDOFF_LEF_REFERENCE := $(if $(filter compact_lp,$(GRADE)),build/$(TOP)_compact/handoff/$(TOP).lef)
+handoff-lef:
+	@python3 scripts/compare_lef.py $(HANDOFF_LEF_REFERENCE) $(HANDOFF)/$(TOP).lef --macro $(TOP)
 
 # Each mode's constraints on the netlist, with nothing that matches no object
 HANDOFF_SDCS := $(TOP)_func.sdc $(TOP)_shift.sdc $(TOP).sdc
@@ -364,11 +390,12 @@ ci:
 
 # Whole sign-off from a clean checkout
 # For each implementation the reinforced grid is the design. The plain grid is built and judged for power and
-# drop only, to give the IR map before the hot-spot straps. The six layouts are built four at a time, each on its
-# own threads, and the ECOs start from the release's and the grade's. SIGNOFF_FLAGS takes --record or --release.
+# drop only, to give the IR map before the hot-spot straps. The eight layouts are built four at a time, each on
+# its own threads, and the ECOs start from the release's and the grade's. SIGNOFF_FLAGS takes --record or --release.
 SIGNOFF_OUT := build/signoff/$(LEVEL)
 SIGNOFF_FLAGS ?=
-LAYOUTS := layout-reinforced layout-plain layout-1g-reinforced layout-1g-plain layout-compact-reinforced layout-compact-plain
+LAYOUTS := layout-reinforced layout-plain layout-1g-reinforced layout-1g-plain layout-compact-reinforced layout-compact-plain \
+    layout-compact-lp-reinforced layout-compact-lp-plain
 .PHONY: $(LAYOUTS) level-signoff
 layout-reinforced:
 	$(MAKE) GRADE= gds
@@ -382,24 +409,37 @@ layout-compact-reinforced:
 	$(MAKE) GRADE=compact gds
 layout-compact-plain:
 	$(MAKE) GRADE=compact GRID=plain gds
+layout-compact-lp-reinforced:
+	$(MAKE) GRADE=compact_lp gds
+layout-compact-lp-plain:
+	$(MAKE) GRADE=compact_lp GRID=plain gds
 
-# The grade's two layouts share the patched sources, so those are made once before them.
+# The patched sources are made once before the layouts that share them. The levels are then signed off in three
+# lanes side by side, each level after the one that it starts from or compares with: the release and its ECO,
+# the grade and its ECO, the compact outline and its power recovery, whose abstract is compared with the
+# compact's. Each lane's output is printed whole when it ends.
+SIGNOFF_LANES := signoff-release-lane signoff-grade-lane signoff-compact-lane
+SIGNOFF_STATUS := $(addprefix build/signoff/$(TOP),.status _eco.status _1g.status _1g_eco.status _compact.status \
+    _compact_lp.status)
+.PHONY: $(SIGNOFF_LANES)
 signoff:
-	$(MAKE) GRADE= eco-sources mig-sources
+	$(MAKE) GRADE= eco-sources mig-sources lp-sources
 	$(MAKE) -j4 $(LAYOUTS)
 	$(MAKE) GRADE=1g mig-gds mig-synth
+	rm -f $(SIGNOFF_STATUS)
+	$(MAKE) -j3 --output-sync=recurse $(SIGNOFF_LANES)
+	cat $(SIGNOFF_STATUS)
+	for status in $(SIGNOFF_STATUS); do grep -qx "signoff exit 0" $$status || exit 1; done
+
+signoff-release-lane:
 	$(MAKE) GRADE= level-signoff
 	$(MAKE) GRADE= eco-signoff
+signoff-grade-lane:
 	$(MAKE) GRADE=1g level-signoff
 	$(MAKE) GRADE=1g mig-signoff
+signoff-compact-lane:
 	$(MAKE) GRADE=compact level-signoff
-	cat build/signoff/$(TOP).status $(ECO_SIGNOFF_OUT).status build/signoff/$(TOP)_1g.status $(MIG_SIGNOFF_OUT).status \
-	    build/signoff/$(TOP)_compact.status
-	grep -qx "signoff exit 0" build/signoff/$(TOP).status
-	grep -qx "signoff exit 0" $(ECO_SIGNOFF_OUT).status
-	grep -qx "signoff exit 0" build/signoff/$(TOP)_1g.status
-	grep -qx "signoff exit 0" $(MIG_SIGNOFF_OUT).status
-	grep -qx "signoff exit 0" build/signoff/$(TOP)_compact.status
+	$(MAKE) GRADE=compact_lp level-signoff
 
 # One implementation's sign-off, its IR maps before and after the hot-spot straps and its project checks. The
 # release's hand-off views come from the ECO's database, the grade's and the compact's from their own.
@@ -415,6 +455,7 @@ level-signoff: $(BUILD)/final.gds
 	$(MAKE) hot-spots
 	$(MAKE) -k checks check-scan SIGNOFF_RUN=$(SIGNOFF_OUT) $(if $(GRADE),handoff handoff-check)
 	$(if $(filter 1g,$(GRADE)),$(MAKE) closure-endpoints CLOSURE_STAGE=place && $(MAKE) closure-endpoints CLOSURE_STAGE=final)
+	$(if $(filter compact_lp,$(GRADE)),$(MAKE) power-proof gating-paths)
 
 # Functional ECO of release 1.1
 # The release 1.0 sources stay as they are. The ECO's RTL, bench and model are the release's with the patches
@@ -522,6 +563,25 @@ $(MIG_SOURCES)/design.json: $(ECO_STAMPS)/mig_sources.sum
 	python3 scripts/eco_design.py design.json $(MIG_SOURCES) $(MIG_BENCH_EXTEND) --clock clk 1.0 \
 	    --sdc constraints/func_1g.sdc > $@.new
 	python3 scripts/eco_design.py design.json $(MIG_SOURCES) $(MIG_BENCH_EXTEND) > $(MIG_SOURCES)/design_compact.json
+	mv $@.new $@
+
+# Power recovery of release 1.5: release 1.3's sources with the clock gates of eco/power/, bench and model unchanged
+LP_PATCHES := $(sort $(wildcard eco/power/*.patch))
+INPUTS_lp_sources := $(INPUTS_mig_sources) $(LP_PATCHES)
+$(ECO_STAMPS)/lp_sources.sum: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(INPUTS_lp_sources) > $@.$$$$; \
+	if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; fi
+
+.PHONY: lp-sources
+lp-sources: $(LP_SOURCES)/design.json
+
+$(LP_SOURCES)/design.json: $(ECO_STAMPS)/lp_sources.sum
+	rm -rf $(LP_SOURCES) && mkdir -p $(LP_SOURCES)
+	cp -r rtl tb sim model $(LP_SOURCES)/
+	for patch in $(ECO_PATCHES) $(MIG_PATCHES) $(LP_PATCHES); do \
+	    patch --quiet --no-backup-if-mismatch -p1 -d $(LP_SOURCES) < $$patch || exit 1; done
+	python3 scripts/eco_design.py design.json $(LP_SOURCES) $(MIG_BENCH_EXTEND) > $@.new
 	mv $@.new $@
 
 # files.synth of the ECO: the patched RTL synthesized at the grade's period, for equivalence with its layout
