@@ -146,6 +146,8 @@ define expect
 	else echo "case $(1): NOT as expected"; cat $(CASE_WORK)/$(1).log; exit 1; fi
 endef
 
+HANDOFF_LEF_CASE := $(CASES)/handoff_lef
+handoff_lef_case_run = python3 scripts/compare_lef.py $(HANDOFF_LEF_CASE)/reference.lef $(HANDOFF_LEF_CASE)/$(1).lef --macro ackgen
 FLOORPLAN_CASE := $(CASES)/floorplan/bad
 FLOORPLAN_CASE_FILES := $(addprefix $(FLOORPLAN_CASE)/,design.def bumps.toml scan_order.txt)
 FLOORPLAN_CASE_RUN = $(call floorplan_check,$(word 1,$(FLOORPLAN_CASE_FILES)),$(word 2,$(FLOORPLAN_CASE_FILES)),$(strip \
@@ -196,6 +198,11 @@ FINGERPRINT_REROUTED := 's/( 6210 2259 ) ( 7128 \* )/( 6210 2313 ) ( 7128 * )/'
 FINGERPRINT_TRUNCATED := '/^END PINS/,$$d'
 
 check-cases:
+	$(call expect,handoff-lef-same,$(call handoff_lef_case_run,same),,handoff-lef)
+	$(call expect,handoff-lef-moved-pin,$(call handoff_lef_case_run,moved_pin),handoff-lef)
+	$(call expect,handoff-lef-other-size,$(call handoff_lef_case_run,other_size),handoff-lef)
+	$(call expect,handoff-lef-missing-pin,$(call handoff_lef_case_run,missing_pin),handoff-lef)
+	$(call expect,handoff-lef-unread-statement,$(call handoff_lef_case_run,unread_statement),handoff-lef)
 	$(call expect,floorplan-bad,$(FLOORPLAN_CASE_RUN),keepout bumps utilization aspect pins macros scan layers)
 	$(call expect,floorplan-utilization-53-at-67,$(call utilization_case_run,design_53,67.0),utilization)
 	$(call expect,floorplan-utilization-67-at-53,$(call utilization_case_run,design_67,53.0),utilization)
