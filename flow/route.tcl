@@ -34,6 +34,32 @@ detailed_route \
     -top_routing_layer M7 \
     -output_drc $build/route_drc.rpt
 
+# Violations left by the router
+# The power recovery's plain grid kept one M6 short beside a state bank's write-data pin through all of the
+# router's rounds, and with those nets routed first the short only moved to the next scan net. The nets of each
+# violation lose their wires and are routed again among the others, at most three times; a layout that routes
+# clean skips this.
+proc violated_nets {} {
+    set report [open $::build/route_drc.rpt]
+    set sources [lsort -unique [regexp -all -inline {net:[^ \n]+} [read $report]]]
+    close $report
+    lmap source $sources {string range $source 4 end}
+}
+
+for {set pass 1} {$pass <= 3 && [llength [set names [violated_nets]]]} {incr pass} {
+    puts "route: pass $pass routes again the [llength $names] nets of the violations left: $names"
+    foreach name $names {
+        set wire [[[ord::get_db_block] findNet $name] getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    detailed_route \
+        -bottom_routing_layer M2 \
+        -top_routing_layer M7 \
+        -output_drc $build/route_drc.rpt
+}
+
 # Plain fillers only, because decap cells placed after routing can break the spacing to wires
 filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 global_connect
