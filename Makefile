@@ -284,6 +284,9 @@ handoff: $(BUILD)/final.gds
 # and an item whose tool run ends before that line fails.
 HANDOFF_WORK := $(BUILD)/handoff_check
 HANDOFF_OPTIMISM_PS := 5
+# The power recovery drops into the compact outline's slot, so its abstract must have release 1.4's footprint and
+# pin shapes. The reference is the compact's own hand-off, which make signoff writes first.
+HANDOFF_LEF_REFERENCE := $(if $(filter compact_lp,$(GRADE)),build/$(TOP)_compact/handoff/$(TOP).lef)
 .PHONY: handoff-check handoff-views handoff-pins handoff-timing handoff-sdc handoff-scan handoff-spares handoff-lef
 handoff-check: handoff-views handoff-pins handoff-timing handoff-sdc handoff-scan handoff-spares \
     $(if $(HANDOFF_LEF_REFERENCE),handoff-lef)
@@ -322,9 +325,6 @@ handoff-timing:
 	done; done
 	@$(call handoff_compare,$(HANDOFF_WORK))
 
-# The power recovery drops into the compact outline's slot, so its abstract must have release 1.4's footprint and
-# pin shapes. The reference is the compact's own hand-off, which make signoff writes first.
-HANDOFF_LEF_REFERENCE := $(if $(filter compact_lp,$(GRADE)),build/$(TOP)_compact/handoff/$(TOP).lef)
 handoff-lef:
 	@python3 scripts/compare_lef.py $(HANDOFF_LEF_REFERENCE) $(HANDOFF)/$(TOP).lef --macro $(TOP)
 
@@ -690,3 +690,4 @@ SCAN_MACRO_MODELS := sim/fakeram7_128x64.sv sim/fakeram7_256x34.sv
 include model/model.mk
 include scripts/check_scan.mk
 include scripts/checks.mk
+include scripts/power_proof.mk
