@@ -1,8 +1,9 @@
 #!/bin/bash
-# CI steps. The model tests, the own checks' bad inputs and the patched sources come first, one after another.
-# Then four lanes run side by side, each step of a lane after the one before it: the three flows through global
-# placement (4 threads each) and one lane of the sign-off command's function checks, whose bench compiles take
-# several cores of their own. Each lane's output is printed whole when it ends. Every step runs to the end; the
+# CI steps. The model tests, the own checks' bad inputs, the patched sources and the power patch's equivalence
+# proof come first, one after another. Then four lanes run side by side, each step of a lane after the one before
+# it: the four flows through global placement (4 threads each, the compact outline and its power recovery in one
+# lane) and one lane of the sign-off command's function checks, whose bench compiles take several cores of their
+# own. Each lane's output is printed whole when it ends. Every step runs to the end; the
 # summary line counts them.
 results=$(mktemp -d)
 trap 'rm -rf "$results"' EXIT
@@ -33,13 +34,18 @@ lane() {
 
 flow() { step flow make --no-print-directory ci-flow; }
 grade_flow() { step grade-flow make --no-print-directory GRADE=1g CI_BUILD=build/ci_1g ci-flow; }
-compact_flow() { step compact-flow make --no-print-directory GRADE=compact CI_BUILD=build/ci_compact ci-flow; }
+compact_flows() {
+  step compact-flow make --no-print-directory GRADE=compact CI_BUILD=build/ci_compact ci-flow
+  step compact-lp-flow make --no-print-directory GRADE=compact_lp CI_BUILD=build/ci_compact_lp ci-flow
+}
 functions() {
   step signoff-function signoff run signoff/ackgen.toml --only lock,design,bench,mutants,coverage --out build/ci-signoff
   step eco-signoff-function signoff run signoff/ackgen_eco.toml --only lock,design,bench,mutants --out build/ci-signoff-eco
   step mig-signoff-function signoff run signoff/ackgen_1g_eco.toml --only lock,design,bench --out build/ci-signoff-mig
   step grade-signoff-function signoff run signoff/ackgen_1g.toml --only lock,design --out build/ci-signoff-1g
   step compact-signoff-function signoff run signoff/ackgen_compact.toml --only lock,design --out build/ci-signoff-compact
+  step compact-lp-signoff-function signoff run signoff/ackgen_compact_lp.toml --only lock,design \
+    --out build/ci-signoff-compact-lp
 }
 
 step model python3 -m pytest -q model
@@ -48,10 +54,12 @@ step eco-sources make --no-print-directory eco-sources
 step eco-model python3 -m pytest -q build/ackgen_eco/src/model
 step mig-sources make --no-print-directory mig-sources
 step mig-model python3 -m pytest -q build/ackgen_1g_eco/src/model
+step lp-sources make --no-print-directory GRADE=compact_lp lp-sources
+step power-proof make --no-print-directory power-proof power-proof-cases
 
 lane flow flow
 lane grade-flow grade_flow
-lane compact-flow compact_flow
+lane compact-flows compact_flows
 lane functions functions
 for name in "${lanes[@]}"; do
   wait "$(cat "$results/$name.pid")"
@@ -59,9 +67,10 @@ for name in "${lanes[@]}"; do
   cat "$results/$name.log"
 done
 
-# 14 steps are expected; one that left no result counts as failed
-expected="model check-cases eco-sources eco-model mig-sources mig-model flow grade-flow compact-flow signoff-function
-  grade-signoff-function compact-signoff-function eco-signoff-function mig-signoff-function"
+# 18 steps are expected; one that left no result counts as failed
+expected="model check-cases eco-sources eco-model mig-sources mig-model lp-sources power-proof flow grade-flow compact-flow
+  compact-lp-flow signoff-function grade-signoff-function compact-signoff-function compact-lp-signoff-function
+  eco-signoff-function mig-signoff-function"
 passed=0
 failed=0
 failed_steps=""
