@@ -414,11 +414,13 @@ layout-compact-lp-reinforced:
 layout-compact-lp-plain:
 	$(MAKE) GRADE=compact_lp GRID=plain gds
 
-# The patched sources are made once before the layouts that share them. The levels are then signed off in three
-# lanes side by side, each level after the one that it starts from or compares with: the release and its ECO,
-# the grade and its ECO, the compact outline and its power recovery, whose abstract is compared with the
-# compact's. Each lane's output is printed whole when it ends.
-SIGNOFF_LANES := signoff-release-lane signoff-grade-lane signoff-compact-lane
+# The patched sources are made once before the layouts that share them. The levels are then signed off in two
+# lanes side by side, each level after the one that it compares with: the release, the compact outline and its
+# power recovery, whose abstract is compared with the compact's, in one; the grade, its ECO and the release's
+# ECO in the other, whose IR maps start from the release's plain grid signed off an hour before. A sign-off run
+# takes up to 14 GB at its peak, and three side by side ran out of the machine's 47 GB. Each lane's output is
+# printed whole when it ends.
+SIGNOFF_LANES := signoff-release-lane signoff-grade-lane
 SIGNOFF_STATUS := $(addprefix build/signoff/$(TOP),.status _eco.status _1g.status _1g_eco.status _compact.status \
     _compact_lp.status)
 .PHONY: $(SIGNOFF_LANES)
@@ -427,19 +429,19 @@ signoff:
 	$(MAKE) -j4 $(LAYOUTS)
 	$(MAKE) GRADE=1g mig-gds mig-synth
 	rm -f $(SIGNOFF_STATUS)
-	$(MAKE) -j3 --output-sync=recurse $(SIGNOFF_LANES)
+	$(MAKE) -j2 --output-sync=recurse $(SIGNOFF_LANES)
 	cat $(SIGNOFF_STATUS)
 	for status in $(SIGNOFF_STATUS); do grep -qx "signoff exit 0" $$status || exit 1; done
 
 signoff-release-lane:
 	$(MAKE) GRADE= level-signoff
-	$(MAKE) GRADE= eco-signoff
+	$(MAKE) GRADE=compact level-signoff
+	$(MAKE) GRADE=compact_lp level-signoff
 signoff-grade-lane:
 	$(MAKE) GRADE=1g level-signoff
 	$(MAKE) GRADE=1g mig-signoff
-signoff-compact-lane:
-	$(MAKE) GRADE=compact level-signoff
-	$(MAKE) GRADE=compact_lp level-signoff
+	test -f build/signoff/$(TOP)_plain/report.json || { echo "the release's plain grid is not signed off yet"; exit 1; }
+	$(MAKE) GRADE= eco-signoff
 
 # One implementation's sign-off, its IR maps before and after the hot-spot straps and its project checks. The
 # release's hand-off views come from the ECO's database, the grade's and the compact's from their own.

@@ -34,4 +34,4 @@ power_case_run = rm -rf $(power_case) && mkdir -p $(power_case) && cp -r $(LP_SO
 power-proof-cases: CASE_WORK := $(POWER_PROOF_WORK)/cases
 power-proof-cases: $(MIG_SOURCES)/design.json $(LP_SOURCES)/design.json
 	$(call expect,power-write-decode,$(call power_case_run,write_decode),power-equivalence)
-	$(call expect,power-state-gate-swap,$(call power_case_run,state_gate_swap),power-equivalence)
+	$(call expect,power-ctx-gate-swap,$(call power_case_run,ctx_gate_swap),power-equivalence)
