@@ -8,8 +8,9 @@ the plan, and the fix that the specification now carries. The interface
 specification then had a second review, and its six cases follow in a second
 table. The protocol and pipeline models, and the changes that the RTL and the
 layout needed later, gave the third. The plans of the functional ECO of
-release 1.1, the 1 GHz grade, the metal-only ECO on the grade and the compact
-outline had reviews of their own, in the last four tables.
+release 1.1, the 1 GHz grade, the metal-only ECO on the grade, the compact
+outline and the power recovery had reviews of their own, in the last five
+tables.
 
 Bench runs are named by their ``+test=`` argument, with the part of the run in
 parentheses. ``make model`` runs the protocol and pipeline models.
@@ -694,3 +695,63 @@ Review of the compact outline plan
        the grid of the die it judges.
      - sign-off ``grid`` and ``ir`` and the floorplan check's bump item on
        every level in one ``make signoff``
+
+Review of the power recovery plan
+---------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 9 30 23
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 30
+     - Gating the header queue takes the monitor ring below its bar. Its
+       556 flops are idle in the virus run and lie mostly in the ring around
+       the keep-out, and gating them takes about 0.27 to 0.36 mW, or 154 to
+       208 mW/mm2, out of the ring's 1,728 um\ :sup:`2`, against a margin of
+       138 mW/mm2 on the compact outline.
+     - serious
+     - The BIST and ring gates go in first and the bar is measured. The queue
+       gate goes in only with hot logic moved into the ring to replace its
+       power. With the BIST and ring gates the ring read 1,485 mW/mm2 against a
+       bar of 1,137, and the power goal was met without the queue, so the
+       queue stays ungated and no logic was moved.
+     - the monitor-ring check on the power recovery's layout in
+       ``make signoff``
+   * - 31
+     - The goal rested on sources worth less than it needed. 44.0 mW asks
+       for 0.936 mW, while the BIST and ring gates give about 0.47 mW, up to
+       0.65 mW with their wires, leakage is about 0.03 mW in all and the
+       tree's leaf clusters act on about 1,900 flops once the gates hold the
+       rest.
+     - serious
+     - The goal is 44.4 mW, 0.54 mW back. Leakage is not counted as a source,
+       and the tree is a trial judged by its own measured power and skew.
+     - sign-off ``goals`` (``power_mw``) and the saving by source in the
+       power recovery's record
+   * - 32
+     - Figures of the plan did not match the RTL (a queue entry holds 139
+       bits, the ring's core side 159 flops, the candidates 1,363 flops in
+       all; the split added up to 8.68 mW; the clock is about 4.7 mW).
+     - minor
+     - Corrected, with the candidates in a table of flops and saving.
+     - the power by kind and by unit in the specification and the record,
+       from the sign-off run's instance table and the final netlist
+   * - 33
+     - A write-decode enable on the ring's core registers misses their reset
+       and read loads. The answer fields load on every accepted request and
+       in a core reset with a request pending, and the thresholds and CONTROL
+       load their reset values in a core reset, so an ID read after a core
+       reset would return the last write's echo and ``cfg_coalesce`` would
+       keep its last value instead of 8. The decode would also bring
+       ``ring_clk`` request fields into a gate's latch.
+     - minor
+     - The enable is ``accept | ~rst_n``, which lies wholly in ``clk``, and
+       each register's own logic still chooses by address.
+     - the gate equivalence proof (``make power-proof``), which fails on the
+       write decode (``make power-proof-cases``); the bench's reset runs on
+       the gated RTL and netlist; sign-off ``crossings``

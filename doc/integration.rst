@@ -955,3 +955,60 @@ to 218.6 ps and 129.1 ps. The timing models were within 0.9 ps of flat timing
 at every port (``make handoff-check``). Hold at FF inside the block has
 +22.2 ps, about 12 ps more than the release, which leaves room for the 4 to
 6 ps that flat timing at the top can take.
+
+Release 1.5: power recovery on the compact outline
+--------------------------------------------------
+
+Release 1.5, level ``ackgen_compact_lp``, drops into release 1.4's slot with
+about 0.76 mW less power. The die (151.20 x 108.00 um), every pin's edge,
+layer and coordinates, the keep-out, the bumps, the function, the ID
+``0x41434B03``, the registers and the constraints are release 1.4's. ``make
+handoff-lef`` compares its abstract with release 1.4's, pin for pin and
+shape for shape (the supply shapes on M8 and M9 included, obstructions left
+out), and found them equal. The views come from its own database: ``make
+signoff`` writes them to ``build/ackgen_compact_lp/handoff/``.
+
+What differs from the compact outline is inside. Three clock gates hold the
+clock off the 648 BIST capture registers, which load only during a BIST read,
+and off the 159 registers on the core side of the ring (thresholds, CONTROL,
+context staging and the answer), which load only on an accepted request or in
+a core reset. Every register loads the same values in the same cycles as in
+release 1.4, and the scan chains keep their length (16 of 440 to 441 flops)
+and clock every flop in shift. The hand-off's scan order and spare list are
+this layout's own, with the same format. The SRAM clocks stay ungated.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure (sign-off, ``--record`` run of commit 6838ac6's layout)
+     - compact outline, release 1.4
+     - power recovery, release 1.5
+   * - power of the virus run
+     - 44.94 mW (36.1 mW SRAMs)
+     - 44.17 mW (36.1 mW SRAMs)
+   * - setup at SS, worst path
+     - +170.6 ps
+     - +154.5 ps
+   * - hold at FF
+     - +22.2 ps
+     - +19.8 ps
+   * - port skew
+     - 9.4 ps
+     - 14.5 ps
+   * - static IR at the run's power
+     - 0.91% VDD, 0.76% VSS
+     - 0.92% VDD, 0.74% VSS
+   * - monitor ring, virus run
+     - 1,416 mW/mm2, bar 1,278
+     - 1,485 mW/mm2, bar 1,137
+   * - cells
+     - 43,104, 396 spare
+     - 43,735, 396 spare
+
+The clock latency to the registers is 210.3 to 244.5 ps on ``clk`` at the
+slow corner and 113.1 to 138.4 ps at the fast corner, with the SRAMs' clock
+pins at 229.5 to 249.4 ps and 126.0 to 140.9 ps, a few picoseconds later than
+release 1.4's. Hold at FF inside the block has +19.8 ps, which still leaves
+room for the 4 to 6 ps that flat timing at the top can take. The timing
+models were within 0.7 ps of flat timing at every port.

@@ -1589,6 +1589,287 @@ its cells to the nearest group and fails if a region has no group, a group
 has no cell of its region within 10 um, or a spare overlaps the keep-out or a
 macro's halo. The hand-off's spare list gains a ``region`` column.
 
+Power recovery on the compact outline
+-------------------------------------
+
+The chip's power budget asks each compact ACKGEN for about half a milliwatt
+of its logic power back, so release 1.5 adds a fourth implementation, the
+level ``ackgen_compact_lp``. It is the compact outline of release 1.4 with
+release 1.3's function (ID 0x41434B03) at 800 MHz, and it keeps the compact's
+die, pins, keep-out, bumps, regions and flow settings, so that it drops into
+release 1.4's slot. The bench and the model are release 1.3's, unchanged.
+Only clock gates are added to the RTL, and every register loads exactly the
+values it loaded before.
+
+``make GRADE=compact_lp`` builds it in build/ackgen_compact_lp from the
+sources that ``make lp-sources`` writes: release 1.3's patched sources with
+``eco/power/rtl.patch`` applied on top. Its sign-off configuration is
+``signoff/ackgen_compact_lp.toml``, whose limits are the compact's with a
+power goal of at most 44.4 mW on the virus run.
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+Of the compact's 44.94 mW on the virus run the twelve SRAMs take 36.1 mW.
+That part does not move, because the requirements count each SRAM at 3 mW at
+one access per cycle, and its clock pin stays ungated. The standard cells
+take the other 8.83 mW. ``scripts/power_split.py`` splits them by kind and
+by unit from the sign-off power run's instance table and the final netlist,
+at TT. A cell without a unit in its name goes to the unit that takes over
+half of its fan-out (2.2% of the power), and the tree's buffers form a unit
+of their own.
+
+.. list-table:: Standard-cell power of the virus run by kind (mW)
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Kind
+     - Compact, release 1.4
+     - Power recovery
+     - Change
+   * - registers (7,044)
+     - 3.909
+     - 3.104
+     - -0.806
+   * - clock tree buffers
+     - 2.364
+     - 2.301
+     - -0.063
+   * - other logic
+     - 2.037
+     - 2.051
+     - +0.014
+   * - clock gates (482, then 596)
+     - 0.413
+     - 0.474
+     - +0.061
+   * - hold buffers
+     - 0.071
+     - 0.104
+     - +0.033
+   * - spare cells
+     - 0.036
+     - 0.036
+     - 0.000
+   * - all standard cells
+     - 8.831
+     - 8.069
+     - -0.762
+
+.. list-table:: Power of the virus run by unit, SRAMs without the sign-off adder (mW)
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Unit
+     - Compact, release 1.4
+     - Power recovery
+     - Change
+   * - twelve banks (SRAM and bank logic)
+     - 27.819
+     - 27.836
+     - +0.017
+   * - clock tree
+     - 2.364
+     - 2.301
+     - -0.063
+   * - ``u_header``
+     - 1.825
+     - 1.813
+     - -0.011
+   * - ``u_merge``
+     - 1.436
+     - 1.499
+     - +0.063
+   * - ``u_sched``
+     - 0.942
+     - 0.950
+     - +0.008
+   * - ``u_mbist``
+     - 0.689
+     - 0.072
+     - -0.618
+   * - ``u_update``
+     - 0.436
+     - 0.426
+     - -0.009
+   * - logic shared by several units
+     - 0.269
+     - 0.283
+     - +0.014
+   * - ``u_intake``
+     - 0.256
+     - 0.250
+     - -0.005
+   * - ``u_ring``
+     - 0.199
+     - 0.046
+     - -0.153
+   * - spare cells, ``u_control`` and the reset synchronizers
+     - 0.060
+     - 0.060
+     - 0.000
+
+In the virus run every decision is valid, every header is sent and the
+output never stalls, so the pipeline registers load in every cycle and gating
+them would save nothing there. The saving lies in registers that see a clock
+edge in every cycle but load rarely or never in functional traffic. A scan
+flop whose data holds still costs about 0.68 uW at 800 MHz, most of it inside
+the cell and on its clock pin, against about 1.0 uW for an idle gate copy.
+The merge buffer entries, the bitmap groups, the bank read registers and the
+update entry were gated from the start (about 3,780 flops).
+
+Budget by source
+~~~~~~~~~~~~~~~~
+
+The candidates, with the budget written before the layout:
+
+.. list-table:: Candidate registers
+   :header-rows: 1
+   :widths: 36 10 26 28
+
+   * - Registers
+     - Flops
+     - Loads in the virus run
+     - Net saving expected
+   * - BIST capture (``state_data``, ``ctx_data``)
+     - 648
+     - never, BIST is idle
+     - about 0.38 mW, less 80 gate copies
+   * - core side of the ring (thresholds, CONTROL, context staging, answer)
+     - 159
+     - never inside the power window
+     - about 0.09 mW, less 16 gate copies
+   * - header queue, four entries of 139 bits
+     - 556
+     - never, since ``hdr_ready`` stays high
+     - about 0.27 to 0.36 mW
+
+The goal of 44.4 mW asks for 0.54 mW. The BIST and ring gates reach it near
+the middle of their estimate (0.47 mW, up to 0.65 mW with their leaf wires).
+The queue and the clock tree are margin. Leakage is no source, since every
+cell is LVT and all of it is about 0.03 mW.
+
+Clock gates
+~~~~~~~~~~~
+
+The power patch adds three gates behind ``ackgen_clock_gate``, each with
+``scan_en`` on its test enable, so that every gated register clocks in shift.
+Each gate opens in every cycle in which its registers could load, and each
+register keeps its own load condition inside the gated block.
+
+.. list-table:: Gates of the power patch
+   :header-rows: 1
+   :widths: 30 22 26 10 12
+
+   * - Gate
+     - Registers
+     - Enable
+     - Flops
+     - Copies
+   * - ``u_mbist.u_state_capture_gate``
+     - ``state_data``
+     - ``state_check_read``
+     - 512
+     - 64
+   * - ``u_mbist.u_ctx_capture_gate``
+     - ``ctx_data``
+     - ``ctx_check_read``
+     - 136
+     - 16
+   * - ``u_ring.u_regs.u_core_gate``
+     - answer, thresholds, CONTROL, context staging
+     - ``accept | ~rst_n``
+     - 159
+     - 16
+
+Both BIST enables are registers of the read pipeline, a cycle ahead of the
+capture. The ring gate needs ``accept | ~rst_n`` rather than the write
+decode. The answer fields load on every accepted request, reads included,
+and in a core reset with a request pending, and the thresholds, CONTROL and
+the context staging load their reset values in a core reset. With the write
+decode alone an ID read after a core reset would return the last write's
+echo and ``cfg_coalesce`` would keep its last value instead of 8. The decode
+would also bring the ``ring_clk`` request fields into a gate's latch, which
+the crossing scheme does not list. Every term of ``accept | ~rst_n`` is in
+``clk``: ``accept`` comes from the synchronized request, the answer and the
+load state.
+
+The layout copies each gate for every group of at most 10 of its registers
+that lie together, as for the older gates, so the 807 new gated flops hang
+on 96 gate cells. The registers keep their place in the scan order, and the
+chains stay 16 of 440 to 441 flops.
+
+Proof of the gates
+~~~~~~~~~~~~~~~~~~
+
+``make power-proof`` proves the power recovery's RTL equal to release 1.3's,
+register for register. ``scripts/gate_enables.py`` writes a copy of each
+design in which every clock gate is read as a load enable: the gate is
+removed, and each block clocked by its output is clocked by the gate's input
+clock and loads only while ``enable | test_enable`` is high. Both designs go
+through it, so the older gates are read the same way on both sides. Yosys
+then matches the registers by name and proves every one of them with
+``equiv_struct``, ``equiv_simple`` and ``equiv_induct``, that is by induction
+from equal register states, with ``scan_en`` free, so the proof covers shift
+as well. The SRAM macros are cut out: their outputs become shared inputs and
+their inputs compared outputs. A register left unmatched or an equivalence left
+unproven fails the check. The proof matches 248 registers and proves 13,913
+equivalences in about 4 minutes. ``make power-proof-cases`` shows it failing
+on the write decode as the ring's enable (159 equivalences unproven: the
+answer, threshold, CONTROL and context registers) and on the context capture
+gate opened by ``state_check_read`` (the 136 ``ctx_data`` bits, which that
+gate misses at addresses 128 to 255). The opposite swap, the state gate
+opened by ``ctx_check_read``, is equivalent, because ``state_ce`` implies
+``ctx_ce`` and that gate only opens more often. The proof rests on no
+reachable state beyond what each register holds, so no bench assertion is
+needed.
+
+The proof has limits. Every register is taken as stepping on one clock, so a
+block moved to the other clock would not be caught. The gate is read as an
+enable sampled at the rising edge, and glitches and crossings into its latch
+are left to the timing and crossing checks of the sign-off. Registers are
+counted by their public names (248), and memory read registers with
+internal names are covered only through the signals behind them.
+
+The gating paths, from each enable to its gate's latch, are read on the
+final database in both modes at SS and at FF, one corner and mode to a
+session (``make gating-paths``). The new gates have at least +583 ps of setup
+(``u_ring.u_regs.u_core_gate``, functional mode at SS) and +84 ps of hold
+(``u_mbist.u_ctx_capture_gate`` at FF).
+
+Clock tree trial
+~~~~~~~~~~~~~~~~
+
+After the patch about 4,590 of the 7,044 flops hang on gate copies, so the
+tree's leaf clustering (at most 24 sinks within 40 um) acts on about 2,450
+flops, the 596 gate cells and the twelve SRAM clock pins. One trial widened the leaf
+clusters to 40 sinks within 60 um on the same placement. It built 157 leaf
+buffers instead of 163 and saved 0.089 mW (44.085 against 44.174 mW), but
+the skew at SS grew from 39.1 to 47.7 ps and the setup slack after routing
+fell by 8.3 ps. The goal was met without it, so the tree keeps the compact's
+settings.
+
+Monitor ring
+~~~~~~~~~~~~
+
+The compact passed the monitor check by 138 mW/mm2 (1,416 against a 90th
+percentile of 1,278 over 330 places), because the update stage and the
+header sit around the keep-out. Gating the BIST cools the spine, where every
+comparison place lies. With the two BIST gates and the ring gate the ring reads 1,485
+mW/mm2 against a 90th percentile of 1,137 over the same 330 places, denser
+than all of them, so the margin grew to 348 mW/mm2.
+
+What was left out
+~~~~~~~~~~~~~~~~~
+
+The header queue stays ungated. Its 556 flops lie mostly in the ring around
+the keep-out, and gating them would take 154 to 208 mW/mm2 out of the ring.
+That would still leave the ring above the bar measured after the first gates,
+but the power goal was met without the queue, and the plan lets the queue
+gate in only with hot logic moved into the ring to replace its power. No
+logic was moved. The clock tree keeps its settings, as above, and no SRAM
+clock is gated.
+
 Models
 ------
 
