@@ -418,8 +418,9 @@ layout-compact-lp-plain:
 # lanes side by side, each level after the one that it compares with: the release, the compact outline and its
 # power recovery, whose abstract is compared with the compact's, in one; the grade, its ECO and the release's
 # ECO in the other, whose IR maps start from the release's plain grid signed off an hour before. A sign-off run
-# takes up to 14 GB at its peak, and three side by side ran out of the machine's 47 GB. Each lane's output is
-# printed whole when it ends.
+# takes up to 14 GB at its peak, and three side by side ran out of the machine's 47 GB. Within a lane every make
+# runs one job at a time, since a level's hand-off check must follow its hand-off. Each lane's output is printed
+# whole when it ends.
 SIGNOFF_LANES := signoff-release-lane signoff-grade-lane
 SIGNOFF_STATUS := $(addprefix build/signoff/$(TOP),.status _eco.status _1g.status _1g_eco.status _compact.status \
     _compact_lp.status)
@@ -434,14 +435,14 @@ signoff:
 	for status in $(SIGNOFF_STATUS); do grep -qx "signoff exit 0" $$status || exit 1; done
 
 signoff-release-lane:
-	$(MAKE) GRADE= level-signoff
-	$(MAKE) GRADE=compact level-signoff
-	$(MAKE) GRADE=compact_lp level-signoff
+	$(MAKE) -j1 GRADE= level-signoff
+	$(MAKE) -j1 GRADE=compact level-signoff
+	$(MAKE) -j1 GRADE=compact_lp level-signoff
 signoff-grade-lane:
-	$(MAKE) GRADE=1g level-signoff
-	$(MAKE) GRADE=1g mig-signoff
+	$(MAKE) -j1 GRADE=1g level-signoff
+	$(MAKE) -j1 GRADE=1g mig-signoff
 	test -f build/signoff/$(TOP)_plain/report.json || { echo "the release's plain grid is not signed off yet"; exit 1; }
-	$(MAKE) GRADE= eco-signoff
+	$(MAKE) -j1 GRADE= eco-signoff
 
 # One implementation's sign-off, its IR maps before and after the hot-spot straps and its project checks. The
 # release's hand-off views come from the ECO's database, the grade's and the compact's from their own.
