@@ -1,10 +1,10 @@
 #!/bin/bash
-# CI steps. The model tests, the own checks' bad inputs, the patched sources and the power patch's equivalence
-# proof come first, one after another. Then four lanes run side by side, each step of a lane after the one before
-# it: the four flows through global placement (4 threads each, the compact outline and its power recovery in one
-# lane) and one lane of the sign-off command's function checks, whose bench compiles take several cores of their
-# own. Each lane's output is printed whole when it ends. Every step runs to the end; the
-# summary line counts them.
+# CI steps. The model tests, the own checks' bad inputs and the patched sources come first, one after another.
+# Then five lanes run side by side, each step of a lane after the one before it: the four flows through global
+# placement (4 threads each, the compact outline and its power recovery in one lane), one lane of the sign-off
+# command's function checks, whose bench compiles take several cores of their own, and the power patch's
+# equivalence proof with its bad cases, on one core. Each lane's output is printed whole when it ends. Every step
+# runs to the end; the summary line counts them.
 results=$(mktemp -d)
 trap 'rm -rf "$results"' EXIT
 
@@ -55,12 +55,12 @@ step eco-model python3 -m pytest -q build/ackgen_eco/src/model
 step mig-sources make --no-print-directory mig-sources
 step mig-model python3 -m pytest -q build/ackgen_1g_eco/src/model
 step lp-sources make --no-print-directory GRADE=compact_lp lp-sources
-step power-proof make --no-print-directory power-proof power-proof-cases
 
 lane flow flow
 lane grade-flow grade_flow
 lane compact-flows compact_flows
 lane functions functions
+lane power-proof step power-proof make --no-print-directory power-proof power-proof-cases
 for name in "${lanes[@]}"; do
   wait "$(cat "$results/$name.pid")"
   echo "--- lane $name"
