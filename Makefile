@@ -694,3 +694,4 @@ include model/model.mk
 include scripts/check_scan.mk
 include scripts/checks.mk
 include scripts/power_proof.mk
+include scripts/power_test.mk

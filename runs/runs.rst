@@ -48,6 +48,11 @@ record that area.
    "compact outline, run 2: update stage in the header region (power; monitor check passes)", 853c2cd, sign-off partial, +152.0 (flow), 0, +22.7 (flow), 0, 0, "43,104", not recorded, compact outline
    "compact outline, --record (PASS; every project check passes)", 853c2cd, sign-off, +170.6, 0, +22.2, 0, 0, "43,104", "6,104.0", compact outline
    "release 1.4 run: release 1.0, functional ECO, grade, MigReq ECO and compact outline sign-off (all PASS with the release bars; every project check passes)", ce159f4, sign-off, +170.6 (compact), 0, +22.2 (compact), 0, 0, "43,104", "6,104.0", compact outline
+   "power recovery, BIST and ring gates, --record (PASS; every project check passes)", 6838ac6, sign-off, +154.5, 0, +19.8, 0, 0, "43,735", "6,180.1", power recovery
+   "power recovery, plain grid: one M6 short left by the router (extraction refuses the layout)", before 638d122, route, +110.8 (flow), 0, +24.9 (flow), 0, 1, "43,650", not recorded, power recovery
+   "power recovery, tree trial: leaf clusters of 40 sinks within 60 um (power, clock check; not kept)", not committed, sign-off partial, +138.2 (flow), 0, +19.8 (flow), 0, 0, not recorded, not recorded, power recovery
+   "release 1.5 run in three lanes (the grade's sign-off killed for memory; stopped)", 6678e2d, sign-off, not recorded, not recorded, not recorded, 0, not run, not recorded, not recorded, power recovery
+RELEASE15_ROW_PLACEHOLDER
 
 The first whole sign-off met timing in the functional mode (+222 ps setup,
 +2.2 ps hold) and failed only in shift mode, on a combinational ring port path

@@ -9,12 +9,55 @@ results into NAKs, and sends a ready-made BTH and AETH with a partial CRC-32 and
 a destination index from four 256x34 context banks. Registers, QP context loads
 and memory BIST go through a 100 MHz register ring. The block is one flat level
 in ASAP7 at 800 MHz, with a second implementation at 1 GHz for the chip's
-faster bin, which release 1.3 changed in metal alone, and a third in a
-compact outline at 800 MHz (release 1.4).
+faster bin, which release 1.3 changed in metal alone, a third in a
+compact outline at 800 MHz (release 1.4), and a fourth in the same outline
+with clock gates that recover logic power (release 1.5).
 
-![Layout of the compact outline, release 1.4: 151.20 x 108.00 um, the monitor's keep-out north-east of centre](runs/ackgen_compact.png)
+![Layout of the power recovery, release 1.5: 151.20 x 108.00 um, the monitor's keep-out north-east of centre](runs/ackgen_compact_lp.png)
 
 ## Targets and results
+
+Release 1.5 is a drop-in for release 1.4 with less power, as level
+`ackgen_compact_lp`: release 1.3's function (ID 0x41434B03) at 800 MHz in
+the compact outline's die, pins, keep-out and bumps. A power patch
+(`eco/power/rtl.patch`) puts the 648 BIST capture registers and the 159
+core-side ring registers behind three clock gates, and changes nothing else
+(`runs/14_power_recovery.rst`, specification section Power recovery on the
+compact outline). The bench and the model are release 1.3's, unchanged.
+Power of the virus run fell from 44.94 to 44.17 mW, all of it in the
+standard cells (8.83 to 8.07 mW): 0.62 mW from the BIST and 0.15 mW from the
+ring. Yosys proves the patched RTL equal to release 1.3's register for
+register, with every gate read as a load enable (`make power-proof`).
+
+Release 1.5 is not closed yet. The level was built and signed off on its
+own: a whole sign-off run with `--record` on commit 6838ac6's layout gave
+**SIGNOFF PASS** `ackgen_compact_lp`: 28 passed (recorded in commit 04bc0f5),
+and every project check passed on that layout (floorplan, scan structure and
+flush, clock, Vt, SRAM power, reset, monitor ring, spare cells, IR maps
+before and after with the hot-spot report), and its hand-off was written and
+read back, its abstract equal to release 1.4's. The figures of this section
+and of the power recovery's column come from that run. The release run of
+all six levels in one `make signoff SIGNOFF_FLAGS=--release` has not
+finished: the first, of commit 6678e2d, ran three sign-off runs side by side
+and ran out of memory; the second, of commit a4cdc1a, in two lanes, failed
+the grade's hand-off check, which ran beside the hand-off it checks (fixed in
+commit 3746676). A run of the fixed commit takes about three and a half
+hours on this machine.
+
+| Power recovery target | Limit | Result |
+|---|---|---|
+| power of the virus run | at most 44.4 mW (locked goal) | 44.17 mW, against the compact's 44.94 mW |
+| saving by source | about 0.54 mW asked | BIST capture 0.618 mW, ring core side 0.153 mW, tree and placement elsewhere -0.009 mW |
+| SRAM power | each SRAM at least 3 mW, clocks ungated | 3.01 mW and up, 36.1 mW in all, unchanged |
+| hold slack at FF | at least +15 ps (locked goal) | +19.8 ps |
+| footprint and pins | release 1.4's, pin for pin | abstract equal to release 1.4's: 394 pins, 151.2 x 108 um (`make handoff-lef`) |
+| gates | every gated register loads as before | 248 registers matched, 13,913 equivalences proven; the write decode as the ring's enable fails (`make power-proof-cases`) |
+| gating paths | timed at SS and FF in both modes | new gates: setup +583 ps and up, hold +84 ps and up (`make gating-paths`) |
+| monitor ring | at least as dense as 90% of the rings elsewhere | 1,485 mW/mm2 against 1,137, denser than all 330 |
+| flops behind a closed gate in the virus run | | 2,599 of 7,044 (36.9%), against 1,792 on the compact |
+| releases 1.0 to 1.4 | keep building and signing off, final DEFs unchanged | a clean build of commit 3746676 gave the release's, the grade's and the compact's final DEFs byte for byte those of the release 1.4 run (sha256 a20c963f..., 2d227568..., e794f55b...); their sign-off together with release 1.5 has not finished |
+
+### Release 1.4
 
 Release 1.4 puts release 1.3's function (the release 1.0 RTL with the
 functional ECO's and the MigReq patches, ID 0x41434B03) at 800 MHz into a die
@@ -116,30 +159,30 @@ commit b878d48, failed the grade's monitor check (1,446 mW/mm2 against a bar
 of 1,568); commit 8eacf34 places the grade at a lower density, which clears
 it (`runs/11_speed_grade.rst`, runs 6 to 8).
 
-| Target | Limit | 800 MHz, release 1.1 (ECO layout) | 1 GHz grade | 1 GHz grade with MigReq, release 1.3 | Compact outline, release 1.4 | From |
-|---|---|---|---|---|---|---|
-| Core clock | 1.25 ns (800 MHz); 1.0 ns for the grade; SS 0.63 V 100 C, 5% OCV, 35 ps setup uncertainty | setup slack +179.1 ps (func), +492.1 ps (shift) | +57.3 ps (func), +330.2 ps (shift) | +57.9 ps (func), +302.0 ps (shift) | +170.6 ps (func), +559.8 ps (shift) | sign-off slack |
-| Hold | at FF, 10 ps uncertainty; at least +15 ps for the grade and the compact outline | +10.6 ps in both modes | +17.3 ps in both modes | +17.5 ps in both modes | +22.2 ps in both modes | sign-off slack, goals |
-| Ports | 500 ps in, 625 ps out, ring 4.5 ns | met at every corner, port skew 15.4 ps | met at every corner, port skew 13.8 ps | met at every corner, port skew 13.6 ps | met at every corner, port skew 9.4 ps | sign-off slack, clocks |
-| Throughput (virus run) | 1,000 decisions and 1,000 headers per kcycle | 1,000 and 1,000 | 1,000 and 1,000 | 1,000 and 1,000 | 1,000 and 1,000 | bench `+test=virus` |
-| Latency | 13 cycles at most | 11 cycles | 11 cycles | 11 cycles | 11 cycles | bench `+test=latency` |
-| Cells | about 50,000 planned, 100,000 ceiling | 33,457 synthesized, 40,938 placed, 5,893.7 um2 | 32,999 synthesized, 43,955 placed (396 spare), 6,204.4 um2 | 32,877 synthesized (patched RTL), 43,955 placed, 77 of the spares used, 6,204.4 um2 | 33,045 synthesized (release 1.3's RTL at 1.25 ns), 43,104 placed (396 spare), 6,104.0 um2 | sign-off size, placement |
-| Vt mix | SLVT at most 35% of cells | 0.3% | 0.2% (90 cells) | 0.2% | 0.5% | `make check-vt` |
-| Outline | about 1.4:1, 53% starting utilization; die 20,300 to 20,400 um2 | 168.48 x 120.96 um (1.39:1, 20,379 um2), 52.6% | the same die, 52.6% with the spares (0.26% of it) | the same die and cells, 52.6% at the grade's start | 151.20 x 108.00 um (1.40:1, 16,330 um2; the level's own limit is at most 16,400 um2 and 67% within 1.5 points), 66.6% | `make check-floorplan`, sign-off goals |
-| Keep-out | 24 x 24 um north-east of centre, nothing below M8, no bump | clean, centred in a bump cell at (124.24, 80.48) | clean, same place, no spare cell in it | clean, same place | clean, centred in a bump cell at (115.60, 74.00), no spare cell in it | `make check-floorplan` |
-| Monitor among the hottest logic | ring of 12 um around the keep-out at least as dense as 90% of such rings elsewhere | 1,196 mW/mm2 (bar 1,180) | 1,430 mW/mm2 (bar 1,385) | 1,437 mW/mm2 (bar 1,386) | 1,416 mW/mm2 (bar 1,278) | `make check-monitor-ring` |
-| Layers | signals to M7, M8 and M9 power | met | met | met; only M2 to M7 and V1 to V6 changed | met | sign-off routing, `make check-floorplan` |
-| Scan | 16 chains within 5%, no unknown captured | 16 chains of 439 to 440 flops, one lockup latch, every chain flushed | the same, with the 36 spare flops off the chains | 16 chains of 439 to 441 flops, every chain flushed, the 6 used spare flops on them and 30 off | 16 chains of 440 to 441 flops, every chain flushed, the 36 spare flops off the chains | `make check-scan` |
-| Clock tree | skew 80 ps, insertion 350 ps | 31.6 ps skew, 239.9 ps insertion at SS | 36.1 ps skew, 260.6 ps insertion at SS, spare flops included | 36.2 ps skew, 260.7 ps insertion at SS | 30.3 ps skew, 245.1 ps insertion at SS, spare flops included | `make check-clock` |
-| Static IR at 1.25 times virus power | 3% per rail, so 2.4% at the run's own power | VDD 0.86%, VSS 0.77% (plain grid 1.11% and 1.08%) | VDD 1.08%, VSS 1.02% (plain grid 1.35% and 1.27%) | VDD 1.08%, VSS 1.02% (plain grid of the grade 1.35% and 1.27%) | VDD 0.91%, VSS 0.76% (plain grid 1.08% and 1.01%) | sign-off ir, `make ir-compare` |
-| SRAM power | 3 mW each at one access per cycle; 3.72 mW at 1 GHz | 3.01 mW and up | 3.73 mW and up (bar 3.72) | 3.73 mW and up (bar 3.72) | 3.01 mW and up | `make check-sram-power` |
-| Power of the virus run | | 44.87 mW (36.1 mW in the SRAMs) | 55.85 mW (44.74 mW in the SRAMs) | 55.90 mW (44.74 mW in the SRAMs) | 44.94 mW (36.1 mW in the SRAMs) | sign-off power |
-| Reset | no control output unknown after reset | none, on the patched RTL and the ECO's netlist | none, on the patched RTL and the grade's netlist | none, on the MigReq RTL and the ECO's netlist | none, on release 1.3's RTL and the compact netlist | `make check-reset` |
-| Memory BIST | all twelve macros, in simulation on the final netlist | passes, and a stuck read bit in a state and a context bank is named | passes | passes | passes | sign-off gatesim, `+test=bist`, `+test=bist_fault` |
-| DRC, LVS | no error class beyond a stock block's | 0 markers outside the stock rules, LVS clean | 0 markers outside the stock rules, LVS clean | 0 markers outside the stock rules, LVS clean | 0 markers outside the stock rules, LVS clean | sign-off drc, lvs |
-| Coverage | 90% of lines and branches | 99.2% and 97.9% | 99.2% and 97.9% | 99.2% and 97.9% | 99.2% and 97.9% | sign-off coverage |
-| Mutants | 26 of 30, 14 of 20 in control | 28 of 30 and 20 of 20 by the design's own bench | 28 of 30 and 20 of 20 by the design's own bench | 28 of 30 and 20 of 20 by the design's own bench; 4 of 4 planted faults caught | 28 of 30 and 20 of 20 by the design's own bench | sign-off mutants |
-| Hand-off views | GDS, LEF, Liberty SS and FF, netlist, SPEF, SDC, scan order, IR maps; spare-cell list for the grade | all from the ECO's database and read back; models within 0.8 ps of flat timing at the ports | all from the grade's database and read back; models within 0.8 ps of flat timing; 396 spare cells listed and found in place | all from the ECO's database and read back; models within 0.8 ps of flat timing; 396 spare cells listed, 77 of them wired as logic | all from its own database and read back; models within 0.9 ps of flat timing; 396 spare cells listed with their region and found in place | `make handoff-check` |
+| Target | Limit | 800 MHz, release 1.1 (ECO layout) | 1 GHz grade | 1 GHz grade with MigReq, release 1.3 | Compact outline, release 1.4 | Power recovery, release 1.5 | From |
+|---|---|---|---|---|---|---|---|
+| Core clock | 1.25 ns (800 MHz); 1.0 ns for the grade; SS 0.63 V 100 C, 5% OCV, 35 ps setup uncertainty | setup slack +179.1 ps (func), +492.1 ps (shift) | +57.3 ps (func), +330.2 ps (shift) | +57.9 ps (func), +302.0 ps (shift) | +170.6 ps (func), +559.8 ps (shift) | +154.5 ps (func), +520.1 ps (shift) | sign-off slack |
+| Hold | at FF, 10 ps uncertainty; at least +15 ps for the grade and the compact outline | +10.6 ps in both modes | +17.3 ps in both modes | +17.5 ps in both modes | +22.2 ps in both modes | +19.8 ps in both modes | sign-off slack, goals |
+| Ports | 500 ps in, 625 ps out, ring 4.5 ns | met at every corner, port skew 15.4 ps | met at every corner, port skew 13.8 ps | met at every corner, port skew 13.6 ps | met at every corner, port skew 9.4 ps | met at every corner, port skew 14.5 ps | sign-off slack, clocks |
+| Throughput (virus run) | 1,000 decisions and 1,000 headers per kcycle | 1,000 and 1,000 | 1,000 and 1,000 | 1,000 and 1,000 | 1,000 and 1,000 | 1,000 and 1,000 | bench `+test=virus` |
+| Latency | 13 cycles at most | 11 cycles | 11 cycles | 11 cycles | 11 cycles | 11 cycles | bench `+test=latency` |
+| Cells | about 50,000 planned, 100,000 ceiling | 33,457 synthesized, 40,938 placed, 5,893.7 um2 | 32,999 synthesized, 43,955 placed (396 spare), 6,204.4 um2 | 32,877 synthesized (patched RTL), 43,955 placed, 77 of the spares used, 6,204.4 um2 | 33,045 synthesized (release 1.3's RTL at 1.25 ns), 43,104 placed (396 spare), 6,104.0 um2 | 33,144 synthesized (power-patched RTL at 1.25 ns), 43,735 placed (396 spare), 6,180.1 um2 | sign-off size, placement |
+| Vt mix | SLVT at most 35% of cells | 0.3% | 0.2% (90 cells) | 0.2% | 0.5% | 0.5% (207 cells) | `make check-vt` |
+| Outline | about 1.4:1, 53% starting utilization; die 20,300 to 20,400 um2 | 168.48 x 120.96 um (1.39:1, 20,379 um2), 52.6% | the same die, 52.6% with the spares (0.26% of it) | the same die and cells, 52.6% at the grade's start | 151.20 x 108.00 um (1.40:1, 16,330 um2; the level's own limit is at most 16,400 um2 and 67% within 1.5 points), 66.6% | the compact outline's die, 66.6% | `make check-floorplan`, sign-off goals |
+| Keep-out | 24 x 24 um north-east of centre, nothing below M8, no bump | clean, centred in a bump cell at (124.24, 80.48) | clean, same place, no spare cell in it | clean, same place | clean, centred in a bump cell at (115.60, 74.00), no spare cell in it | clean, the compact outline's place, no spare cell in it | `make check-floorplan` |
+| Monitor among the hottest logic | ring of 12 um around the keep-out at least as dense as 90% of such rings elsewhere | 1,196 mW/mm2 (bar 1,180) | 1,430 mW/mm2 (bar 1,385) | 1,437 mW/mm2 (bar 1,386) | 1,416 mW/mm2 (bar 1,278) | 1,485 mW/mm2 (bar 1,137) | `make check-monitor-ring` |
+| Layers | signals to M7, M8 and M9 power | met | met | met; only M2 to M7 and V1 to V6 changed | met | met | sign-off routing, `make check-floorplan` |
+| Scan | 16 chains within 5%, no unknown captured | 16 chains of 439 to 440 flops, one lockup latch, every chain flushed | the same, with the 36 spare flops off the chains | 16 chains of 439 to 441 flops, every chain flushed, the 6 used spare flops on them and 30 off | 16 chains of 440 to 441 flops, every chain flushed, the 36 spare flops off the chains | 16 chains of 440 to 441 flops, every chain flushed, the 36 spare flops off the chains | `make check-scan` |
+| Clock tree | skew 80 ps, insertion 350 ps | 31.6 ps skew, 239.9 ps insertion at SS | 36.1 ps skew, 260.6 ps insertion at SS, spare flops included | 36.2 ps skew, 260.7 ps insertion at SS | 30.3 ps skew, 245.1 ps insertion at SS, spare flops included | 39.1 ps skew, 249.4 ps insertion at SS, spare flops included | `make check-clock` |
+| Static IR at 1.25 times virus power | 3% per rail, so 2.4% at the run's own power | VDD 0.86%, VSS 0.77% (plain grid 1.11% and 1.08%) | VDD 1.08%, VSS 1.02% (plain grid 1.35% and 1.27%) | VDD 1.08%, VSS 1.02% (plain grid of the grade 1.35% and 1.27%) | VDD 0.91%, VSS 0.76% (plain grid 1.08% and 1.01%) | VDD 0.92%, VSS 0.74% (plain grid 1.08% and 1.00%) | sign-off ir, `make ir-compare` |
+| SRAM power | 3 mW each at one access per cycle; 3.72 mW at 1 GHz | 3.01 mW and up | 3.73 mW and up (bar 3.72) | 3.73 mW and up (bar 3.72) | 3.01 mW and up | 3.01 mW and up | `make check-sram-power` |
+| Power of the virus run | | 44.87 mW (36.1 mW in the SRAMs) | 55.85 mW (44.74 mW in the SRAMs) | 55.90 mW (44.74 mW in the SRAMs) | 44.94 mW (36.1 mW in the SRAMs) | 44.17 mW (36.1 mW in the SRAMs; locked goal at most 44.4 mW) | sign-off power |
+| Reset | no control output unknown after reset | none, on the patched RTL and the ECO's netlist | none, on the patched RTL and the grade's netlist | none, on the MigReq RTL and the ECO's netlist | none, on release 1.3's RTL and the compact netlist | none, on the power-patched RTL and its netlist | `make check-reset` |
+| Memory BIST | all twelve macros, in simulation on the final netlist | passes, and a stuck read bit in a state and a context bank is named | passes | passes | passes | passes | sign-off gatesim, `+test=bist`, `+test=bist_fault` |
+| DRC, LVS | no error class beyond a stock block's | 0 markers outside the stock rules, LVS clean | 0 markers outside the stock rules, LVS clean | 0 markers outside the stock rules, LVS clean | 0 markers outside the stock rules, LVS clean | 0 markers outside the stock rules, LVS clean | sign-off drc, lvs |
+| Coverage | 90% of lines and branches | 99.2% and 97.9% | 99.2% and 97.9% | 99.2% and 97.9% | 99.2% and 97.9% | 99.2% and 97.3% | sign-off coverage |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30 and 20 of 20 by the design's own bench | 28 of 30 and 20 of 20 by the design's own bench | 28 of 30 and 20 of 20 by the design's own bench; 4 of 4 planted faults caught | 28 of 30 and 20 of 20 by the design's own bench | 30 of 30 and 20 of 20 by the design's own bench | sign-off mutants |
+| Hand-off views | GDS, LEF, Liberty SS and FF, netlist, SPEF, SDC, scan order, IR maps; spare-cell list for the grade | all from the ECO's database and read back; models within 0.8 ps of flat timing at the ports | all from the grade's database and read back; models within 0.8 ps of flat timing; 396 spare cells listed and found in place | all from the ECO's database and read back; models within 0.8 ps of flat timing; 396 spare cells listed, 77 of them wired as logic | all from its own database and read back; models within 0.9 ps of flat timing; 396 spare cells listed with their region and found in place | all from its own database and read back; models within 0.7 ps of flat timing; 396 spare cells listed and found in place; abstract equal to release 1.4's | `make handoff-check` |
 
 The functional ECO's own targets (release 1.1), as goals of its sign-off configuration:
 
@@ -174,13 +217,50 @@ the 1 GHz grade's (`signoff/ackgen_1g.toml`), the grade's metal-only ECO
 (`signoff/ackgen_1g_eco.toml`) and the compact outline's
 (`signoff/ackgen_compact.toml`); every project check passed on the layouts
 of both ECOs, the grade and the compact outline in the same run, and their
-hand-offs were read back. There is no `signoff/pending` or `tb/pending` in
-the project: no item is open at sign-off. The release 1.0 RTL, bench, SRAM
-models, constraints, design file, the ECOs' patches, the grade's constraints
-and the compact outline's limits are locked; the grade runs release 1.1's
-bench and the compact outline release 1.3's, unchanged.
+hand-offs were read back.
+
+Release 1.5 is open. Its level passed a whole sign-off of its own with
+`--record` (`signoff/ackgen_compact_lp.toml`, 28 passed) and every project
+check on its layout, but the release run that builds and signs off all six
+levels from a clean checkout with the release bars has not finished (see
+Targets and results). The changes since release 1.4 leave every older level's
+flow alone except the route stage's second pass, which a layout that routes
+clean skips.
+
+There is no `signoff/pending` or `tb/pending` in the project: no item is
+open at sign-off. The release 1.0 RTL, bench, SRAM models, constraints,
+design file, the ECOs' patches, the grade's constraints and the limits of
+the compact outline and the power recovery are locked; the grade runs
+release 1.1's bench, and the compact outline and the power recovery release
+1.3's, unchanged.
 
 What is still open or weak:
+
+* Release 1.5's release run of all six levels has not finished (see
+  Targets and results), so the older levels have not been rebuilt and
+  signed off together with the power recovery.
+* The power recovery meets its goal by 0.23 mW with the BIST and ring gates
+  alone. The header queue (556 flops, idle in the virus run) is not gated,
+  because the plan lets that gate in only with hot logic moved into the
+  monitor's ring, and the tree trial that saved 0.09 mW more was not kept,
+  since it added 8.6 ps of skew.
+* The gate proof takes every register as stepping on one clock and reads a
+  gate as an enable sampled at the edge, so a block moved to the other clock,
+  glitches and crossings into a gate's latch are left to sign-off's timing
+  and crossing checks. Memory read registers with internal names are covered
+  only through the signals behind them.
+* Against the compact outline the power recovery has 8.8 ps more clock skew
+  (39.1 ps at SS) and 2.4 ps less hold at FF (+19.8 ps), from the 114 more
+  gate cells on the tree.
+* The route stage's second pass over the nets of violations left by the
+  router has run only on the power recovery's plain grid, which it cleared;
+  every other layout routes clean and skips it.
+* `make signoff` signs off in two lanes. Three sign-off runs side by side
+  took the machine's 47 GB, and one was killed.
+* The repeated-code scan lists the power recovery's sources rule in the
+  Makefile as the same shape as the MigReq sources rule, and one table
+  printer of `scripts/power_split.py` as the same shape as the SRAM power
+  check's; both are left as they are.
 
 * The compact outline's scheduler ended in the spine, not east of the east
   bank column as planned: the timing-driven placement packs the spine to its
@@ -283,11 +363,14 @@ What is still open or weak:
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model tests, the own checks' bad inputs, the sign-off command's lock, design, bench, mutant and coverage checks, the flow through global placement with the floorplan check, equivalence and the early checks; the ECO's patched model tests and its lock, design, bench and mutant checks; the grade's lock and design checks and its flow through global placement with the same checks; the MigReq level's patched model tests and its lock, design and bench checks; the compact outline's lock and design checks and its flow through global placement with the same checks |
-| `make signoff` | every stage to GDS on both grids for the release, the grade and the compact outline; for each, the whole sign-off run, the plain grid's power and drop, the IR maps before and after on one scale, the hot-spot reports and the project's own checks; the functional ECO, its whole sign-off run, checks and hand-off; the grade's and the compact outline's hand-offs, and the grade's table of endpoints under +250 ps at release 1.0; the metal-only ECO on the grade, its whole sign-off run, checks, layer comparison and hand-off (`SIGNOFF_FLAGS=--release` for the release bars) |
+| `make ci` | the test command: model tests, the own checks' bad inputs, the sign-off command's lock, design, bench, mutant and coverage checks, the flow through global placement with the floorplan check, equivalence and the early checks; the ECO's patched model tests and its lock, design, bench and mutant checks; the grade's lock and design checks and its flow through global placement with the same checks; the MigReq level's patched model tests and its lock, design and bench checks; the compact outline's and the power recovery's lock and design checks and their flows through global placement with the same checks; the power patch's equivalence proof and its two bad cases |
+| `make signoff` | every stage to GDS on both grids for the release, the grade, the compact outline and the power recovery; for each, the whole sign-off run, the plain grid's power and drop, the IR maps before and after on one scale, the hot-spot reports and the project's own checks; the functional ECO, its whole sign-off run, checks and hand-off; the hand-offs of the grade, the compact outline and the power recovery, the power recovery's abstract against the compact's, its gate proof and gating paths, and the grade's table of endpoints under +250 ps at release 1.0; the metal-only ECO on the grade, its whole sign-off run, checks, layer comparison and hand-off (`SIGNOFF_FLAGS=--release` for the release bars) |
 | `make gds`, `make handoff`, `make handoff-check` | the release 1.0 layout to GDS, the hand-off views in `build/ackgen/handoff/`, and those views read back as the chip reads them (with `BUILD=build/ackgen_eco`, the ECO's) |
 | `make GRADE=1g gds`, `make GRADE=1g handoff`, `make GRADE=1g level-signoff` | the same for the 1 GHz grade in `build/ackgen_1g`, from the patched sources |
 | `make GRADE=compact gds`, `make GRADE=compact level-signoff`, `make GRADE=compact bumps` | the same for the compact outline in `build/ackgen_compact`, from the MigReq sources; its bump feed points into `signoff/bumps_compact.toml` |
+| `make lp-sources`, `make GRADE=compact_lp gds`, `make GRADE=compact_lp level-signoff` | the power recovery's sources in `build/ackgen_compact_lp/src` (the MigReq sources with `eco/power/rtl.patch`), its layout in the compact outline, and its sign-off, checks and hand-off |
+| `make power-proof`, `make power-proof-cases`, `make GRADE=compact_lp gating-paths`, `make GRADE=compact_lp handoff-lef` | the power patch's equivalence with release 1.3's RTL, each gate read as a load enable, and its bad cases; setup and hold into every gate's enable at SS and FF in both modes; the abstract against release 1.4's |
+| `python3 scripts/power_split.py RUN [--compare RUN]` | a sign-off run's power by kind of cell and by unit, flops behind a closed gate, and two runs side by side |
 | `make closure-groups CLOSURE_STAGE=place`, `make congestion`, `make region-density` | worst setup slack by closure group on a stage (place, cts, global_route, route, final), the routing demand and crowded places after the tree as a map, and cell density by floorplan region (with `GRADE=` as above) |
 | `make eco-sources`, `make eco-synth`, `make eco`, `make eco-signoff` | the patched sources in `build/ackgen_eco/src`, their synthesis, the functional ECO on the release 1.0 database, and its sign-off, checks and hand-off |
 | `make mig-sources`, `make mig-synth`, `make mig-gds`, `make GRADE=1g mig-signoff` | the MigReq sources in `build/ackgen_1g_eco/src`, their synthesis, the metal-only ECO on the grade's routed database, and its sign-off, checks and hand-off; `make check-base-fingerprint` and `make mig-layers` check the base under it and the layers it changed |
@@ -296,10 +379,11 @@ What is still open or weak:
 | `make check-cases` | each own check on its bad input, which must fail |
 
 CI (`.ci/run`) installs pytest if it is missing and runs `make ci`: the
-model tests, the bad-input cases and the patched sources first, then the three
-flows through global placement and the sign-off function checks side by side.
-A clean clone of commit 40c9a41 with an empty HOME passed all 14 steps in
-17.6 minutes on this machine's 15 cores.
+model tests, the bad-input cases and the patched sources first, then five
+lanes side by side: the four flows through global placement (the compact
+outline's and the power recovery's in one lane), the sign-off function
+checks, and the gate equivalence proof with its bad cases.
+CI_TIME_PLACEHOLDER
 
 `build/` is a plain folder in a fresh checkout. Stages are redone when the
 content of their inputs changes. The flow needs the machine's sign-off command
@@ -313,12 +397,12 @@ and Python 3 with pytest.
 |---|---|
 | `doc/` | the specification, the interface specification, the review table, the integration notes |
 | `rtl/`, `sim/` | the release 1.0 RTL, one module per file, and our behavioural SRAM models |
-| `eco/` | the functional ECO of release 1.1 as patches to the RTL, the bench and the model (locked); `eco/mig_req/` the MigReq patches of release 1.3 and the base fingerprint |
+| `eco/` | the functional ECO of release 1.1 as patches to the RTL, the bench and the model (locked); `eco/mig_req/` the MigReq patches of release 1.3 and the base fingerprint; `eco/power/` the clock gates of release 1.5 |
 | `tb/` | the self-checking testbench (twelve runs) and the BIST fault run |
 | `model/` | the Python reference model and its tests, the Murphi models |
 | `constraints/` | the SDC of each mode, for the 800 MHz release and the compact outline, and for the 1 GHz grade (`*_1g.sdc`) |
 | `flow/` | the layout flow, one Tcl file per stage, the spare cells (on a grid, or by the regions of `spare_regions.tcl`), the functional ECO and the metal-only ECO (`metal_*`) |
 | `scripts/`, `tests/cases/` | the project's own checks and their bad inputs, and the faults planted in the MigReq logic (`tests/cases/faults/`) |
-| `signoff/` | the sign-off configurations of release 1.0, the ECO, the 1 GHz grade, its metal-only ECO and the compact outline, the locked limits, and the bump feed points of each die (`bumps.toml`, `bumps_compact.toml`) |
+| `signoff/` | the sign-off configurations of release 1.0, the ECO, the 1 GHz grade, its metal-only ECO, the compact outline and the power recovery, the locked limits, and the bump feed points of each die (`bumps.toml`, `bumps_compact.toml`) |
 | `tools/` | everything that names a particular tool |
 | `runs/` | the run table, records of the runs that decided something, report excerpts, pictures |
