@@ -8,17 +8,18 @@ MIG_PROOF_RTL = $(addprefix $(MIG_SOURCES)/,$(RELEASE_RTL))
 LP_PROOF_RTL = $(addprefix $(LP_SOURCES)/,$(RELEASE_RTL))
 
 # power_proof <work folder> <gold RTL> <gate RTL>
-# A run that ends without a verdict line timed out, crashed or could not read its inputs.
+# A run that ends without a verdict line timed out, crashed or could not read its inputs. It fails, but without the
+# check's FAIL line, so that a bad case cannot pass on a time-out or a transform error.
 power_proof = ( rm -rf $(1) && mkdir -p $(1) \
     && { python3 scripts/gate_enables.py --out $(1)/gold $(2) && python3 scripts/gate_enables.py --out $(1)/gate $(3); } \
         > $(1)/gate_enables.log 2>&1 \
-    || { cat $(1)/gate_enables.log; echo "check power-equivalence: FAIL gate transform, see $(1)/gate_enables.log"; exit 1; }; \
+    || { cat $(1)/gate_enables.log; echo "power-equivalence: no proof, the gate transform failed, see $(1)/gate_enables.log"; exit 1; }; \
     POWER_PROOF_WORK=$(1) POWER_PROOF_GOLD=$(1)/gold/files.f POWER_PROOF_GATE=$(1)/gate/files.f \
         POWER_PROOF_MACROS="$(POWER_PROOF_MACROS)" TMPDIR=/tmp \
         timeout $(POWER_PROOF_SECONDS) yosys -q -l $(1)/yosys.log -c scripts/power_proof.tcl > $(1)/proof.log 2>&1; status=$$?; \
     grep -E "^(check power-equivalence|  (register only|unproven))" $(1)/proof.log | head -40; \
     grep -q "^check power-equivalence: " $(1)/proof.log \
-        || echo "check power-equivalence: FAIL no verdict (exit $$status), see $(1)/proof.log"; \
+        || echo "power-equivalence: no verdict (exit $$status), see $(1)/proof.log"; \
     [ $$status -eq 0 ] && grep -q "^check power-equivalence: PASS" $(1)/proof.log )
 
 .PHONY: power-proof power-proof-cases
