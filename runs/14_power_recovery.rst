@@ -86,7 +86,58 @@ never change in the window (1.73 mW); the header queue's 556 are among them.
 Power on a lighter test
 -----------------------
 
-POWER_TEST_PLACEHOLDER
+``make GRADE=compact_lp power-test`` gives the project's own figure for one
+more test of the locked bench, the random test with the spread mix
+(``+test=random +mix=spread +seed=1``), from the flow's power report
+(OpenROAD ``report_power``) on that test's activity. The bench runs around
+the final netlist and records the block's inputs; the netlist alone is then
+replayed from that record, compared with the bench's headers (24,400 samples,
+0 differ), and writes a SAIF of a 3 us window in the second round of traffic
+(27.5 to 30.5 us, ``dec_valid`` high 92.8% and ``hdr_valid`` 49.9% of it).
+The report reads the layout, its parasitics and the TT Liberty. Its SRAM
+figure is the Liberty's alone, without the sign-off command's 0.72 mW a
+macro.
+
+.. list-table:: Random test, flow's power report (mW, SRAMs without the adder)
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - Compact, release 1.4
+     - Power recovery
+     - Change
+   * - total
+     - 36.729
+     - 35.960
+     - -0.769
+   * - standard cells
+     - 9.309
+     - 8.539
+     - -0.770
+   * - sequential
+     - 4.024
+     - 3.226
+     - -0.798
+   * - combinational
+     - 2.556
+     - 2.599
+     - +0.043
+   * - clock
+     - 2.732
+     - 2.717
+     - -0.015
+   * - SRAM macros
+     - 27.420
+     - 27.420
+     - 0.000
+
+The random test is not lighter than the virus run in the standard cells
+(9.309 against 8.951 mW by the same flow on the virus run of the compact,
+where sign-off gives 8.831), probably because ``hdr_ready`` falls in it and
+the header queue then loads, which was not checked. The saving is the same as on the virus run, since BIST
+and the ring are idle in both. The flow's figure leaves the 648 SRAM read
+data pins unannotated (no SAIF name matches them) and counts one extra
+toggle for every net that is high when the window opens.
 
 Gating paths
 ------------
@@ -277,15 +328,23 @@ The gate proof's second bad case was first the state capture gate opened by
 gate opened by ``state_check_read``, which misses the context reads at
 addresses 128 to 255 and fails.
 
-The first release run signed off three levels side by side. At their
-timing step three sign-off runs and a CI run took the machine's 47 GB, and
-the grade's sign-off run was killed for memory. The release run now uses two
-lanes.
+The first release run (commit 6678e2d) signed off three levels side by
+side. At their timing step three sign-off runs and a CI run took the
+machine's 47 GB, and the grade's sign-off run was killed for memory. The
+second (commit a4cdc1a) used two lanes, but the makes inside a lane shared
+the two job slots, so the grade's hand-off check ran beside the hand-off it
+checks and found no views. Every make inside a lane now runs one job at a
+time (commit 3746676). A clean build of that commit gave the release's, the
+grade's and the compact's final DEFs byte for byte those of the release 1.4
+run; its release run did not finish in the time left.
 
 What was not done
 -----------------
 
 The header queue is not gated, and no logic was moved into the ring. The
-tree trial was not kept. The power on the lighter test comes from the flow's
+tree trial was not kept. The power on the random test comes from the flow's
 report on one test's activity, and glitch power is left out of both figures.
+The power test's bad inputs (a missing sign-off run, a window past the end
+of the recording) were seen to stop it by hand, but are not committed as
+cases.
 The SRAM views are typical-only, so every SRAM figure here is an estimate.

@@ -52,7 +52,8 @@ record that area.
    "power recovery, plain grid: one M6 short left by the router (extraction refuses the layout)", before 638d122, route, +110.8 (flow), 0, +24.9 (flow), 0, 1, "43,650", not recorded, power recovery
    "power recovery, tree trial: leaf clusters of 40 sinks within 60 um (power, clock check; not kept)", not committed, sign-off partial, +138.2 (flow), 0, +19.8 (flow), 0, 0, not recorded, not recorded, power recovery
    "release 1.5 run in three lanes (the grade's sign-off killed for memory; stopped)", 6678e2d, sign-off, not recorded, not recorded, not recorded, 0, not run, not recorded, not recorded, power recovery
-RELEASE15_ROW_PLACEHOLDER
+   "release 1.5 run in two lanes (the grade's hand-off check ran beside its hand-off and failed; stopped)", a4cdc1a, sign-off, not recorded, not recorded, not recorded, 0, not run, not recorded, not recorded, power recovery
+   "release 1.5 run with one job at a time in each lane (layouts of the release, grade and compact byte for byte those of release 1.4; stopped during the first sign-off runs, for lack of time)", 3746676, sign-off, not recorded, not recorded, not recorded, 0, not run, not recorded, not recorded, power recovery
 
 The first whole sign-off met timing in the functional mode (+222 ps setup,
 +2.2 ps hold) and failed only in shift mode, on a combinational ring port path

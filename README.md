@@ -55,6 +55,7 @@ hours on this machine.
 | gating paths | timed at SS and FF in both modes | new gates: setup +583 ps and up, hold +84 ps and up (`make gating-paths`) |
 | monitor ring | at least as dense as 90% of the rings elsewhere | 1,485 mW/mm2 against 1,137, denser than all 330 |
 | flops behind a closed gate in the virus run | | 2,599 of 7,044 (36.9%), against 1,792 on the compact |
+| power on the random test (`+test=random +mix=spread`), the flow's own report | | 35.96 mW against the compact's 36.73 mW without the SRAM adder, 0.77 mW less (`make power-test`) |
 | releases 1.0 to 1.4 | keep building and signing off, final DEFs unchanged | a clean build of commit 3746676 gave the release's, the grade's and the compact's final DEFs byte for byte those of the release 1.4 run (sha256 a20c963f..., 2d227568..., e794f55b...); their sign-off together with release 1.5 has not finished |
 
 ### Release 1.4
@@ -383,7 +384,10 @@ model tests, the bad-input cases and the patched sources first, then five
 lanes side by side: the four flows through global placement (the compact
 outline's and the power recovery's in one lane), the sign-off function
 checks, and the gate equivalence proof with its bad cases.
-CI_TIME_PLACEHOLDER
+A clean clone of commit 3d13407 with an empty HOME passed all 18 steps in
+34 minutes on this machine's 15 cores, while other runs shared them; its
+context-gate proof case then ran into the proof's 15-minute limit, which a
+later commit no longer counts as the expected failure.
 
 `build/` is a plain folder in a fresh checkout. Stages are redone when the
 content of their inputs changes. The flow needs the machine's sign-off command
