@@ -1796,8 +1796,8 @@ load state.
 
 The layout copies each gate for every group of at most 10 of its registers
 that lie together, as for the older gates, so the 807 new gated flops hang
-on 96 gate cells. The registers keep their place in the scan order, and the
-chains stay 16 of 440 to 441 flops.
+on 96 gate cells. The gated registers stay on the scan chains, which are
+stitched by location as before and stay 16 of 440 to 441 flops.
 
 Proof of the gates
 ~~~~~~~~~~~~~~~~~~

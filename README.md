@@ -41,8 +41,9 @@ all six levels in one `make signoff SIGNOFF_FLAGS=--release` has not
 finished: the first, of commit 6678e2d, ran three sign-off runs side by side
 and ran out of memory; the second, of commit a4cdc1a, in two lanes, failed
 the grade's hand-off check, which ran beside the hand-off it checks (fixed in
-commit 3746676). A run of the fixed commit takes about three and a half
-hours on this machine.
+commit 3746676). A run of the fixed commit was started and stopped during
+its first sign-off runs, for lack of time; it takes about three and a half
+hours on this machine with nothing else running.
 
 | Power recovery target | Limit | Result |
 |---|---|---|
@@ -371,7 +372,7 @@ What is still open or weak:
 | `make GRADE=compact gds`, `make GRADE=compact level-signoff`, `make GRADE=compact bumps` | the same for the compact outline in `build/ackgen_compact`, from the MigReq sources; its bump feed points into `signoff/bumps_compact.toml` |
 | `make lp-sources`, `make GRADE=compact_lp gds`, `make GRADE=compact_lp level-signoff` | the power recovery's sources in `build/ackgen_compact_lp/src` (the MigReq sources with `eco/power/rtl.patch`), its layout in the compact outline, and its sign-off, checks and hand-off |
 | `make power-proof`, `make power-proof-cases`, `make GRADE=compact_lp gating-paths`, `make GRADE=compact_lp handoff-lef` | the power patch's equivalence with release 1.3's RTL, each gate read as a load enable, and its bad cases; setup and hold into every gate's enable at SS and FF in both modes; the abstract against release 1.4's |
-| `python3 scripts/power_split.py RUN [--compare RUN]` | a sign-off run's power by kind of cell and by unit, flops behind a closed gate, and two runs side by side |
+| `python3 scripts/power_split.py RUN [--compare RUN]`, `make GRADE=compact_lp power-test` | a sign-off run's power by kind of cell and by unit, flops behind a closed gate, and two runs side by side; the flow's own power report on one bench test's activity (`POWER_TEST`, the random test by default) |
 | `make closure-groups CLOSURE_STAGE=place`, `make congestion`, `make region-density` | worst setup slack by closure group on a stage (place, cts, global_route, route, final), the routing demand and crowded places after the tree as a map, and cell density by floorplan region (with `GRADE=` as above) |
 | `make eco-sources`, `make eco-synth`, `make eco`, `make eco-signoff` | the patched sources in `build/ackgen_eco/src`, their synthesis, the functional ECO on the release 1.0 database, and its sign-off, checks and hand-off |
 | `make mig-sources`, `make mig-synth`, `make mig-gds`, `make GRADE=1g mig-signoff` | the MigReq sources in `build/ackgen_1g_eco/src`, their synthesis, the metal-only ECO on the grade's routed database, and its sign-off, checks and hand-off; `make check-base-fingerprint` and `make mig-layers` check the base under it and the layers it changed |
