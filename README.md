@@ -260,9 +260,10 @@ What is still open or weak:
 * `make signoff` signs off in two lanes. Three sign-off runs side by side
   took the machine's 47 GB, and one was killed.
 * The repeated-code scan lists the power recovery's sources rule in the
-  Makefile as the same shape as the MigReq sources rule, and one table
-  printer of `scripts/power_split.py` as the same shape as the SRAM power
-  check's; both are left as they are.
+  Makefile as the same shape as the MigReq sources rule, one table printer of
+  `scripts/power_split.py` as the same shape as the SRAM power check's, and
+  the power test's port shim, whose port list repeats the block's because it
+  stands in its place; all are left as they are.
 
 * The compact outline's scheduler ended in the spine, not east of the east
   bank column as planned: the timing-driven placement packs the spine to its
