@@ -336,7 +336,27 @@ the two job slots, so the grade's hand-off check ran beside the hand-off it
 checks and found no views. Every make inside a lane now runs one job at a
 time (commit 3746676). A clean build of that commit gave the release's, the
 grade's and the compact's final DEFs byte for byte those of the release 1.4
-run; its release run did not finish in the time left.
+run; its release run did not finish in the time left. The release run of
+commit f2a4f63 (below) finished.
+
+Release run
+-----------
+
+One ``make signoff SIGNOFF_FLAGS=--release`` in a fresh clone of commit
+f2a4f63 with an empty build folder took 152 minutes and exited 0: the eight
+layouts in about 15 minutes at four jobs, then the two lanes. All six
+verdicts were SIGNOFF PASS with the release bars: ``ackgen`` 29 passed,
+``ackgen_eco`` 30, ``ackgen_1g`` 29, ``ackgen_1g_eco`` 31, ``ackgen_compact``
+29 and ``ackgen_compact_lp`` 29, each with its record check. The log holds
+136 project check lines, all PASS, and no FAIL line; on the power recovery's
+layout they include the LEF comparison with the compact outline's hand-off,
+the gate proof (248 registers, 13,913 equivalences) and the gating paths.
+The final DEFs of the release, the grade and the compact outline were byte
+for byte those of the release 1.4 run (sha256 a20c963f..., 2d227568...,
+e794f55b...), and the power recovery's that of its ``--record`` run
+(8cea0541...), so every figure of this record stands for the release run
+too: power 44.174 mW, hold at FF +19.8 ps, setup at SS +154.5 ps, port skew
+14.5 ps, IR 0.92% reinforced. Excerpt: ``runs/signoff_release15_excerpt.txt``.
 
 What was not done
 -----------------

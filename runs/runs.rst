@@ -54,6 +54,7 @@ record that area.
    "release 1.5 run in three lanes (the grade's sign-off killed for memory; stopped)", 6678e2d, sign-off, not recorded, not recorded, not recorded, 0, not run, not recorded, not recorded, power recovery
    "release 1.5 run in two lanes (the grade's hand-off check ran beside its hand-off and failed; stopped)", a4cdc1a, sign-off, not recorded, not recorded, not recorded, 0, not run, not recorded, not recorded, power recovery
    "release 1.5 run with one job at a time in each lane (layouts of the release, grade and compact byte for byte those of release 1.4; stopped during the first sign-off runs, for lack of time)", 3746676, sign-off, not recorded, not recorded, not recorded, 0, not run, not recorded, not recorded, power recovery
+   "release 1.5 run: release 1.0, functional ECO, grade, MigReq ECO, compact outline and power recovery sign-off (all PASS with the release bars; every project check passes; 152 min)", f2a4f63, sign-off, +154.5 (power recovery), 0, +19.8 (power recovery), 0, 0, "43,735", "6,180.1", power recovery
 
 The first whole sign-off met timing in the functional mode (+222 ps setup,
 +2.2 ps hold) and failed only in shift mode, on a combinational ring port path

@@ -29,21 +29,28 @@ standard cells (8.83 to 8.07 mW): 0.62 mW from the BIST and 0.15 mW from the
 ring. Yosys proves the patched RTL equal to release 1.3's register for
 register, with every gate read as a load enable (`make power-proof`).
 
-Release 1.5 is not closed yet. The level was built and signed off on its
-own: a whole sign-off run with `--record` on commit 6838ac6's layout gave
-**SIGNOFF PASS** `ackgen_compact_lp`: 28 passed (recorded in commit 04bc0f5),
-and every project check passed on that layout (floorplan, scan structure and
-flush, clock, Vt, SRAM power, reset, monitor ring, spare cells, IR maps
-before and after with the hot-spot report), and its hand-off was written and
-read back, its abstract equal to release 1.4's. The figures of this section
-and of the power recovery's column come from that run. The release run of
-all six levels in one `make signoff SIGNOFF_FLAGS=--release` has not
-finished: the first, of commit 6678e2d, ran three sign-off runs side by side
-and ran out of memory; the second, of commit a4cdc1a, in two lanes, failed
-the grade's hand-off check, which ran beside the hand-off it checks (fixed in
-commit 3746676). A run of the fixed commit was started and stopped during
-its first sign-off runs, for lack of time; it takes about three and a half
-hours on this machine with nothing else running.
+Release 1.5 is closed. The release run was one `make signoff` in a fresh
+clone of commit f2a4f63 with an empty build folder, with the sign-off
+command's release bars (`SIGNOFF_FLAGS=--release`), in 152 minutes, exit 0.
+It built eight layouts (each level's reinforced and plain grid) and signed
+off six levels in two lanes: the release 1.0 layout, the functional ECO, the
+grade, the grade's metal-only ECO, the compact outline and the power
+recovery. All six verdicts were **SIGNOFF PASS** (`ackgen`: 29 passed,
+`ackgen_eco`: 30, `ackgen_1g`: 29, `ackgen_1g_eco`: 31, `ackgen_compact`: 29,
+`ackgen_compact_lp`: 29, each with its record check). The project checks
+passed on all six layouts (on the two ECOs, the items their edits can move;
+136 check lines, no FAIL line):
+on the power recovery's layout the floorplan, scan structure and flush,
+clock, Vt, SRAM power, reset, monitor ring, spare cells, IR maps before and
+after with the hot-spot report, the LEF against release 1.4's, the gate
+proof and the gating paths; its hand-off was written and read back. The
+final DEFs of the release, the grade and the compact outline were byte for
+byte those of the release 1.4 run, and the power recovery's that of its
+`--record` run on commit 6838ac6's layout (recorded in commit 04bc0f5), so
+the figures of this section and of the power recovery's column, taken from
+that run, are the release run's too. Excerpt:
+`runs/signoff_release15_excerpt.txt`. Three earlier attempts at the release
+run did not finish (`runs/14_power_recovery.rst`, What failed on the way).
 
 | Power recovery target | Limit | Result |
 |---|---|---|
@@ -57,7 +64,7 @@ hours on this machine with nothing else running.
 | monitor ring | at least as dense as 90% of the rings elsewhere | 1,485 mW/mm2 against 1,137, denser than all 330 |
 | flops behind a closed gate in the virus run | | 2,599 of 7,044 (36.9%), against 1,792 on the compact |
 | power on the random test (`+test=random +mix=spread`), the flow's own report | | 35.96 mW against the compact's 36.73 mW without the SRAM adder, 0.77 mW less (`make power-test`) |
-| releases 1.0 to 1.4 | keep building and signing off, final DEFs unchanged | a clean build of commit 3746676 gave the release's, the grade's and the compact's final DEFs byte for byte those of the release 1.4 run (sha256 a20c963f..., 2d227568..., e794f55b...); their sign-off together with release 1.5 has not finished |
+| releases 1.0 to 1.4 | keep building and signing off, final DEFs unchanged | SIGNOFF PASS for all five in the release run of commit f2a4f63; the release's, the grade's and the compact's final DEFs byte for byte those of the release 1.4 run (sha256 a20c963f..., 2d227568..., e794f55b...) |
 
 ### Release 1.4
 
@@ -221,13 +228,14 @@ the 1 GHz grade's (`signoff/ackgen_1g.toml`), the grade's metal-only ECO
 of both ECOs, the grade and the compact outline in the same run, and their
 hand-offs were read back.
 
-Release 1.5 is open. Its level passed a whole sign-off of its own with
-`--record` (`signoff/ackgen_compact_lp.toml`, 28 passed) and every project
-check on its layout, but the release run that builds and signs off all six
-levels from a clean checkout with the release bars has not finished (see
-Targets and results). The changes since release 1.4 leave every older level's
-flow alone except the route stage's second pass, which a layout that routes
-clean skips.
+Release 1.5 is closed: the release run of commit f2a4f63 gave SIGNOFF PASS
+with the release bars for the five configurations above and the power
+recovery's (`signoff/ackgen_compact_lp.toml`); every project check passed
+on the layouts of all six levels in the same run, and the hand-offs of both
+ECOs, the grade, the compact outline and the power recovery were read
+back. The changes
+since release 1.4 leave every older level's flow alone except the route
+stage's second pass, which a layout that routes clean skips.
 
 There is no `signoff/pending` or `tb/pending` in the project: no item is
 open at sign-off. The release 1.0 RTL, bench, SRAM models, constraints,
@@ -238,9 +246,6 @@ release 1.1's bench, and the compact outline and the power recovery release
 
 What is still open or weak:
 
-* Release 1.5's release run of all six levels has not finished (see
-  Targets and results), so the older levels have not been rebuilt and
-  signed off together with the power recovery.
 * The power recovery meets its goal by 0.23 mW with the BIST and ring gates
   alone. The header queue (556 flops, idle in the virus run) is not gated,
   because the plan lets that gate in only with hot logic moved into the
