@@ -364,7 +364,13 @@ What was not done
 The header queue is not gated, and no logic was moved into the ring. The
 tree trial was not kept. The power on the random test comes from the flow's
 report on one test's activity, and glitch power is left out of both figures.
-The power test's bad inputs (a missing sign-off run, a window past the end
-of the recording) were seen to stop it by hand, but are not committed as
-cases.
+The power test's bad inputs are committed as ``make GRADE=compact_lp
+power-test-cases`` (run once on the power recovery's layout after the
+release run, 1.2 minutes, all three failing as expected): a window before
+the traffic (dec_valid high 0.0% of the window, below 50%), a window past
+the end of the recording (the replay stops: the recording ends at
+38,736.9 ns) and a test the bench does not know (the bench ends without
+BENCH PASS). Its annotation check (at least 95% of the cell outputs from the
+SAIF) has no case, and the cases need a layout and a sign-off run, so CI
+does not run them.
 The SRAM views are typical-only, so every SRAM figure here is an estimate.

@@ -113,3 +113,25 @@ power-test: $(POWER_WORK)/bench/bench $(POWER_WORK)/replay/replay $(POWER_WORK)/
 	status=$$?; grep -E "^(power-test|  |Error)" $(POWER_WORK)/$(POWER_NAME).power.log; \
 	test $$status -eq 0 -a -s $(POWER_WORK)/$(POWER_NAME).rpt && grep -q "^  total " $(POWER_WORK)/$(POWER_NAME).power.log || \
 	    { echo "power-test: power report failed (exit $$status), see $(POWER_WORK)/$(POWER_NAME).power.log"; exit 1; }
+
+# Bad inputs of the power test, each of which must fail with its own message: a window before the traffic, a
+# window that the recording never reaches, and a test that the bench does not know.
+# Each case is name:from:to:test:message, with commas for spaces.
+POWER_CASES := idle-window:1000:4000:+test=random,+mix=spread,+seed=1:dec_valid,high \
+    past-end:90000:91000:+test=random,+mix=spread,+seed=1:replay,failed \
+    unknown-test:27500:30500:+test=no_such_test:bench,run,failed
+.PHONY: power-test-cases
+power-test-cases: $(POWER_WORK)/bench/bench $(POWER_WORK)/replay/replay $(POWER_WORK)/constraints.sdc
+	@failed=0; for case in $(POWER_CASES); do \
+	    name=$${case%%:*}; rest=$${case#*:}; from=$${rest%%:*}; rest=$${rest#*:}; to=$${rest%%:*}; rest=$${rest#*:}; \
+	    test=$$(echo $${rest%%:*} | tr , ' '); expect="power-test: $$(echo $${rest#*:} | tr , ' ')"; \
+	    log=$(POWER_WORK)/case-$$name.out; \
+	    if $(MAKE) --no-print-directory power-test POWER_NAME=case-$$name POWER_FROM_NS=$$from POWER_TO_NS=$$to \
+	        POWER_TEST="$$test" > $$log 2>&1; then \
+	        echo "power-test case $$name: FAIL, the power test passed"; failed=1; \
+	    elif grep -Eq "^(Error: [^ ]+, [0-9]+ )?$$expect" $$log; then \
+	        echo "power-test case $$name: PASS, $$(grep -Em1 "^(Error: [^ ]+, [0-9]+ )?$$expect" $$log | sed 's/^Error: [^ ]*, [0-9]* //')"; \
+	    else \
+	        echo "power-test case $$name: FAIL, no line with '$$expect' in $$log"; failed=1; \
+	    fi; \
+	done; exit $$failed

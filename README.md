@@ -262,6 +262,9 @@ What is still open or weak:
 * The route stage's second pass over the nets of violations left by the
   router has run only on the power recovery's plain grid, which it cleared;
   every other layout routes clean and skips it.
+* The power test's annotation check (at least 95% of the cell outputs from
+  the SAIF) has no bad-input case, and its three cases run outside CI. Its
+  random-test figure leaves the SRAMs' read data pins unannotated.
 * `make signoff` signs off in two lanes. Three sign-off runs side by side
   took the machine's 47 GB, and one was killed.
 * The repeated-code scan lists the power recovery's sources rule in the
@@ -378,7 +381,7 @@ What is still open or weak:
 | `make GRADE=compact gds`, `make GRADE=compact level-signoff`, `make GRADE=compact bumps` | the same for the compact outline in `build/ackgen_compact`, from the MigReq sources; its bump feed points into `signoff/bumps_compact.toml` |
 | `make lp-sources`, `make GRADE=compact_lp gds`, `make GRADE=compact_lp level-signoff` | the power recovery's sources in `build/ackgen_compact_lp/src` (the MigReq sources with `eco/power/rtl.patch`), its layout in the compact outline, and its sign-off, checks and hand-off |
 | `make power-proof`, `make power-proof-cases`, `make GRADE=compact_lp gating-paths`, `make GRADE=compact_lp handoff-lef` | the power patch's equivalence with release 1.3's RTL, each gate read as a load enable, and its bad cases; setup and hold into every gate's enable at SS and FF in both modes; the abstract against release 1.4's |
-| `python3 scripts/power_split.py RUN [--compare RUN]`, `make GRADE=compact_lp power-test` | a sign-off run's power by kind of cell and by unit, flops behind a closed gate, and two runs side by side; the flow's own power report on one bench test's activity (`POWER_TEST`, the random test by default) |
+| `python3 scripts/power_split.py RUN [--compare RUN]`, `make GRADE=compact_lp power-test`, `make GRADE=compact_lp power-test-cases` | a sign-off run's power by kind of cell and by unit, flops behind a closed gate, and two runs side by side; the flow's own power report on one bench test's activity (`POWER_TEST`, the random test by default); the power test on three bad inputs, each of which must fail (outside CI: they need a layout and a sign-off run) |
 | `make closure-groups CLOSURE_STAGE=place`, `make congestion`, `make region-density` | worst setup slack by closure group on a stage (place, cts, global_route, route, final), the routing demand and crowded places after the tree as a map, and cell density by floorplan region (with `GRADE=` as above) |
 | `make eco-sources`, `make eco-synth`, `make eco`, `make eco-signoff` | the patched sources in `build/ackgen_eco/src`, their synthesis, the functional ECO on the release 1.0 database, and its sign-off, checks and hand-off |
 | `make mig-sources`, `make mig-synth`, `make mig-gds`, `make GRADE=1g mig-signoff` | the MigReq sources in `build/ackgen_1g_eco/src`, their synthesis, the metal-only ECO on the grade's routed database, and its sign-off, checks and hand-off; `make check-base-fingerprint` and `make mig-layers` check the base under it and the layers it changed |
