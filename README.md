@@ -394,9 +394,9 @@ model tests, the bad-input cases and the patched sources first, then five
 lanes side by side: the four flows through global placement (the compact
 outline's and the power recovery's in one lane), the sign-off function
 checks, and the gate equivalence proof with its bad cases.
-A clean clone of commit f20193e with an empty HOME passed all 18 steps in
-22.5 minutes on this machine's 15 cores; the proof lane, with the proof and
-its two bad cases one after another, was the longest (21.9 minutes).
+A clean clone of commit 7566e53 with an empty HOME passed all 18 steps in
+17.8 minutes on this machine's 15 cores; the proof lane, with the proof and
+its two bad cases one after another, was the longest (17.3 minutes).
 
 `build/` is a plain folder in a fresh checkout. Stages are redone when the
 content of their inputs changes. The flow needs the machine's sign-off command
