@@ -181,11 +181,12 @@ Sweep and age
 -------------
 
 While at least one QP has a count above 0, a sweep visits the QPs in the order
-0, 1, 2 and so on, wrapping after 1,023. A step takes a cycle in which no
+0, 1, 2 and so on, wrapping after 1,023. While no count is above 0, the sweep
+stops where it is, and it resumes there. A step takes a cycle in which no
 decision enters the pipeline, or one cycle from the decision link after it has
-waited SWEEP_WAIT cycles. A step on a QP whose count is above 0 adds one to its
-age and, when the new age reaches the AGE register, makes its ACK due. A step
-on any other QP has no effect.
+waited SWEEP_WAIT cycles. A step on a QP whose count is above 0 adds one to
+its age and, when the new age reaches (is equal to or greater than) the AGE
+register, makes its ACK due. A step on any other QP has no effect.
 
 Headers
 -------
@@ -196,19 +197,21 @@ that made it due and may include later updates. A response made due for a QP
 whose pick is waiting for ``hdr_ready`` produces no header of its own, because
 the header of the waiting pick includes that update. A header whose state has
 syndrome ``0x40`` is not sent. Headers of different QPs leave in an order that
-the block chooses. Headers of one QP leave in the order of their updates.
+the block chooses. With ``hdr_ready`` high, a header made due waits behind at
+most 1,023 others. Headers of one QP leave in the order of their updates.
 
 The transmit path must send the responses of a READ ahead of any later header
 of the same QP, and must carry out a duplicate READ again, also while a NAK is
 outstanding, because the block makes nothing due for either.
 
-With decisions spread over at least two of the eight banks (QP bits 2:0), the
-block takes one decision and sends one header per cycle. While some QP has a
-count above 0 and decisions arrive every cycle, the sweep takes one cycle in
-SWEEP_WAIT + 1 from the decision link. A decision with
-``ack_req`` 1 that meets no contention produces its header 11 cycles after the
-cycle in which it was taken: ``hdr_valid`` rises in the eleventh cycle after
-the accept cycle. The limit is 13.
+With decisions spread over at least four of the eight banks (QP bits 2:0), or
+over two while the QPs in use fit in the merge buffer, the block takes one
+decision and sends one header per cycle. While some QP has a count above 0 and
+decisions arrive every cycle, the sweep takes one cycle in SWEEP_WAIT + 1 from
+the decision link. A decision with ``ack_req`` 1 that meets no contention
+produces its header 11 cycles after the cycle in which it was taken:
+``hdr_valid`` rises in the eleventh cycle after the accept cycle. The limit is
+13.
 
 Full rate holds while the QPs with updates in flight fit in the merge buffer
 (32 entries). When every entry is in use and dirty, the decision link stalls
@@ -290,6 +293,9 @@ with the old setting leave after the core has answered the write, and a header
 offered on the link keeps its whole word, MigReq and CRC included, until it is
 taken.
 
+A P_KEY write reaches the headers as a change of ``credit_invalid`` does,
+under the same four rules.
+
 Reading CTX_LOAD returns 0 with no error. A write to a read-only register is
 ignored and answered without error. A context load goes ahead whatever CONTROL
 bit 0 says, and one written while BIST runs waits until the init pass after it
@@ -322,15 +328,15 @@ first header cycle that the load takes away     40 core cycles or later
 response taken with ``ring_out_ready`` high     10 ring cycles or earlier
 =============================================== =============================
 
-Writing 1 to CONTROL bit 1 starts BIST unless it is already running. The
-block first closes the decision link, stops choosing new headers, and keeps a
-header that is already offered on the header link until it is taken. It then
-drops every decision and header in flight, clears the ready bitmap, the merge
-buffer and the pending-QP count, and runs a march C- test over all twelve
-memories. When it ends, BIST_STATUS shows done and the fail flags, the state of
-every QP is written to idle as after a reset (128 cycles), and the decision
-link opens again. No header leaves between the start and the end of that init
-pass. Contexts must be loaded again afterwards.
+Writing 1 to CONTROL bit 1 starts BIST unless it is already running. The block
+first closes the decision link, stops choosing new headers, and keeps a header
+that is already offered on the header link until it is taken. It then drops
+every decision and header in flight, clears the ready bitmap, the merge buffer
+and the pending-QP count, and runs a march C- test over all twelve memories.
+When it ends, BIST_STATUS shows done and the fail flags, the state of every QP
+is written to idle as after a reset (128 cycles), and the decision link opens
+again if CONTROL bit 0 is set. No header leaves between the start and the end
+of that init pass. Contexts must be loaded again afterwards.
 
 Register ring
 -------------
@@ -370,10 +376,11 @@ depends on ``ring_in_data`` in the same cycle.
 The node's output holds two words. A passed word enters it in the ring cycle
 in which it is taken, and a response enters it in the first ring cycle after
 the core's answer has crossed back, so words leave in the order in which they
-entered. When a response and a passed word would enter in the same cycle, the
-response enters first. For example, with the output held full by two passed
-words, an own request answered, and a third passed word waiting in the input
-register, the response leaves third and the waiting word fourth.
+entered. A word that leaves a full output makes room for the waiting word from
+the next ring cycle on. When a response and a passed word would enter in the
+same cycle, the response enters first. For example, with the output held full
+by two passed words, an own request answered, and a third passed word waiting
+in the input register, the response leaves third and the waiting word fourth.
 
 Resets
 ------
@@ -388,8 +395,9 @@ of its clock.
 
 A core reset alone (``rst_n``) empties the merge buffer, the ready bitmap and
 the header pipeline, returns the core registers to their reset values, and runs
-the init pass. ``dec_ready`` rises when the init pass has ended, 128 cycles
-after the reset is released, plus the synchronizer's two. Contexts and the ring
+the init pass. The decision link opens when the init pass has ended, and
+``dec_ready`` is first sampled high at the 130th rising edge of ``clk`` after
+the first edge that samples ``rst_n`` high. Contexts and the ring
 keep running. A ring request that the core has not yet answered when a core
 reset starts is answered with ``error`` 1, and one that the core has answered
 completes normally. A context load is either applied whole or, when a core
@@ -397,9 +405,14 @@ reset interrupts it, answered with ``error`` 1, and the state load is then
 overwritten by the init pass anyway.
 
 A ring reset alone (``ring_rst_n``) empties the ring node and holds
-``ring_in_ready`` and ``ring_out_valid`` low. The core keeps running, with its
-registers, ``credit_invalid`` and ``mig_req`` included. A request that has already crossed to
-the core is either carried out whole or not at all, and its response is lost.
+``ring_in_ready`` and ``ring_out_valid`` low. ``ring_in_ready`` is first
+sampled high at the second ``ring_clk`` edge after the first edge that samples
+``ring_rst_n`` high. The core keeps running, with its registers,
+``credit_invalid`` and ``mig_req`` included. A request that has already
+crossed to the core is either carried out whole or not at all, and its
+response is lost. After a ring reset the core takes a new request only once it
+has finished one that had already crossed, which for a context load written
+during BIST is when the init pass after it ends.
 
 Test
 ----

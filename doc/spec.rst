@@ -281,14 +281,27 @@ stay clean and act as a small cache for header reads. The depth matters when
 new QPs come in a burst to one bank. A new QP costs its bank one read and,
 later, one write-back on a single port. One bank can therefore take a new QP
 only every other cycle, and the dirty entries pile up until the intake slows
-down. With two banks alternating, each bank gets a new QP every other cycle,
-which its port can just serve, and that is why full rate needs decisions
-spread over at least two banks. With 32 entries we absorb a burst of about
-twenty new QPs in one bank before the intake sees it. The depth is the main
-lever on the cell count. The first synthesis at 16 entries gave 27,698 cells,
-far below the plan's estimate of 50,000, and 32 entries gave 32,010, so the
-depth is set to 32, the end of the range nearest that estimate. Nothing else
-is added to reach a size.
+down. With 32 entries we absorb a burst of about twenty new QPs in one bank
+before the intake sees it. The depth is the main lever on the cell count. The
+first synthesis at 16 entries gave 27,698 cells, far below the plan's estimate
+of 50,000, and 32 entries gave 32,010, so the depth is set to 32, the end of
+the range nearest that estimate. Nothing else is added to reach a size.
+
+With two banks alternating, each bank gets an operation every other cycle.
+When that is a new QP each time, its read and its write-back fill the port,
+and a header read that misses the merge buffer takes a cycle of it, in which
+the intake waits (see Bank ports). Two banks are sure of full rate only while
+the QPs in use fit in the merge buffer, where decisions and header reads hit
+and the port has room. Beyond that the rate depends on how many header reads
+miss. For example, with in-order decisions that all have AckReq set and rotate
+over two banks (0 and 1, 0 and 2, 0 and 4, or 3 and 7), 32 and 48 QPs keep
+2,000 decisions and headers in 2,000 cycles, but 64 QPs give 1,608 and 128 QPs
+give 1,456. Over four banks a port gets an operation every fourth cycle, which
+leaves room for the read, the write-back and a header read of each new QP.
+Four banks (0 to 3, the even banks, or 0, 1, 4 and 5) and all eight keep 2,000
+with up to 256 QPs. With decisions spread over at least four of the eight
+banks, or over two while the QPs in use fit in the merge buffer, the block
+takes one decision and sends one header per cycle.
 
 Bank ports
 ~~~~~~~~~~
