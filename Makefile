@@ -456,7 +456,10 @@ level-signoff: $(BUILD)/final.gds
 	    BEFORE_LABEL="plain grid" AFTER_LABEL="reinforced grid"
 	$(MAKE) hot-spots GRID=plain
 	$(MAKE) hot-spots
-	$(MAKE) -k checks check-scan SIGNOFF_RUN=$(SIGNOFF_OUT) $(if $(GRADE),handoff handoff-check)
+	$(MAKE) -k checks check-scan SIGNOFF_RUN=$(SIGNOFF_OUT) FLOORPLAN_DESIGN=$(BUILD)/final.odb \
+	    CHECK_ITEMS="keepout bumps pins macros scan spares" $(if $(GRADE),handoff handoff-check)
+	$(MAKE) check-floorplan FLOORPLAN_DESIGN=$(BUILD)/global.odb CHECK_ITEMS="keepout utilization aspect layers" \
+	    CHECK_WORK=$(BUILD)/checks/start
 	$(if $(filter 1g,$(GRADE)),$(MAKE) closure-endpoints CLOSURE_STAGE=place && $(MAKE) closure-endpoints CLOSURE_STAGE=final)
 	$(if $(filter compact_lp,$(GRADE)),$(MAKE) power-proof gating-paths)
 
@@ -568,9 +571,15 @@ $(MIG_SOURCES)/design.json: $(ECO_STAMPS)/mig_sources.sum
 	python3 scripts/eco_design.py design.json $(MIG_SOURCES) $(MIG_BENCH_EXTEND) > $(MIG_SOURCES)/design_compact.json
 	mv $@.new $@
 
-# Power recovery of release 1.5: release 1.3's sources with the clock gates of eco/power/, bench and model unchanged
+# Power recovery of release 1.5 with the repairs of release 1.6: release 1.3's sources with the repairs of
+# eco/repair/ (RTL, bench and model) and then the clock gates of eco/power/. The repaired sources without the
+# gates are kept apart, as the power proof's reference.
+REPAIR_PATCHES := $(sort $(wildcard eco/repair/*.patch))
 LP_PATCHES := $(sort $(wildcard eco/power/*.patch))
-INPUTS_lp_sources := $(INPUTS_mig_sources) $(LP_PATCHES)
+LP_GOLD := build/$(TOP)_compact_lp/gold
+LP_BENCH_EXTEND := $(MIG_BENCH_EXTEND) --extend "+test=reset_during_ring" "+cut_by_reset" \
+    --extend "+test=latency" "+context_race" --extend "+test=bist" "+bist_restart"
+INPUTS_lp_sources := $(INPUTS_mig_sources) $(REPAIR_PATCHES) $(LP_PATCHES)
 $(ECO_STAMPS)/lp_sources.sum: FORCE
 	@mkdir -p $(@D)
 	@sha256sum $(INPUTS_lp_sources) > $@.$$$$; \
@@ -580,11 +589,13 @@ $(ECO_STAMPS)/lp_sources.sum: FORCE
 lp-sources: $(LP_SOURCES)/design.json
 
 $(LP_SOURCES)/design.json: $(ECO_STAMPS)/lp_sources.sum
-	rm -rf $(LP_SOURCES) && mkdir -p $(LP_SOURCES)
-	cp -r rtl tb sim model $(LP_SOURCES)/
-	for patch in $(ECO_PATCHES) $(MIG_PATCHES) $(LP_PATCHES); do \
-	    patch --quiet --no-backup-if-mismatch -p1 -d $(LP_SOURCES) < $$patch || exit 1; done
-	python3 scripts/eco_design.py design.json $(LP_SOURCES) $(MIG_BENCH_EXTEND) > $@.new
+	rm -rf $(LP_SOURCES) $(LP_GOLD) && mkdir -p $(LP_GOLD)
+	cp -r rtl tb sim model $(LP_GOLD)/
+	for patch in $(ECO_PATCHES) $(MIG_PATCHES) $(REPAIR_PATCHES); do \
+	    patch --quiet --no-backup-if-mismatch -p1 -d $(LP_GOLD) < $$patch || exit 1; done
+	cp -r $(LP_GOLD) $(LP_SOURCES)
+	for patch in $(LP_PATCHES); do patch --quiet --no-backup-if-mismatch -p1 -d $(LP_SOURCES) < $$patch || exit 1; done
+	python3 scripts/eco_design.py design.json $(LP_SOURCES) $(LP_BENCH_EXTEND) > $@.new
 	mv $@.new $@
 
 # files.synth of the ECO: the patched RTL synthesized at the grade's period, for equivalence with its layout

@@ -299,43 +299,43 @@ under the same four rules.
 Reading CTX_LOAD returns 0 with no error. A write to a read-only register is
 ignored and answered without error. A context load goes ahead whatever CONTROL
 bit 0 says, and one written while BIST runs waits until the init pass after it
-has ended. A write to CTX_LOAD writes the remote QPN and destination index into the QP's
-context and sends a state load down the update pipeline, which sets epsn and
-msn from CTX_EPSN and CTX_MSN, syndrome to ``0x40``, and count, age and
-nak_sent to 0. Its response returns once both have happened. A decision for
-the same QP is applied before or after the load, in the order in which the two
-enter the pipeline, which is free.
+has ended. A write to CTX_LOAD sends a state load down the update pipeline,
+which sets epsn and msn from CTX_EPSN and CTX_MSN, syndrome to ``0x40``, and
+count, age and nak_sent to 0. In the cycle in which the load sets the state,
+it also writes the remote QPN and destination index into the QP's context, and
+its response returns after that. A decision for the same QP is applied before
+or after the load, in the order in which the two enter the pipeline, which is
+free. A header carries the context that goes with its state: the context
+before the load for a state before it, the loaded one for the loaded state and
+every later update.
 
-Every header reads the context bank of its QP (QP bits 1:0), and the context
-write of a load has the lowest priority at its bank. Once the write has waited
-32 cycles, the block starts no new header until the write has gone. The header
-link then loses one or two cycles, and up to that point it keeps full rate.
-Under a stream of headers that reads the loaded QP's context bank in every
-cycle, the core answers the load at most 36 cycles after it takes the request:
-32 cycles of waiting, one for the header picked before the stop, one for the
-write and two to answer. The request reaches the core one ring cycle and at
-most three core cycles after the node takes the CTX_LOAD word, and with
-``ring_out_ready`` high the response is taken at the fifth ring edge after the
-answer at the latest. No header cycle is lost before the request has reached
-the core and the write has waited 32 cycles. At 800 MHz and 100 MHz the load
-therefore meets these bounds, counted from the ring cycle in which the node
-takes the word:
+No new header starts in the cycle of the context write, so the header link
+loses one cycle to it. The state load takes one cycle from the decision link as
+it enters the pipeline, so where decisions make the header stream, the header
+link loses that cycle about 22 core cycles after the node takes the word. Apart
+from these cycles the header link keeps full rate. The request reaches the core
+one ring cycle and at most three core cycles after the node takes the CTX_LOAD
+word, the core answers the load once its state load has passed the pipeline,
+and with ``ring_out_ready`` high the response is taken at the fifth ring edge
+after the answer at the latest. At 800 MHz and 100 MHz the load meets these
+bounds, counted from the ring cycle in which the node takes the word:
 
-=============================================== =============================
-Event                                           Bound
-=============================================== =============================
-first header cycle that the load takes away     40 core cycles or later
-response taken with ``ring_out_ready`` high     10 ring cycles or earlier
-=============================================== =============================
+==================================================== ===========================
+Event                                                Bound
+==================================================== ===========================
+first header cycle that the context write takes away 16 core cycles or later
+response taken with ``ring_out_ready`` high          10 ring cycles or earlier
+==================================================== ===========================
 
 Writing 1 to CONTROL bit 1 starts BIST unless it is already running. The block
 first closes the decision link, stops choosing new headers, and keeps a header
 that is already offered on the header link until it is taken. It then drops
 every decision and header in flight, clears the ready bitmap, the merge buffer
 and the pending-QP count, and runs a march C- test over all twelve memories.
-When it ends, BIST_STATUS shows done and the fail flags, the state of every QP
-is written to idle as after a reset (128 cycles), and the decision link opens
-again if CONTROL bit 0 is set. No header leaves between the start and the end
+From the answer of the start write until the run ends, BIST_STATUS reads
+running 1 and done 0. When it ends, BIST_STATUS shows done and the fail flags,
+the state of every QP is written to idle as after a reset (128 cycles), and the
+decision link opens again if CONTROL bit 0 is set. No header leaves between the start and the end
 of that init pass. Contexts must be loaded again afterwards.
 
 Register ring
@@ -399,9 +399,15 @@ the init pass. The decision link opens when the init pass has ended, and
 ``dec_ready`` is first sampled high at the 130th rising edge of ``clk`` after
 the first edge that samples ``rst_n`` high. Contexts and the ring
 keep running. A ring request that the core has not yet answered when a core
-reset starts is answered with ``error`` 1, and one that the core has answered
-completes normally. A context load is either applied whole or, when a core
-reset interrupts it, answered with ``error`` 1, and the state load is then
+reset starts is answered with ``error`` 1 and has no effect, and one that the
+core has answered completes normally. This holds for every request that the
+node has taken by then, however short the reset. Until 32 rising edges of
+``clk`` after the first edge that samples ``rst_n`` high, the core answers
+every request with ``error`` 1, and overlapping resets count as one. A
+request that the node takes while the core is in reset or in those 32 cycles
+is either answered with ``error`` 1 or, if it reaches the core after them,
+carried out. An error response for a core reset carries data 0. A context load
+so answered leaves its QP's context old or new, whole, and its state load is
 overwritten by the init pass anyway.
 
 A ring reset alone (``ring_rst_n``) empties the ring node and holds
@@ -421,6 +427,34 @@ In test mode (``test_mode`` 1) the memories' read data is forced to 0 and no
 memory access is made while ``scan_en`` is 1. There are 16 scan chains from
 ``scan_in[i]`` to ``scan_out[i]``, balanced within 5%. The scan order is
 delivered with the layout.
+
+Changes since release 1.5
+-------------------------
+
+Release 1.6 is release 1.5 (level ``ackgen_compact_lp``) with three repairs.
+The earlier releases keep their behaviour, which differs from the text above in
+these three places.
+
+A ring request that the node has taken when a core reset starts, and that the
+core has not answered, is answered with ``error`` 1 and data 0 however short
+the reset, and the core answers every request with ``error`` 1 until 32 cycles
+after a core reset (Resets). In the earlier releases a reset of a few ``clk``
+edges that starts within about a ring cycle after the node takes a request can
+end before the request reaches the core, which then carries it out and answers
+it with ``error`` 0.
+
+A context load writes the context in the cycle in which it sets the state, and
+no new header starts in that cycle (Registers). In the earlier releases the
+context write waits for a cycle in which no header reads its bank, and after
+32 cycles of waiting stops new headers until it has gone. A header can then
+carry the state of one side of the load and the context of the other.
+
+BIST_STATUS reads running 1 and done 0 from the answer of the start write. In
+the earlier releases it shows the previous run's result until BIST itself
+begins, which waits until an offered header has been taken.
+
+Ports, pins, timing at the ports, the ID register and everything else are as
+in release 1.5.
 
 Changes since release 1.2
 -------------------------

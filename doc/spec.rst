@@ -334,12 +334,11 @@ decision for QP 0 misses at A and reads bank 0 as well. If both used the
 port, H3 would see the read data of the pipeline. The stall needs a header
 miss, so it is rare and costs one cycle.
 
-A ring write of a context load waits for a cycle in which no header reads its
-context bank. Headers for QPs of one context bank (equal QP bits 1:0) can
-come every cycle, so when the write has waited 32 cycles, control stops new
-picks until it has gone. The header reads already under way pass, and the
-write takes the first cycle after them. The state load of a context load enters the
-pipeline whenever the block runs, whatever CONTROL bit 0 says, so contexts
+The ring write of a context load is made in the cycle in which its state load
+passes U, and the header takes no pick in that cycle. No header read meets the
+write at the context bank, and a header whose H1 comes before that cycle reads
+the old state and the old context, one after it the new ones. The header link
+loses the cycle. The state load of a context load enters the pipeline whenever the block runs, whatever CONTROL bit 0 says, so contexts
 can be loaded while the decision link is closed. A CTX_LOAD written during
 BIST or the init pass waits until the init pass has ended, because the init
 pass would overwrite its state load. A flush never meets a load half done.
@@ -505,7 +504,13 @@ The ring crossing is a four-phase request and acknowledge handshake. Both
 levels cross through ``ackgen_sync``, and the data are held stable while the
 request is up, which makes it a qualified crossing. The reset of one side does
 not clear the crossing registers in the middle of a transfer. A core reset
-during a ring transaction ends it with an error response.
+during a ring transaction ends it with an error response. The core side raises
+``answer_hold`` in a core reset and keeps it for 32 cycles after, and answers
+every request with an error while it is up. The node samples it through an
+``ackgen_sync`` of its own, and answers a request that it has taken but not yet
+raised with an error itself when the hold rises. A reset of three ``clk``
+edges can end before a request taken just ahead of it has crossed, and the
+hold is what makes the ring side see it.
 
 .. list-table:: Modes
    :header-rows: 1
@@ -1791,21 +1796,21 @@ register keeps its own load condition inside the gated block.
      - 16
    * - ``u_ring.u_regs.u_core_gate``
      - answer, thresholds, CONTROL, context staging
-     - ``accept | ~rst_n``
+     - ``accept | core_hold``
      - 159
      - 16
 
 Both BIST enables are registers of the read pipeline, a cycle ahead of the
-capture. The ring gate needs ``accept | ~rst_n`` rather than the write
+capture. The ring gate needs ``accept | core_hold`` rather than the write
 decode. The answer fields load on every accepted request, reads included,
-and in a core reset with a request pending, and the thresholds, CONTROL and
+and in a core reset or its hold with a request pending, and the thresholds, CONTROL and
 the context staging load their reset values in a core reset. With the write
 decode alone an ID read after a core reset would return the last write's
 echo and ``cfg_coalesce`` would keep its last value instead of 8. The decode
 would also bring the ``ring_clk`` request fields into a gate's latch, which
-the crossing scheme does not list. Every term of ``accept | ~rst_n`` is in
+the crossing scheme does not list. Every term of ``accept | core_hold`` is in
 ``clk``: ``accept`` comes from the synchronized request, the answer and the
-load state.
+load state, and ``core_hold`` is the core reset or its 32-cycle hold.
 
 The layout copies each gate for every group of at most 10 of its registers
 that lie together, as for the older gates, so the 807 new gated flops hang

@@ -44,7 +44,7 @@ functions() {
   step mig-signoff-function signoff run signoff/ackgen_1g_eco.toml --only lock,design,bench --out build/ci-signoff-mig
   step grade-signoff-function signoff run signoff/ackgen_1g.toml --only lock,design --out build/ci-signoff-1g
   step compact-signoff-function signoff run signoff/ackgen_compact.toml --only lock,design --out build/ci-signoff-compact
-  step compact-lp-signoff-function signoff run signoff/ackgen_compact_lp.toml --only lock,design \
+  step compact-lp-signoff-function signoff run signoff/ackgen_compact_lp.toml --only lock,design,bench \
     --out build/ci-signoff-compact-lp
 }
 
@@ -55,6 +55,7 @@ step eco-model python3 -m pytest -q build/ackgen_eco/src/model
 step mig-sources make --no-print-directory mig-sources
 step mig-model python3 -m pytest -q build/ackgen_1g_eco/src/model
 step lp-sources make --no-print-directory GRADE=compact_lp lp-sources
+step lp-model python3 -m pytest -q build/ackgen_compact_lp/src/model
 
 lane flow flow
 lane grade-flow grade_flow
@@ -67,8 +68,8 @@ for name in "${lanes[@]}"; do
   cat "$results/$name.log"
 done
 
-# 18 steps are expected; one that left no result counts as failed
-expected="model check-cases eco-sources eco-model mig-sources mig-model lp-sources power-proof flow grade-flow compact-flow
+# 19 steps are expected; one that left no result counts as failed
+expected="model check-cases eco-sources eco-model mig-sources mig-model lp-sources lp-model power-proof flow grade-flow compact-flow
   compact-lp-flow signoff-function grade-signoff-function compact-signoff-function compact-lp-signoff-function
   eco-signoff-function mig-signoff-function"
 passed=0

@@ -1,10 +1,10 @@
-# Equivalence of the power recovery's RTL with release 1.3's, each clock gate read as a load enable
+# Equivalence of the power recovery's RTL with release 1.3's and its repairs, each clock gate read as a load enable
 
 POWER_PROOF_WORK ?= build/power_proof
 POWER_PROOF_MACROS ?= sim/fakeram7_128x64.sv sim/fakeram7_256x34.sv
 POWER_PROOF_SECONDS ?= 900
 POWER_PROOF_CASES := tests/cases/power_proof
-MIG_PROOF_RTL = $(addprefix $(MIG_SOURCES)/,$(RELEASE_RTL))
+GOLD_PROOF_RTL = $(addprefix $(LP_GOLD)/,$(RELEASE_RTL))
 LP_PROOF_RTL = $(addprefix $(LP_SOURCES)/,$(RELEASE_RTL))
 
 # power_proof <work folder> <gold RTL> <gate RTL>
@@ -23,16 +23,16 @@ power_proof = ( rm -rf $(1) && mkdir -p $(1) \
     [ $$status -eq 0 ] && grep -q "^check power-equivalence: PASS" $(1)/proof.log )
 
 .PHONY: power-proof power-proof-cases
-power-proof: $(MIG_SOURCES)/design.json $(LP_SOURCES)/design.json
-	@$(call power_proof,$(POWER_PROOF_WORK)/release,$(MIG_PROOF_RTL),$(LP_PROOF_RTL))
+power-proof: $(LP_SOURCES)/design.json
+	@$(call power_proof,$(POWER_PROOF_WORK)/release,$(GOLD_PROOF_RTL),$(LP_PROOF_RTL))
 
 # A bad case is the power recovery's RTL with one patch of its own on top.
 power_case = $(POWER_PROOF_WORK)/cases/$(1)
 power_case_run = rm -rf $(power_case) && mkdir -p $(power_case) && cp -r $(LP_SOURCES)/rtl $(power_case)/ \
     && patch --batch --quiet --no-backup-if-mismatch -p1 -d $(power_case) < $(POWER_PROOF_CASES)/$(1).patch \
-    && $(call power_proof,$(power_case)/proof,$(MIG_PROOF_RTL),$(addprefix $(power_case)/,$(RELEASE_RTL)))
+    && $(call power_proof,$(power_case)/proof,$(GOLD_PROOF_RTL),$(addprefix $(power_case)/,$(RELEASE_RTL)))
 
 power-proof-cases: CASE_WORK := $(POWER_PROOF_WORK)/cases
-power-proof-cases: $(MIG_SOURCES)/design.json $(LP_SOURCES)/design.json
+power-proof-cases: $(LP_SOURCES)/design.json
 	$(call expect,power-write-decode,$(call power_case_run,write_decode),power-equivalence)
 	$(call expect,power-ctx-gate-swap,$(call power_case_run,ctx_gate_swap),power-equivalence)

@@ -1,4 +1,4 @@
-include = ["signoff/ackgen_compact_lp.limits.toml", "signoff/bumps_compact.toml", "signoff/ackgen_block.toml", "signoff/ackgen_modes.toml", "signoff/ackgen_migreq.toml"]
+include = ["signoff/ackgen_compact_lp.limits.toml", "signoff/bumps_compact.toml", "signoff/ackgen_block.toml", "signoff/ackgen_modes.toml", "signoff/ackgen_migreq.toml", "signoff/ackgen_repair.toml"]
 design = "build/ackgen_compact_lp/src/design.json"
 patience = 3
 

@@ -1,7 +1,7 @@
 diff -ru a/rtl/ackgen.sv b/rtl/ackgen.sv
 --- a/rtl/ackgen.sv
 +++ b/rtl/ackgen.sv
-@@ -161,6 +161,7 @@
+@@ -159,6 +159,7 @@
      .ring_out_data  (ring_out_data),
      .clk            (clk),
      .rst_n          (core_rst_n),
@@ -9,7 +9,7 @@ diff -ru a/rtl/ackgen.sv b/rtl/ackgen.sv
      .cfg_enable     (cfg_enable),
      .cfg_credit_invalid (cfg_credit_invalid),
      .cfg_mig_req    (cfg_mig_req),
-@@ -424,6 +425,7 @@
+@@ -421,6 +422,7 @@
    ackgen_mbist u_mbist (
      .clk         (clk),
      .rst_n       (core_rst_n),
@@ -79,7 +79,7 @@ diff -ru a/rtl/ackgen_ring.sv b/rtl/ackgen_ring.sv
    output logic        cfg_enable,
    output logic        cfg_credit_invalid,
    output logic        cfg_mig_req,
-@@ -62,6 +63,7 @@
+@@ -64,6 +65,7 @@
    ackgen_ring_regs u_regs (
      .clk             (clk),
      .rst_n           (rst_n),
@@ -90,7 +90,7 @@ diff -ru a/rtl/ackgen_ring.sv b/rtl/ackgen_ring.sv
 diff -ru a/rtl/ackgen_ring_regs.sv b/rtl/ackgen_ring_regs.sv
 --- a/rtl/ackgen_ring_regs.sv
 +++ b/rtl/ackgen_ring_regs.sv
-@@ -5,6 +5,7 @@
+@@ -6,6 +6,7 @@
  module ackgen_ring_regs (
    input  logic        clk,
    input  logic        rst_n,
@@ -98,24 +98,24 @@ diff -ru a/rtl/ackgen_ring_regs.sv b/rtl/ackgen_ring_regs.sv
    input  logic        request,
    input  logic [7:0]  request_address,
    input  logic        request_write,
-@@ -61,6 +62,7 @@
-   logic        load_done;
-   logic        request_lost;
-   logic        answer_now;
+@@ -66,6 +67,7 @@
+   logic        core_hold;
+   logic [4:0]  hold_count;
+   logic        bist_pending;
 +  logic        core_clk;
  
    ackgen_sync #(
      .WIDTH (1)
-@@ -115,8 +117,18 @@
+@@ -135,8 +137,18 @@
      end
    end
  
-+  // The answer fields load on every accepted request and in a core reset; the threshold, CONTROL and
++  // The answer fields load on every accepted request and in a core reset or its hold; the threshold, CONTROL and
 +  // context registers load on an accepted write and in a core reset. One gate opens with either condition,
 +  // which lies wholly in clk, and each register's own logic still chooses what it loads.
 +  ackgen_clock_gate u_core_gate (
 +    .clk         (clk),
-+    .enable      (accept | ~rst_n),
++    .enable      (accept | core_hold),
 +    .test_enable (scan_en),
 +    .gclk        (core_clk)
 +  );
@@ -123,10 +123,10 @@ diff -ru a/rtl/ackgen_ring_regs.sv b/rtl/ackgen_ring_regs.sv
    // answer fields
 -  always_ff @(posedge clk) begin
 +  always_ff @(posedge core_clk) begin
-     if (!rst_n && request_sync && !answer) begin
+     if (core_hold && request_sync && !answer) begin
        answer_error <= 1'b1;
        answer_data <= 32'd0;
-@@ -161,7 +173,7 @@
+@@ -191,7 +203,7 @@
    end
  
    // register writes
