@@ -457,8 +457,8 @@ level-signoff: $(BUILD)/final.gds
 	$(MAKE) hot-spots GRID=plain
 	$(MAKE) hot-spots
 	$(MAKE) -k checks check-scan SIGNOFF_RUN=$(SIGNOFF_OUT) FLOORPLAN_DESIGN=$(BUILD)/final.odb \
-	    CHECK_ITEMS="keepout bumps pins macros scan spares" $(if $(GRADE),handoff handoff-check)
-	$(MAKE) check-floorplan FLOORPLAN_DESIGN=$(BUILD)/global.odb CHECK_ITEMS="keepout utilization aspect layers" \
+	    CHECK_ITEMS="keepout bumps pins macros scan" $(if $(GRADE),handoff handoff-check)
+	$(MAKE) check-floorplan FLOORPLAN_DESIGN=$(BUILD)/global.odb CHECK_ITEMS="keepout utilization aspect layers spares" \
 	    CHECK_WORK=$(BUILD)/checks/start
 	$(if $(filter 1g,$(GRADE)),$(MAKE) closure-endpoints CLOSURE_STAGE=place && $(MAKE) closure-endpoints CLOSURE_STAGE=final)
 	$(if $(filter compact_lp,$(GRADE)),$(MAKE) power-proof gating-paths)
