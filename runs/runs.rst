@@ -55,6 +55,10 @@ record that area.
    "release 1.5 run in two lanes (the grade's hand-off check ran beside its hand-off and failed; stopped)", a4cdc1a, sign-off, not recorded, not recorded, not recorded, 0, not run, not recorded, not recorded, power recovery
    "release 1.5 run with one job at a time in each lane (layouts of the release, grade and compact byte for byte those of release 1.4; stopped during the first sign-off runs, for lack of time)", 3746676, sign-off, not recorded, not recorded, not recorded, 0, not run, not recorded, not recorded, power recovery
    "release 1.5 run: release 1.0, functional ECO, grade, MigReq ECO, compact outline and power recovery sign-off (all PASS with the release bars; every project check passes; 152 min)", f2a4f63, sign-off, +154.5 (power recovery), 0, +19.8 (power recovery), 0, 0, "43,735", "6,180.1", power recovery
+   "repairs, physical checks before the bench patches (goals fail: no bench figures)", before 4dae45d, sign-off partial, +156.0, 0, +17.6, 0, 0, "43,126", "6,141.1", repairs of release 1.6
+   "repairs, --record (PASS)", 4dae45d, sign-off, +156.0, 0, +17.6, 0, 0, "43,126", "6,141.1", repairs of release 1.6
+   "repairs, project checks with spares on the routed layout (spares fail: group spare_3_10 has no scheduler cell within 10 um)", 4dae45d, checks, +156.0, 0, +17.6, 0, 0, "43,126", "6,141.1", repairs of release 1.6
+   "release 1.6 run: all six levels (all PASS with the release bars; every project check passes; 72 min)", 7233685, sign-off, +156.0 (power recovery), 0, +17.6 (power recovery), 0, 0, "43,126", "6,141.1", repairs of release 1.6
 
 The first whole sign-off met timing in the functional mode (+222 ps setup,
 +2.2 ps hold) and failed only in shift mode, on a combinational ring port path

@@ -11,11 +11,77 @@ and memory BIST go through a 100 MHz register ring. The block is one flat level
 in ASAP7 at 800 MHz, with a second implementation at 1 GHz for the chip's
 faster bin, which release 1.3 changed in metal alone, a third in a
 compact outline at 800 MHz (release 1.4), and a fourth in the same outline
-with clock gates that recover logic power (release 1.5).
+with clock gates that recover logic power (release 1.5), which release 1.6
+repairs.
 
-![Layout of the power recovery, release 1.5: 151.20 x 108.00 um, the monitor's keep-out north-east of centre](runs/ackgen_compact_lp.png)
+![Layout of the power recovery with the repairs, release 1.6: 151.20 x 108.00 um, the monitor's keep-out north-east of centre](runs/ackgen_compact_lp.png)
 
 ## Targets and results
+
+Release 1.6 is release 1.5, level `ackgen_compact_lp`, with three repairs to
+RTL that it shares with every earlier release (`eco/repair/rtl.patch`,
+`runs/15_repairs.rst`, interface specification section Changes since
+release 1.5):
+
+* A ring request that the node has taken when a core reset starts, and that
+  the core has not answered, is answered with error 1 and data 0 and has no
+  effect, however short the reset. The core answers every request with
+  error 1 until 32 cycles after a core reset, and the ring node, which sees
+  that hold through a synchronizer of its own, answers a request that it has
+  not yet raised itself. Before, a reset of three `clk` edges that started
+  within about a ring cycle after the take was over before the request
+  crossed, and the freshly reset core carried it out.
+* A context load writes the context in the cycle in which its state load
+  passes U, and the header takes no pick in that cycle, so every header
+  carries the context that goes with its state. Before, the context write
+  waited up to 32 cycles for its bank, and a header could mix the two sides.
+* BIST_STATUS reads running 1 and done 0 from the answer of the start write
+  until the run ends. Before, it showed the previous run's result until the
+  BIST itself began, which waits for an offered header to be taken.
+
+The repairs go in ahead of the power patch, which is release 1.5's with the
+ring gate's enable widened to the reset hold. Three bench checks, each
+switched on by a plusarg of its own on an existing run, fail on release
+1.5's RTL and pass on release 1.6's (`eco/repair/bench.patch`), and
+`eco/repair/bench_bounds.patch` moves three checks of the ring run to the
+rules that changed. The model follows (`eco/repair/model.patch`). The
+layout is a new run of the level's unchanged flow in release 1.5's outline,
+pins, keep-out and bumps. The earlier levels keep their RTL and layouts, and
+release 1.5's power patch runs at commit f2a4f63.
+
+Release 1.6 is closed. The release run was one `make signoff` in a fresh
+clone of commit 7233685 with an empty build folder, with the sign-off
+command's release bars (`SIGNOFF_FLAGS=--release`), in 72 minutes, exit 0.
+It built the eight layouts and signed off the six levels in two lanes, as
+for release 1.5. All six verdicts were **SIGNOFF PASS** (`ackgen`: 29
+passed, `ackgen_eco`: 30, `ackgen_1g`: 29, `ackgen_1g_eco`: 31,
+`ackgen_compact`: 29, `ackgen_compact_lp`: 29, each with its record check),
+and the project checks printed 140 check lines, all PASS. The power
+recovery's final DEF was byte for byte that of its `--record` run on commit
+4dae45d's layout (recorded in commit a067858), so the figures of this
+section, taken from that run, are the release run's too. Excerpt:
+`runs/signoff_release16_excerpt.txt`. The bench figures below are the release
+run's, the same in its RTL run and in its eight gate-level runs on the
+synthesized and the final netlist; the failures on release 1.5's RTL are from
+Verilator runs of the bench on release 1.5's sources with the new patches
+(`runs/15_repairs.rst`).
+
+| Release 1.6 target | Limit | Result |
+|---|---|---|
+| request cut by a short core reset | error 1 with data 0 and no effect, for every kind of request | 27 of 27 answered with error 1 (CONTROL write, COALESCE read and CTX_LOAD, reset of three edges starting 1 to 9 core cycles after the take); CONTROL 0x1 and COALESCE 8 after it, QP 0 untouched, the loaded QP whole (`+test=reset_during_ring +cut_by_reset`) |
+| header during a context load | state and context from the same side of the load | none mixed: with the bank free 6 headers of the old side, 2 of the new and 3 dropped by the load over distances 2 to 12; under a header stream 23 of the new side and 1 dropped over 10 to 33 (`+test=latency +context_race`) |
+| header cycles that a load takes | one or two; the first that the context write takes 16 core cycles or more after the take | one, 18 core cycles after the take, response after 6 ring cycles (`+test=ring`) |
+| BIST_STATUS after a start | running 1 and done 0 from the answer until the run ends | running 1 and done 0 at every read while the header was held, then done (`+test=bist +bist_restart`) |
+| the new checks on release 1.5's RTL | each fails | all three fail: CONTROL written 0xC with error 0, QP 0 loaded with the reset staging values, headers with the loaded state and the old context, BIST_STATUS 0x00010000 after the start |
+| power of the virus run | at most 44.4 mW (locked goal) | 44.00 mW (release 1.5: 44.17 mW) |
+| hold slack at FF | at least +15 ps (locked goal) | +17.6 ps |
+| footprint and pins | release 1.4's, pin for pin | abstract equal to release 1.4's: 394 pins, 151.2 x 108 um (`make handoff-lef`) |
+| gates | every gated register loads as in the repaired RTL without gates | 253 registers matched, 13,946 equivalences proven (`make power-proof`) |
+| keep-out on the routed layout | nothing below M8, no bump, on every signed-off level | clean on the final database of all six levels, with bumps, pins, macros and scan there too; utilization, aspect, layers and spare groups on the start of placement (`make check-floorplan`, release run) |
+| mutants | 26 of 30, 14 of 20 in control | 28 of 30 and 20 of 20 by the design's own bench, which is what counts at a release; the two survivors are in the BIST's fail logic, and the BIST fault run (an extra bench) catches them, 30 of 30 in the `--record` run |
+| releases 1.0 to 1.4 | keep building and signing off, final DEFs unchanged | SIGNOFF PASS for all five in the release run of commit 7233685; the release's, the grade's and the compact's final DEFs byte for byte those of releases 1.4 and 1.5 (sha256 a20c963f..., 2d227568..., e794f55b...) |
+
+### Release 1.5
 
 Release 1.5 is a drop-in for release 1.4 with less power, as level
 `ackgen_compact_lp`: release 1.3's function (ID 0x41434B03) at 800 MHz in
@@ -168,30 +234,30 @@ commit b878d48, failed the grade's monitor check (1,446 mW/mm2 against a bar
 of 1,568); commit 8eacf34 places the grade at a lower density, which clears
 it (`runs/11_speed_grade.rst`, runs 6 to 8).
 
-| Target | Limit | 800 MHz, release 1.1 (ECO layout) | 1 GHz grade | 1 GHz grade with MigReq, release 1.3 | Compact outline, release 1.4 | Power recovery, release 1.5 | From |
+| Target | Limit | 800 MHz, release 1.1 (ECO layout) | 1 GHz grade | 1 GHz grade with MigReq, release 1.3 | Compact outline, release 1.4 | Power recovery with repairs, release 1.6 | From |
 |---|---|---|---|---|---|---|---|
-| Core clock | 1.25 ns (800 MHz); 1.0 ns for the grade; SS 0.63 V 100 C, 5% OCV, 35 ps setup uncertainty | setup slack +179.1 ps (func), +492.1 ps (shift) | +57.3 ps (func), +330.2 ps (shift) | +57.9 ps (func), +302.0 ps (shift) | +170.6 ps (func), +559.8 ps (shift) | +154.5 ps (func), +520.1 ps (shift) | sign-off slack |
-| Hold | at FF, 10 ps uncertainty; at least +15 ps for the grade and the compact outline | +10.6 ps in both modes | +17.3 ps in both modes | +17.5 ps in both modes | +22.2 ps in both modes | +19.8 ps in both modes | sign-off slack, goals |
-| Ports | 500 ps in, 625 ps out, ring 4.5 ns | met at every corner, port skew 15.4 ps | met at every corner, port skew 13.8 ps | met at every corner, port skew 13.6 ps | met at every corner, port skew 9.4 ps | met at every corner, port skew 14.5 ps | sign-off slack, clocks |
+| Core clock | 1.25 ns (800 MHz); 1.0 ns for the grade; SS 0.63 V 100 C, 5% OCV, 35 ps setup uncertainty | setup slack +179.1 ps (func), +492.1 ps (shift) | +57.3 ps (func), +330.2 ps (shift) | +57.9 ps (func), +302.0 ps (shift) | +170.6 ps (func), +559.8 ps (shift) | +156.0 ps (func), +593.8 ps (shift) | sign-off slack |
+| Hold | at FF, 10 ps uncertainty; at least +15 ps for the grade and the compact outline | +10.6 ps in both modes | +17.3 ps in both modes | +17.5 ps in both modes | +22.2 ps in both modes | +17.6 ps in both modes | sign-off slack, goals |
+| Ports | 500 ps in, 625 ps out, ring 4.5 ns | met at every corner, port skew 15.4 ps | met at every corner, port skew 13.8 ps | met at every corner, port skew 13.6 ps | met at every corner, port skew 9.4 ps | met at every corner, port skew 21.1 ps | sign-off slack, clocks |
 | Throughput (virus run) | 1,000 decisions and 1,000 headers per kcycle | 1,000 and 1,000 | 1,000 and 1,000 | 1,000 and 1,000 | 1,000 and 1,000 | 1,000 and 1,000 | bench `+test=virus` |
 | Latency | 13 cycles at most | 11 cycles | 11 cycles | 11 cycles | 11 cycles | 11 cycles | bench `+test=latency` |
-| Cells | about 50,000 planned, 100,000 ceiling | 33,457 synthesized, 40,938 placed, 5,893.7 um2 | 32,999 synthesized, 43,955 placed (396 spare), 6,204.4 um2 | 32,877 synthesized (patched RTL), 43,955 placed, 77 of the spares used, 6,204.4 um2 | 33,045 synthesized (release 1.3's RTL at 1.25 ns), 43,104 placed (396 spare), 6,104.0 um2 | 33,144 synthesized (power-patched RTL at 1.25 ns), 43,735 placed (396 spare), 6,180.1 um2 | sign-off size, placement |
-| Vt mix | SLVT at most 35% of cells | 0.3% | 0.2% (90 cells) | 0.2% | 0.5% | 0.5% (207 cells) | `make check-vt` |
-| Outline | about 1.4:1, 53% starting utilization; die 20,300 to 20,400 um2 | 168.48 x 120.96 um (1.39:1, 20,379 um2), 52.6% | the same die, 52.6% with the spares (0.26% of it) | the same die and cells, 52.6% at the grade's start | 151.20 x 108.00 um (1.40:1, 16,330 um2; the level's own limit is at most 16,400 um2 and 67% within 1.5 points), 66.6% | the compact outline's die, 66.6% | `make check-floorplan`, sign-off goals |
-| Keep-out | 24 x 24 um north-east of centre, nothing below M8, no bump | clean, centred in a bump cell at (124.24, 80.48) | clean, same place, no spare cell in it | clean, same place | clean, centred in a bump cell at (115.60, 74.00), no spare cell in it | clean, the compact outline's place, no spare cell in it | `make check-floorplan` |
-| Monitor among the hottest logic | ring of 12 um around the keep-out at least as dense as 90% of such rings elsewhere | 1,196 mW/mm2 (bar 1,180) | 1,430 mW/mm2 (bar 1,385) | 1,437 mW/mm2 (bar 1,386) | 1,416 mW/mm2 (bar 1,278) | 1,485 mW/mm2 (bar 1,137) | `make check-monitor-ring` |
+| Cells | about 50,000 planned, 100,000 ceiling | 33,457 synthesized, 40,938 placed, 5,893.7 um2 | 32,999 synthesized, 43,955 placed (396 spare), 6,204.4 um2 | 32,877 synthesized (patched RTL), 43,955 placed, 77 of the spares used, 6,204.4 um2 | 33,045 synthesized (release 1.3's RTL at 1.25 ns), 43,104 placed (396 spare), 6,104.0 um2 | 32,908 synthesized (repaired and power-patched RTL at 1.25 ns), 43,126 placed (385 spare), 6,141.1 um2 | sign-off size, placement |
+| Vt mix | SLVT at most 35% of cells | 0.3% | 0.2% (90 cells) | 0.2% | 0.5% | 0.3% (146 cells) | `make check-vt` |
+| Outline | about 1.4:1, 53% starting utilization; die 20,300 to 20,400 um2 | 168.48 x 120.96 um (1.39:1, 20,379 um2), 52.6% | the same die, 52.6% with the spares (0.26% of it) | the same die and cells, 52.6% at the grade's start | 151.20 x 108.00 um (1.40:1, 16,330 um2; the level's own limit is at most 16,400 um2 and 67% within 1.5 points), 66.6% | the compact outline's die, 66.5% | `make check-floorplan`, sign-off goals |
+| Keep-out | 24 x 24 um north-east of centre, nothing below M8, no bump | clean, centred in a bump cell at (124.24, 80.48) | clean, same place, no spare cell in it | clean, same place | clean, centred in a bump cell at (115.60, 74.00), no spare cell in it | clean on the routed layout, the compact outline's place, no spare cell in it | `make check-floorplan` on the routed layout |
+| Monitor among the hottest logic | ring of 12 um around the keep-out at least as dense as 90% of such rings elsewhere | 1,196 mW/mm2 (bar 1,180) | 1,430 mW/mm2 (bar 1,385) | 1,437 mW/mm2 (bar 1,386) | 1,416 mW/mm2 (bar 1,278) | 1,445 mW/mm2 (bar 1,057) | `make check-monitor-ring` |
 | Layers | signals to M7, M8 and M9 power | met | met | met; only M2 to M7 and V1 to V6 changed | met | met | sign-off routing, `make check-floorplan` |
-| Scan | 16 chains within 5%, no unknown captured | 16 chains of 439 to 440 flops, one lockup latch, every chain flushed | the same, with the 36 spare flops off the chains | 16 chains of 439 to 441 flops, every chain flushed, the 6 used spare flops on them and 30 off | 16 chains of 440 to 441 flops, every chain flushed, the 36 spare flops off the chains | 16 chains of 440 to 441 flops, every chain flushed, the 36 spare flops off the chains | `make check-scan` |
-| Clock tree | skew 80 ps, insertion 350 ps | 31.6 ps skew, 239.9 ps insertion at SS | 36.1 ps skew, 260.6 ps insertion at SS, spare flops included | 36.2 ps skew, 260.7 ps insertion at SS | 30.3 ps skew, 245.1 ps insertion at SS, spare flops included | 39.1 ps skew, 249.4 ps insertion at SS, spare flops included | `make check-clock` |
-| Static IR at 1.25 times virus power | 3% per rail, so 2.4% at the run's own power | VDD 0.86%, VSS 0.77% (plain grid 1.11% and 1.08%) | VDD 1.08%, VSS 1.02% (plain grid 1.35% and 1.27%) | VDD 1.08%, VSS 1.02% (plain grid of the grade 1.35% and 1.27%) | VDD 0.91%, VSS 0.76% (plain grid 1.08% and 1.01%) | VDD 0.92%, VSS 0.74% (plain grid 1.08% and 1.00%) | sign-off ir, `make ir-compare` |
+| Scan | 16 chains within 5%, no unknown captured | 16 chains of 439 to 440 flops, one lockup latch, every chain flushed | the same, with the 36 spare flops off the chains | 16 chains of 439 to 441 flops, every chain flushed, the 6 used spare flops on them and 30 off | 16 chains of 440 to 441 flops, every chain flushed, the 36 spare flops off the chains | 16 chains of 440 to 441 flops, every chain flushed, the 35 spare flops off the chains | `make check-scan` |
+| Clock tree | skew 80 ps, insertion 350 ps | 31.6 ps skew, 239.9 ps insertion at SS | 36.1 ps skew, 260.6 ps insertion at SS, spare flops included | 36.2 ps skew, 260.7 ps insertion at SS | 30.3 ps skew, 245.1 ps insertion at SS, spare flops included | 39.6 ps skew, 251.4 ps insertion at SS, spare flops included | `make check-clock` |
+| Static IR at 1.25 times virus power | 3% per rail, so 2.4% at the run's own power | VDD 0.86%, VSS 0.77% (plain grid 1.11% and 1.08%) | VDD 1.08%, VSS 1.02% (plain grid 1.35% and 1.27%) | VDD 1.08%, VSS 1.02% (plain grid of the grade 1.35% and 1.27%) | VDD 0.91%, VSS 0.76% (plain grid 1.08% and 1.01%) | VDD 1.09%, VSS 0.79% (plain grid 1.16% and 1.14%) | sign-off ir, `make ir-compare` |
 | SRAM power | 3 mW each at one access per cycle; 3.72 mW at 1 GHz | 3.01 mW and up | 3.73 mW and up (bar 3.72) | 3.73 mW and up (bar 3.72) | 3.01 mW and up | 3.01 mW and up | `make check-sram-power` |
-| Power of the virus run | | 44.87 mW (36.1 mW in the SRAMs) | 55.85 mW (44.74 mW in the SRAMs) | 55.90 mW (44.74 mW in the SRAMs) | 44.94 mW (36.1 mW in the SRAMs) | 44.17 mW (36.1 mW in the SRAMs; locked goal at most 44.4 mW) | sign-off power |
-| Reset | no control output unknown after reset | none, on the patched RTL and the ECO's netlist | none, on the patched RTL and the grade's netlist | none, on the MigReq RTL and the ECO's netlist | none, on release 1.3's RTL and the compact netlist | none, on the power-patched RTL and its netlist | `make check-reset` |
+| Power of the virus run | | 44.87 mW (36.1 mW in the SRAMs) | 55.85 mW (44.74 mW in the SRAMs) | 55.90 mW (44.74 mW in the SRAMs) | 44.94 mW (36.1 mW in the SRAMs) | 44.00 mW (36.1 mW in the SRAMs; locked goal at most 44.4 mW) | sign-off power |
+| Reset | no control output unknown after reset | none, on the patched RTL and the ECO's netlist | none, on the patched RTL and the grade's netlist | none, on the MigReq RTL and the ECO's netlist | none, on release 1.3's RTL and the compact netlist | none, on the repaired and power-patched RTL and its netlist | `make check-reset` |
 | Memory BIST | all twelve macros, in simulation on the final netlist | passes, and a stuck read bit in a state and a context bank is named | passes | passes | passes | passes | sign-off gatesim, `+test=bist`, `+test=bist_fault` |
 | DRC, LVS | no error class beyond a stock block's | 0 markers outside the stock rules, LVS clean | 0 markers outside the stock rules, LVS clean | 0 markers outside the stock rules, LVS clean | 0 markers outside the stock rules, LVS clean | 0 markers outside the stock rules, LVS clean | sign-off drc, lvs |
-| Coverage | 90% of lines and branches | 99.2% and 97.9% | 99.2% and 97.9% | 99.2% and 97.9% | 99.2% and 97.9% | 99.2% and 97.3% | sign-off coverage |
-| Mutants | 26 of 30, 14 of 20 in control | 28 of 30 and 20 of 20 by the design's own bench | 28 of 30 and 20 of 20 by the design's own bench | 28 of 30 and 20 of 20 by the design's own bench; 4 of 4 planted faults caught | 28 of 30 and 20 of 20 by the design's own bench | 30 of 30 and 20 of 20 by the design's own bench | sign-off mutants |
-| Hand-off views | GDS, LEF, Liberty SS and FF, netlist, SPEF, SDC, scan order, IR maps; spare-cell list for the grade | all from the ECO's database and read back; models within 0.8 ps of flat timing at the ports | all from the grade's database and read back; models within 0.8 ps of flat timing; 396 spare cells listed and found in place | all from the ECO's database and read back; models within 0.8 ps of flat timing; 396 spare cells listed, 77 of them wired as logic | all from its own database and read back; models within 0.9 ps of flat timing; 396 spare cells listed with their region and found in place | all from its own database and read back; models within 0.7 ps of flat timing; 396 spare cells listed and found in place; abstract equal to release 1.4's | `make handoff-check` |
+| Coverage | 90% of lines and branches | 99.2% and 97.9% | 99.2% and 97.9% | 99.2% and 97.9% | 99.2% and 97.9% | 99.2% and 97.9% | sign-off coverage |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30 and 20 of 20 by the design's own bench | 28 of 30 and 20 of 20 by the design's own bench | 28 of 30 and 20 of 20 by the design's own bench; 4 of 4 planted faults caught | 28 of 30 and 20 of 20 by the design's own bench | 28 of 30 and 20 of 20 by the design's own bench; 30 of 30 with the BIST fault run | sign-off mutants |
+| Hand-off views | GDS, LEF, Liberty SS and FF, netlist, SPEF, SDC, scan order, IR maps; spare-cell list for the grade | all from the ECO's database and read back; models within 0.8 ps of flat timing at the ports | all from the grade's database and read back; models within 0.8 ps of flat timing; 396 spare cells listed and found in place | all from the ECO's database and read back; models within 0.8 ps of flat timing; 396 spare cells listed, 77 of them wired as logic | all from its own database and read back; models within 0.9 ps of flat timing; 396 spare cells listed with their region and found in place | all from its own database and read back; models within 0.5 ps of flat timing; 385 spare cells listed and found in place; abstract equal to release 1.4's | `make handoff-check` |
 
 The functional ECO's own targets (release 1.1), as goals of its sign-off configuration:
 
@@ -237,16 +303,47 @@ back. The changes
 since release 1.4 leave every older level's flow alone except the route
 stage's second pass, which a layout that routes clean skips.
 
+Release 1.6 is closed: the release run of commit 7233685 gave SIGNOFF PASS
+with the release bars for all six configurations, and every project check
+passed on the layouts of all six levels in the same run, with keep-out,
+bumps, pins, macros and scan judged on each routed database. The hand-offs
+of both ECOs, the grade, the compact outline and the power recovery were
+read back.
+
 There is no `signoff/pending` or `tb/pending` in the project: no item is
 open at sign-off. The release 1.0 RTL, bench, SRAM models, constraints,
 design file, the ECOs' patches, the grade's constraints and the limits of
 the compact outline and the power recovery are locked; the grade runs
-release 1.1's bench, and the compact outline and the power recovery release
-1.3's, unchanged.
+release 1.1's bench and the compact outline release 1.3's, unchanged, and
+the power recovery runs release 1.3's bench with the repairs' two patches.
 
 What is still open or weak:
 
-* The power recovery meets its goal by 0.23 mW with the BIST and ring gates
+* The core answers every ring request with error 1 for 32 core cycles
+  (40 ns) after a core reset, so a driver that writes at once after a core
+  reset must retry. A request that the node takes during the reset or the
+  hold waits and is then carried out.
+* The interface's figure of about 22 core cycles for the header cycle that a
+  state load takes where decisions make the header stream comes from the
+  pipeline's stages, not from a bench run; the bench measures the load under
+  a backlog of ready headers only (18 core cycles, one cycle lost).
+* While a BIST start waits for an offered header, BIST_STATUS shows running
+  and not done but still the previous run's fail flags. A start written
+  while the control is already starting BIST is not queued; the run under way
+  ends it, as before.
+* On the power recovery's routed layout, spare group `spare_3_10` has no
+  scheduler cell within 10 um. The spare rule is stated and judged at the
+  start of placement, where it passes; detailed placement and repair moved
+  the scheduler's cells away from it. The layout has 35 spare groups (385 cells) against release
+  1.5's 36 (396), since the spine's share of the cell area now gives it 13.
+* The bench's short-reset check accepts a normal answer when the reset starts
+  9 core cycles after the take, where the core may have answered already. On
+  release 1.5's RTL it stops at the bench's limit of 20 errors, so its
+  context-load cases were seen to fail only at the first delay, and the
+  held-back context race only up to a distance of 27. The model applies a
+  CTX_LOAD written during BIST at once, and a core reset leaves its
+  BIST_STATUS as it was; the bench does not lean on either.
+* The power recovery meets its goal by 0.40 mW with the BIST and ring gates
   alone. The header queue (556 flops, idle in the virus run) is not gated,
   because the plan lets that gate in only with hot logic moved into the
   monitor's ring, and the tree trial that saved 0.09 mW more was not kept,
@@ -256,12 +353,12 @@ What is still open or weak:
   glitches and crossings into a gate's latch are left to sign-off's timing
   and crossing checks. Memory read registers with internal names are covered
   only through the signals behind them.
-* Against the compact outline the power recovery has 8.8 ps more clock skew
-  (39.1 ps at SS) and 2.4 ps less hold at FF (+19.8 ps), from the 114 more
-  gate cells on the tree.
+* Against the compact outline the power recovery has 9.3 ps more clock skew
+  (39.6 ps at SS) and 4.6 ps less hold at FF (+17.6 ps), from the gate cells
+  on the tree.
 * The route stage's second pass over the nets of violations left by the
-  router has run only on the power recovery's plain grid, which it cleared;
-  every other layout routes clean and skips it.
+  router has run only on release 1.5's plain grid of the power recovery,
+  which it cleared; every layout of release 1.6 routes clean and skips it.
 * The power test's annotation check (at least 95% of the cell outputs from
   the SAIF) has no bad-input case, and its three cases run outside CI. Its
   random-test figure leaves the SRAMs' read data pins unannotated.
@@ -374,13 +471,13 @@ What is still open or weak:
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model tests, the own checks' bad inputs, the sign-off command's lock, design, bench, mutant and coverage checks, the flow through global placement with the floorplan check, equivalence and the early checks; the ECO's patched model tests and its lock, design, bench and mutant checks; the grade's lock and design checks and its flow through global placement with the same checks; the MigReq level's patched model tests and its lock, design and bench checks; the compact outline's and the power recovery's lock and design checks and their flows through global placement with the same checks; the power patch's equivalence proof and its two bad cases |
+| `make ci` | the test command: model tests, the own checks' bad inputs, the sign-off command's lock, design, bench, mutant and coverage checks, the flow through global placement with the floorplan check, equivalence and the early checks; the ECO's patched model tests and its lock, design, bench and mutant checks; the grade's lock and design checks and its flow through global placement with the same checks; the MigReq level's patched model tests and its lock, design and bench checks; the power recovery's patched model tests; the compact outline's lock and design checks and the power recovery's lock, design and bench checks, and their flows through global placement with the same checks; the power patch's equivalence proof and its two bad cases |
 | `make signoff` | every stage to GDS on both grids for the release, the grade, the compact outline and the power recovery; for each, the whole sign-off run, the plain grid's power and drop, the IR maps before and after on one scale, the hot-spot reports and the project's own checks; the functional ECO, its whole sign-off run, checks and hand-off; the hand-offs of the grade, the compact outline and the power recovery, the power recovery's abstract against the compact's, its gate proof and gating paths, and the grade's table of endpoints under +250 ps at release 1.0; the metal-only ECO on the grade, its whole sign-off run, checks, layer comparison and hand-off (`SIGNOFF_FLAGS=--release` for the release bars) |
 | `make gds`, `make handoff`, `make handoff-check` | the release 1.0 layout to GDS, the hand-off views in `build/ackgen/handoff/`, and those views read back as the chip reads them (with `BUILD=build/ackgen_eco`, the ECO's) |
 | `make GRADE=1g gds`, `make GRADE=1g handoff`, `make GRADE=1g level-signoff` | the same for the 1 GHz grade in `build/ackgen_1g`, from the patched sources |
 | `make GRADE=compact gds`, `make GRADE=compact level-signoff`, `make GRADE=compact bumps` | the same for the compact outline in `build/ackgen_compact`, from the MigReq sources; its bump feed points into `signoff/bumps_compact.toml` |
-| `make lp-sources`, `make GRADE=compact_lp gds`, `make GRADE=compact_lp level-signoff` | the power recovery's sources in `build/ackgen_compact_lp/src` (the MigReq sources with `eco/power/rtl.patch`), its layout in the compact outline, and its sign-off, checks and hand-off |
-| `make power-proof`, `make power-proof-cases`, `make GRADE=compact_lp gating-paths`, `make GRADE=compact_lp handoff-lef` | the power patch's equivalence with release 1.3's RTL, each gate read as a load enable, and its bad cases; setup and hold into every gate's enable at SS and FF in both modes; the abstract against release 1.4's |
+| `make lp-sources`, `make GRADE=compact_lp gds`, `make GRADE=compact_lp level-signoff` | the power recovery's sources in `build/ackgen_compact_lp/src` (the MigReq sources with the repairs of `eco/repair/` and then `eco/power/rtl.patch`; without the power patch in `build/ackgen_compact_lp/gold`), its layout in the compact outline, and its sign-off, checks and hand-off |
+| `make power-proof`, `make power-proof-cases`, `make GRADE=compact_lp gating-paths`, `make GRADE=compact_lp handoff-lef` | the power patch's equivalence with the repaired RTL without it, each gate read as a load enable, and its bad cases; setup and hold into every gate's enable at SS and FF in both modes; the abstract against release 1.4's |
 | `python3 scripts/power_split.py RUN [--compare RUN]`, `make GRADE=compact_lp power-test`, `make GRADE=compact_lp power-test-cases` | a sign-off run's power by kind of cell and by unit, flops behind a closed gate, and two runs side by side; the flow's own power report on one bench test's activity (`POWER_TEST`, the random test by default); the power test on three bad inputs, each of which must fail (outside CI: they need a layout and a sign-off run) |
 | `make closure-groups CLOSURE_STAGE=place`, `make congestion`, `make region-density` | worst setup slack by closure group on a stage (place, cts, global_route, route, final), the routing demand and crowded places after the tree as a map, and cell density by floorplan region (with `GRADE=` as above) |
 | `make eco-sources`, `make eco-synth`, `make eco`, `make eco-signoff` | the patched sources in `build/ackgen_eco/src`, their synthesis, the functional ECO on the release 1.0 database, and its sign-off, checks and hand-off |
@@ -410,7 +507,7 @@ and Python 3 with pytest.
 |---|---|
 | `doc/` | the specification, the interface specification, the review table, the integration notes |
 | `rtl/`, `sim/` | the release 1.0 RTL, one module per file, and our behavioural SRAM models |
-| `eco/` | the functional ECO of release 1.1 as patches to the RTL, the bench and the model (locked); `eco/mig_req/` the MigReq patches of release 1.3 and the base fingerprint; `eco/power/` the clock gates of release 1.5 |
+| `eco/` | the functional ECO of release 1.1 as patches to the RTL, the bench and the model (locked); `eco/mig_req/` the MigReq patches of release 1.3 and the base fingerprint; `eco/repair/` the repairs of release 1.6 to the RTL, the bench and the model; `eco/power/` the clock gates of release 1.5, on the repaired RTL |
 | `tb/` | the self-checking testbench (twelve runs) and the BIST fault run |
 | `model/` | the Python reference model and its tests, the Murphi models |
 | `constraints/` | the SDC of each mode, for the 800 MHz release and the compact outline, and for the 1 GHz grade (`*_1g.sdc`) |
