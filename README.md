@@ -487,13 +487,13 @@ What is still open or weak:
 | `make check-cases` | each own check on its bad input, which must fail |
 
 CI (`.ci/run`) installs pytest if it is missing and runs `make ci`: the
-model tests, the bad-input cases and the patched sources first, then five
+model tests, the bad-input cases, the patched sources and their model tests first, then five
 lanes side by side: the four flows through global placement (the compact
 outline's and the power recovery's in one lane), the sign-off function
 checks, and the gate equivalence proof with its bad cases.
-A clean clone of commit 7566e53 with an empty HOME passed all 18 steps in
-17.8 minutes on this machine's 15 cores; the proof lane, with the proof and
-its two bad cases one after another, was the longest (17.3 minutes).
+A clean clone of commit 6e24599 with an empty HOME passed all 19 steps in
+10.8 minutes on this machine's 15 cores; the proof lane, with the proof and
+its two bad cases one after another, was the longest (10.5 minutes).
 
 `build/` is a plain folder in a fresh checkout. Stages are redone when the
 content of their inputs changes. The flow needs the machine's sign-off command
