@@ -311,9 +311,9 @@ every later update.
 
 No new header starts in the cycle of the context write, so the header link
 loses one cycle to it. The state load takes one cycle from the decision link as
-it enters the pipeline, so where decisions make the header stream, the header
-link loses that cycle about 22 core cycles after the node takes the word. Apart
-from these cycles the header link keeps full rate. The request reaches the core
+it enters the pipeline; where decisions make the header stream, the header link
+loses no further cycle for it, so a load costs the header link one cycle in
+all. Apart from this cycle the header link keeps full rate. The request reaches the core
 one ring cycle and at most three core cycles after the node takes the CTX_LOAD
 word, the core answers the load once its state load has passed the pipeline,
 and with ``ring_out_ready`` high the response is taken at the fifth ring edge

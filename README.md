@@ -323,10 +323,11 @@ What is still open or weak:
   (40 ns) after a core reset, so a driver that writes at once after a core
   reset must retry. A request that the node takes during the reset or the
   hold waits and is then carried out.
-* The interface's figure of about 22 core cycles for the header cycle that a
-  state load takes where decisions make the header stream comes from the
-  pipeline's stages, not from a bench run; the bench measures the load under
-  a backlog of ready headers only (18 core cycles, one cycle lost).
+* The interface says that where decisions make the header stream, a
+  context load costs the header link one cycle in all, the state load's
+  decision-link cycle included. The bench does not measure that case; it
+  measures the load under a backlog of ready headers only (18 core cycles,
+  one cycle lost).
 * While a BIST start waits for an offered header, BIST_STATUS shows running
   and not done but still the previous run's fail flags. A start written
   while the control is already starting BIST is not queued; the run under way
