@@ -406,7 +406,9 @@ node has taken by then, however short the reset. Until 32 rising edges of
 every request with ``error`` 1, and overlapping resets count as one. A
 request that the node takes while the core is in reset or in those 32 cycles
 is either answered with ``error`` 1 or, if it reaches the core after them,
-carried out. An error response for a core reset carries data 0. A context load
+carried out. A request that the node takes while the core is in reset is
+answered with ``error`` 1; the node does not keep it until the reset ends. An
+error response for a core reset carries data 0. A context load
 so answered leaves its QP's context old or new, whole, and its state load is
 overwritten by the init pass anyway.
 
@@ -427,6 +429,17 @@ In test mode (``test_mode`` 1) the memories' read data is forced to 0 and no
 memory access is made while ``scan_en`` is 1. There are 16 scan chains from
 ``scan_in[i]`` to ``scan_out[i]``, balanced within 5%. The scan order is
 delivered with the layout.
+
+Changes since release 1.6
+-------------------------
+
+Release 1.7 is release 1.6 with one repair. A request that the node takes
+while the core is in reset is answered with ``error`` 1 in about the time of
+any other request, and the words for other nodes keep passing (Resets). In
+release 1.6 the node keeps such a request until the reset and the 32 cycles
+after it have ended. A second request for the block then fills the input
+register, and ``ring_in_ready`` stays low for as long as the reset lasts.
+Everything else is as in release 1.6.
 
 Changes since release 1.5
 -------------------------

@@ -510,7 +510,10 @@ every request with an error while it is up. The node samples it through an
 ``ackgen_sync`` of its own, and answers a request that it has taken but not yet
 raised with an error itself when the hold rises. A reset of three ``clk``
 edges can end before a request taken just ahead of it has crossed, and the
-hold is what makes the ring side see it.
+hold is what makes the ring side see it. The node raises a request whatever
+the hold says, so one taken during a long core reset gets its error from the
+core in the usual handshake time, and the input register never waits for the
+reset to end.
 
 .. list-table:: Modes
    :header-rows: 1

@@ -1,7 +1,7 @@
 diff -ru a/tb/ackgen_tb.sv b/tb/ackgen_tb.sv
 --- a/tb/ackgen_tb.sv
 +++ b/tb/ackgen_tb.sv
-@@ -213,6 +213,11 @@
+@@ -213,6 +213,12 @@
    longint mig_headers [3][2][2];
    longint ring_release_cycle = 0;
  
@@ -9,11 +9,12 @@ diff -ru a/tb/ackgen_tb.sv b/tb/ackgen_tb.sv
 +  bit cut_by_reset_bench = 1'b0;
 +  bit context_race_bench = 1'b0;
 +  bit bist_restart_bench = 1'b0;
++  bit long_reset_bench = 1'b0;
 +
    // Contexts
    logic [23:0] ctx_remote [1024];
    logic [9:0]  ctx_dest [1024];
-@@ -223,6 +228,10 @@
+@@ -223,6 +229,18 @@
    int          qp_of_remote [logic [23:0]];
    int          context_generation = 0;
  
@@ -21,10 +22,18 @@ diff -ru a/tb/ackgen_tb.sv b/tb/ackgen_tb.sv
 +  bit           race_qps [int];
 +  logic [169:0] race_log [$];
 +
++  // Ring words sent back to back, logged word by word
++  bit          ring_burst = 1'b0;
++  longint      burst_own_taken [$];
++  logic [63:0] burst_responses [$];
++  longint      burst_response_cycles [$];
++  longint      burst_pass_taken [$];
++  longint      burst_pass_left [$];
++
    // Scoreboard
    typedef struct {
      longint      index;
-@@ -640,6 +649,10 @@
+@@ -640,6 +658,10 @@
        fail($sformatf("QP %0d: header where none may leave: %s", qp, header_text(word)));
        return;
      end
@@ -35,7 +44,41 @@ diff -ru a/tb/ackgen_tb.sv b/tb/ackgen_tb.sv
  
      // Candidate states
      low = -1;
-@@ -1633,6 +1646,174 @@
+@@ -1108,6 +1130,11 @@
+       ring_out_log_cycle.push_back(ring_cycle);
+     end
+     if (word[53] && word[47:40] < 8'h80) begin
++      if (ring_burst) begin
++        burst_responses.push_back(word);
++        burst_response_cycles.push_back(ring_cycle);
++        return;
++      end
+       if (!own_pending || !own_taken || own_done || own_lost) begin
+         fail($sformatf("ring response that no request of ours is waiting for: %s", ring_text(word)));
+       end else if (word[47:40] != own_tag) begin
+@@ -1127,6 +1154,10 @@
+       return;
+     end
+     expected = ring_pass_expect.pop_front();
++    if (ring_burst) begin
++      burst_pass_taken.push_back(expected.in_cycle);
++      burst_pass_left.push_back(ring_cycle);
++    end
+     if (word !== expected.word) begin
+       fail($sformatf("passed ring word: seen %s, expected %s", ring_text(word), ring_text(expected.word)));
+     end
+@@ -1154,7 +1185,9 @@
+       if (trace_ring) begin
+         $display("TRACE ring %0d in %s%s", ring_cycle, ring_text(ring_in_fire_word), lossy ? " (lost)" : "");
+       end
+-      if (ring_in_fire_own) begin
++      if (ring_in_fire_own && ring_burst) begin
++        burst_own_taken.push_back(ring_cycle);
++      end else if (ring_in_fire_own) begin
+         own_taken = 1'b1;
+         own_taken_cycle = cycle;
+         own_taken_ring_cycle = ring_cycle;
+@@ -1633,6 +1666,174 @@
        fail($sformatf("uncontended latency %0d cycles, the limit is 13", worst));
      end
      drain_check("latency");
@@ -210,7 +253,7 @@ diff -ru a/tb/ackgen_tb.sv b/tb/ackgen_tb.sv
    endtask
  
    // Directed cases
-@@ -2420,6 +2601,54 @@
+@@ -2420,6 +2621,54 @@
      headers_forbidden = 1'b0;
    endtask
  
@@ -265,7 +308,7 @@ diff -ru a/tb/ackgen_tb.sv b/tb/ackgen_tb.sv
    task automatic test_bist();
      logic [31:0]  status;
      logic [169:0] held_word;
-@@ -2539,6 +2768,9 @@
+@@ -2539,6 +2788,9 @@
      send(decision_word(load_qp, 24'h00ABCD, 1'b1, KIND_LAST, 5'd0, 5'd8));
      settle("CTX_LOAD written while BIST ran");
      expect_header_count(load_qp, 1, "CTX_LOAD written while BIST ran");
@@ -275,7 +318,7 @@ diff -ru a/tb/ackgen_tb.sv b/tb/ackgen_tb.sv
    endtask
  
    // Core reset alone in mid-traffic
-@@ -2778,6 +3010,144 @@
+@@ -2778,6 +3030,381 @@
      settle("ring resets");
    endtask
  
@@ -417,26 +460,267 @@ diff -ru a/tb/ackgen_tb.sv b/tb/ackgen_tb.sv
 +                   error_answers, normal_answers));
 +  endtask
 +
++  // Ring words in a long core reset
++  localparam int LONG_RESET_CYCLES = 5000;
++  localparam int LONG_RESET_OFFER_CYCLES = 100;
++
++  // An own request has the response bound of a context load. One that waits in the input register behind
++  // another can start only once that one is answered, so its bound counts from the later of its take and that
++  // answer.
++  localparam int OWN_RESPONSE_RING_CYCLES = CONTEXT_LOAD_RING_CYCLES;
++
++  // A passed word leaves in the ring cycle after its take, or a cycle later when a response enters the output
++  // ahead of it.
++  localparam int PASS_RING_CYCLES = 2;
++
++  function automatic bit own_ring_word(logic [63:0] word);
++    return !word[53] && word[51:48] == 4'd0;
++  endfunction
++
++  function automatic logic [63:0] next_own_word(logic [7:0] address, bit write, logic [31:0] data);
++    own_tag = (own_tag + 8'd1) & 8'h7F;
++    return ring_word(data, address, own_tag, 4'd0, write, 1'b0, 1'b0);
++  endfunction
++
++  function automatic logic [63:0] next_pass_word(logic [3:0] hops);
++    logic [63:0] word;
++    word = ring_word(32'(random_below(32'h7FFFFFFF)), 8'(random_below(256)), pass_tag, hops,
++                     random_below(2) == 1, 1'b0, 1'b0);
++    word[63:55] = 9'(random_below(512));
++    pass_tag = (pass_tag == 8'hFF) ? 8'h80 : pass_tag + 8'd1;
++    return word;
++  endfunction
++
++  // Words offered back to back while the core is in reset
++  task automatic ring_burst_in_reset(input logic [63:0] words [$], input string names [$], input string label);
++    logic [63:0] own_words [$];
++    logic [63:0] expected;
++    int          pass_count;
++    longint      offer_cycle;
++    longint      deadline;
++    longint      reset_end;
++    longint      start;
++    longint      answered;
++    longint      delay;
++    longint      shortest_pass;
++    longint      longest_pass;
++    int          slow_passes;
++    int          passes_after_reset;
++    longint      first_after_reset;
++    int          stall;
++    int          longest_stall;
++    bit          after_reset;
++
++    foreach (words[i]) begin
++      if (own_ring_word(words[i])) begin
++        own_words.push_back(words[i]);
++      end
++    end
++    pass_count = words.size() - own_words.size();
++    burst_own_taken.delete();
++    burst_responses.delete();
++    burst_response_cycles.delete();
++    burst_pass_taken.delete();
++    burst_pass_left.delete();
++    ring_burst = 1'b1;
++
++    // Offer
++    @(posedge ring_clk);
++    #(RING_PERIOD_NS * 0.25);
++    offer_cycle = ring_cycle;
++    foreach (words[i]) begin
++      ring_tx.push_back('{words[i], own_ring_word(words[i])});
++    end
++
++    // Words out
++    // The wait runs past the end of the reset, so that a node that keeps the requests still drains before the
++    // next step.
++    reset_end = -1;
++    stall = 0;
++    longest_stall = 0;
++    deadline = offer_cycle + longint'(real'(LONG_RESET_CYCLES) * period_ns / RING_PERIOD_NS) + 200;
++    while (burst_responses.size() < own_words.size() || burst_pass_left.size() < pass_count) begin
++      @(negedge ring_clk);
++      #(RING_PERIOD_NS * 0.2);
++      if (rst_n && reset_end < 0) begin
++        reset_end = ring_cycle;
++      end
++      if (ring_in_valid && !ring_in_ready) begin
++        stall++;
++        if (stall > longest_stall) begin
++          longest_stall = stall;
++        end
++      end else begin
++        stall = 0;
++      end
++      if (ring_cycle > deadline) begin
++        fail($sformatf("%s: %0d of %0d responses and %0d of %0d passed words out %0d ring cycles after the offer",
++                       label, burst_responses.size(), own_words.size(), burst_pass_left.size(), pass_count,
++                       ring_cycle - offer_cycle));
++        ring_burst = 1'b0;
++        finish_run();
++      end
++    end
++    ring_burst = 1'b0;
++
++    // Own requests
++    foreach (own_words[k]) begin
++      start = burst_own_taken[k];
++      if (k > 0 && burst_response_cycles[k-1] > start) begin
++        start = burst_response_cycles[k-1];
++      end
++      answered = burst_response_cycles[k];
++      after_reset = reset_end >= 0 && answered >= reset_end;
++      expected = own_words[k];
++      expected[31:0] = 32'd0;
++      expected[53] = 1'b1;
++      expected[54] = 1'b1;
++      note($sformatf("%s: %s taken in ring cycle %0d of the burst and answered in %0d, %0d ring cycles after its take and %0d after the node could start on it",
++                     label, names[k], burst_own_taken[k] - offer_cycle, answered - offer_cycle,
++                     answered - burst_own_taken[k], answered - start));
++      if (answered - start > OWN_RESPONSE_RING_CYCLES || after_reset) begin
++        fail($sformatf("%s: %s taken in the core reset, answered %0d ring cycles after its take%s, the limit is %0d from the later of its take and the answer ahead of it: %s",
++                       label, names[k], answered - burst_own_taken[k], after_reset ? " and after the reset ended" : "",
++                       OWN_RESPONSE_RING_CYCLES, ring_text(burst_responses[k])));
++      end else if (burst_responses[k] !== expected) begin
++        fail($sformatf("%s: %s answered with %s, expected %s", label, names[k], ring_text(burst_responses[k]),
++                       ring_text(expected)));
++      end
++    end
++
++    // Passed words
++    shortest_pass = -1;
++    longest_pass = 0;
++    slow_passes = 0;
++    passes_after_reset = 0;
++    first_after_reset = -1;
++    foreach (burst_pass_left[i]) begin
++      delay = burst_pass_left[i] - burst_pass_taken[i];
++      if (shortest_pass < 0 || delay < shortest_pass) begin
++        shortest_pass = delay;
++      end
++      if (delay > longest_pass) begin
++        longest_pass = delay;
++      end
++      if (delay > PASS_RING_CYCLES) begin
++        slow_passes++;
++      end
++      if (reset_end >= 0 && burst_pass_left[i] >= reset_end) begin
++        passes_after_reset++;
++        if (first_after_reset < 0) begin
++          first_after_reset = burst_pass_left[i] - offer_cycle;
++        end
++      end
++    end
++    note($sformatf("%s: %0d passed words taken in ring cycles %0d to %0d of the burst, each out %0d to %0d ring cycles after its take, the last in ring cycle %0d; ring_in_ready low for at most %0d ring cycles with a word offered",
++                   label, pass_count, burst_pass_taken[0] - offer_cycle, burst_pass_taken[$] - offer_cycle,
++                   shortest_pass, longest_pass, burst_pass_left[$] - offer_cycle, longest_stall));
++    if (passes_after_reset > 0) begin
++      fail($sformatf("%s: %0d of %0d passed words left only after the core reset ended, the first in ring cycle %0d of the burst",
++                     label, passes_after_reset, pass_count, first_after_reset));
++    end
++    if (slow_passes > 0) begin
++      fail($sformatf("%s: %0d passed words left more than %0d ring cycles after their take, the slowest after %0d",
++                     label, slow_passes, PASS_RING_CYCLES, longest_pass));
++    end
++    if (longest_stall > OWN_RESPONSE_RING_CYCLES) begin
++      fail($sformatf("%s: ring_in_ready low for %0d ring cycles with a word offered, the limit is %0d", label,
++                     longest_stall, OWN_RESPONSE_RING_CYCLES));
++    end
++  endtask
++
++  task automatic test_long_reset();
++    logic [63:0] words [$];
++    logic [31:0] data;
++    string       label;
++
++    generator = GEN_QUEUE;
++    hdr_ready_mode = READY_ALWAYS;
++    ring_ready_mode = READY_ALWAYS;
++    wait_sent();
++
++    // Two reads, then words for the next nodes
++    label = "reads in a long core reset";
++    reg_write(REG_COALESCE, 32'd5);
++    words.push_back(next_own_word(REG_ID, 1'b0, 32'd0));
++    words.push_back(next_own_word(REG_COALESCE, 1'b0, 32'd0));
++    for (int i = 0; i < 10; i++) begin
++      words.push_back(next_pass_word(4'(1 + i % 3)));
++    end
++    fork
++      begin
++        core_reset_pulse(0.3, LONG_RESET_CYCLES);
++        check_init_time(label);
++      end
++      begin
++        wait (!rst_n);
++        wait_cycles(LONG_RESET_OFFER_CYCLES);
++        ring_burst_in_reset(words, '{"ID read", "COALESCE read"}, label);
++      end
++    join
++    reg_expect(REG_ID, ID_VALUE, label);
++    reg_expect(REG_COALESCE, 32'd8, label);
++
++    // CONTROL write and context load between words for the next nodes
++    // The reset clears the CTX registers, so a load carried out after it would give QP 0 remote QPN 0 and
++    // destination 0. QP 0 gets a context of its own first to tell the two apart.
++    label = "writes in a long core reset";
++    load_context(0, 24'h000000, 24'h000000);
++    words.delete();
++    words.push_back(next_pass_word(4'd1));
++    words.push_back(next_own_word(REG_CONTROL, 1'b1, CONTROL_READ_BITS));
++    words.push_back(next_pass_word(4'd2));
++    words.push_back(next_pass_word(4'd3));
++    words.push_back(next_own_word(REG_CTX_LOAD, 1'b1, 32'd1));
++    for (int i = 0; i < 5; i++) begin
++      words.push_back(next_pass_word(4'(1 + i % 3)));
++    end
++    fork
++      begin
++        core_reset_pulse(0.3, LONG_RESET_CYCLES);
++        check_init_time(label);
++      end
++      begin
++        wait (!rst_n);
++        wait_cycles(LONG_RESET_OFFER_CYCLES);
++        ring_burst_in_reset(words, '{"CONTROL write", "CTX_LOAD write"}, label);
++      end
++    join
++    reg_read(REG_CONTROL, data);
++    if (data != CONTROL_ENABLE) begin
++      fail($sformatf("%s: CONTROL reads 0x%08h, expected the reset value", label, data));
++      reg_write(REG_CONTROL, CONTROL_ENABLE);
++    end
++    clear_header_counts();
++    send(decision_word(0, current_epsn(0), 1'b1, KIND_ACCEPTED, 5'd0, 5'd9));
++    settle(label);
++    expect_header_count(0, 1, label);
++  endtask
++
    // Core reset in each phase of a ring read and write
    task automatic test_reset_during_ring();
      logic [63:0] response;
-@@ -2879,6 +3249,9 @@
+@@ -2879,6 +3506,12 @@
        settle("context load across a core reset");
        expect_header_count(qp, 1, "context load across a core reset");
      end
 +    if (cut_by_reset_bench) begin
 +      test_cut_by_reset();
 +    end
++    if (long_reset_bench) begin
++      test_long_reset();
++    end
    endtask
  
    // Ring node, registers and pass-through
-@@ -3783,6 +4156,9 @@
+@@ -3783,6 +4416,10 @@
      void'($value$plusargs("trace_qp=%d", trace_qp));
      trace_ring = $test$plusargs("trace_ring");
      mig_bench = $test$plusargs("mig");
 +    cut_by_reset_bench = $test$plusargs("cut_by_reset");
 +    context_race_bench = $test$plusargs("context_race");
 +    bist_restart_bench = $test$plusargs("bist_restart");
++    long_reset_bench = $test$plusargs("long_reset");
      if ($value$plusargs("period_ns=%s", period_text)) begin
        period_ns = period_text.atoreal();
      end

@@ -248,13 +248,14 @@ diff -ru a/rtl/ackgen_ring_node.sv b/rtl/ackgen_ring_node.sv
    assign respond = (own_state == RESPOND) & ~tail_valid;
    assign push = respond | push_pass;
    assign push_word = respond ? response_word : pass_word;
-@@ -140,20 +165,26 @@
+@@ -140,20 +165,27 @@
    end
  
    // The request rises a ring cycle after its fields are loaded, and only once the previous answer has
 -  // fallen, so an answer that the core gives after a ring reset is never taken for the next request.
-+  // fallen, so an answer that the core gives after a ring reset is never taken for the next request. It is not
-+  // raised while the core is in reset or its hold, and a core reset that starts before it rises cuts the request.
++  // fallen, so an answer that the core gives after a ring reset is never taken for the next request. It rises
++  // whatever the core's reset: the core answers it with error 1 in its reset and hold. A core reset that starts
++  // while the request waits for the previous answer to fall cuts the request.
    always_ff @(posedge ring_clk) begin
      if (!ring_rst_n) begin
        own_state <= IDLE;
@@ -273,7 +274,7 @@ diff -ru a/rtl/ackgen_ring_node.sv b/rtl/ackgen_ring_node.sv
 +          if (hold_start) begin
 +            own_state <= RESPOND;
 +            own_cut <= 1'b1;
-+          end else if (!answer_sync && !hold_sync) begin
++          end else if (!answer_sync) begin
              own_state <= WAIT_ANSWER;
              request <= 1'b1;
            end
