@@ -59,6 +59,9 @@ record that area.
    "repairs, --record (PASS)", 4dae45d, sign-off, +156.0, 0, +17.6, 0, 0, "43,126", "6,141.1", repairs of release 1.6
    "repairs, project checks with spares on the routed layout (spares fail: group spare_3_10 has no scheduler cell within 10 um)", 4dae45d, checks, +156.0, 0, +17.6, 0, 0, "43,126", "6,141.1", repairs of release 1.6
    "release 1.6 run: all six levels (all PASS with the release bars; every project check passes; 72 min)", 7233685, sign-off, +156.0 (power recovery), 0, +17.6 (power recovery), 0, 0, "43,126", "6,141.1", repairs of release 1.6
+   "long reset, sign-off of the new layout with the bench of release 1.6 (record fails: new figures)", before a7f8749, sign-off, +128.4, 0, +19.7, 0, 0, "42,939", "6,151.0", long reset of release 1.7
+   "long reset, --record (PASS)", a7f8749, sign-off, +128.4, 0, +19.7, 0, 0, "42,939", "6,151.0", long reset of release 1.7
+   "release 1.7 run: all six levels (all PASS with the release bars; every project check passes; 72 min)", b6c9af9, sign-off, +128.4 (power recovery), 0, +19.7 (power recovery), 0, 0, "42,939", "6,151.0", long reset of release 1.7
 
 The first whole sign-off met timing in the functional mode (+222 ps setup,
 +2.2 ps hold) and failed only in shift mode, on a combinational ring port path

@@ -11,12 +11,61 @@ and memory BIST go through a 100 MHz register ring. The block is one flat level
 in ASAP7 at 800 MHz, with a second implementation at 1 GHz for the chip's
 faster bin, which release 1.3 changed in metal alone, a third in a
 compact outline at 800 MHz (release 1.4), and a fourth in the same outline
-with clock gates that recover logic power (release 1.5), which release 1.6
-repairs.
+with clock gates that recover logic power (release 1.5), which releases 1.6
+and 1.7 repair.
 
-![Layout of the power recovery with the repairs, release 1.6: 151.20 x 108.00 um, the monitor's keep-out north-east of centre](runs/ackgen_compact_lp.png)
+![Layout of the power recovery with the repairs, release 1.7: 151.20 x 108.00 um, the monitor's keep-out north-east of centre](runs/ackgen_compact_lp.png)
 
 ## Targets and results
+
+Release 1.7 is release 1.6, level `ackgen_compact_lp`, with one more repair
+(`eco/repair/rtl.patch`, `runs/16_long_reset.rst`, interface specification
+section Changes since release 1.6). The ring node now raises a request that
+it takes while the core is in reset at once, and the core answers it with
+error 1 and data 0, so the words for other nodes keep passing. In release
+1.6 the node kept such a request until the reset and its 32-cycle hold had
+ended, and a second own request then held `ring_in_ready` low, which cut
+off the master and every later node, for as long as the reset lasted. The
+bench check `+long_reset` on the ring-reset run fails on release 1.6's RTL
+and passes on release 1.7's (`eco/repair/bench.patch`). The layout is a new
+run of the level's unchanged flow in release 1.5's outline, pins, keep-out
+and bumps. The earlier levels keep their RTL and layouts, and release 1.6's
+RTL and bench are those of commit d64031b.
+
+Release 1.7 is closed. The release run was one `make signoff` in a fresh
+clone of commit b6c9af9 with an empty build folder, with the sign-off
+command's release bars (`SIGNOFF_FLAGS=--release`), in 72 minutes, exit 0.
+It built the eight layouts and signed off the six levels in two lanes. All
+six verdicts were **SIGNOFF PASS** (`ackgen`: 29 passed, `ackgen_eco`: 30,
+`ackgen_1g`: 29, `ackgen_1g_eco`: 31, `ackgen_compact`: 29,
+`ackgen_compact_lp`: 29, each with its record check), and the project
+checks printed 140 check lines, all PASS, with the power recovery's
+hand-off written and read back. The power recovery's final DEF was byte for
+byte that of its `--record` run on commit a7f8749's layout (sha256
+ceb1ee8c..., recorded in commit b6c9af9), so the figures of this section
+and of the power recovery's column below, taken from that run, are the
+release run's too. Excerpt: `runs/signoff_release17_excerpt.txt`.
+
+The bench figures below are from the `--record` run of commit a7f8749's
+layout, the same in its RTL run and in its gate-level runs on the final
+netlist; the failures on release 1.6's RTL are from a Verilator run of the
+bench on release 1.6's sources with the new patch (`runs/16_long_reset.rst`).
+
+| Release 1.7 target | Limit | Result |
+|---|---|---|
+| request taken while the core is in reset | answered with error 1 and data 0 while the reset lasts, and no effect | in two resets of 5,000 core cycles, an ID read, a COALESCE read, a CONTROL write and a CTX_LOAD each answered 6 ring cycles after the node could start on it (the bench's bound is 10); ID, COALESCE 8, CONTROL 0x1 and QP 0's context as before afterwards (`+test=reset_during_ring +long_reset`) |
+| words for other nodes in a long core reset | pass as at any other time | 18 of 18 out 1 to 2 ring cycles after their take, `ring_in_ready` low for at most 5 ring cycles with a word offered |
+| the new check on release 1.6's RTL | fails | BENCH FAIL, 12 errors: the four requests answered 622 to 628 ring cycles after the take, after the reset, with error 0; the passed words held until then; CONTROL 0xD and QP 0 loaded with remote QPN 0 afterwards |
+| request cut by a short core reset (release 1.6's check) | unchanged | 27 of 27 answered with error 1 |
+| power of the virus run | at most 44.4 mW (locked goal) | 43.98 mW (release 1.6: 44.00 mW) |
+| hold slack at FF | at least +15 ps (locked goal) | +19.7 ps |
+| footprint and pins | release 1.4's, pin for pin | abstract equal to release 1.4's: 394 pins, 151.2 x 108 um (`make handoff-lef`) |
+| gates | every gated register loads as in the repaired RTL without gates | 253 registers matched, 13,946 equivalences proven (`make power-proof`) |
+| keep-out on the routed layout | nothing below M8, no bump, on every signed-off level | clean on the final database of all six levels (release run) |
+| mutants | 26 of 30, 14 of 20 in control | 28 of 30 and 20 of 20 by the design's own bench; the two survivors are in the BIST's fail logic, which only the BIST fault run (an extra bench) reaches |
+| releases 1.0 to 1.5 | keep building and signing off, final DEFs unchanged | SIGNOFF PASS for all five in the release run of commit b6c9af9; the release's, the grade's and the compact's final DEFs byte for byte those of releases 1.4 to 1.6 (sha256 a20c963f..., 2d227568..., e794f55b...) |
+
+### Release 1.6
 
 Release 1.6 is release 1.5, level `ackgen_compact_lp`, with three repairs to
 RTL that it shares with every earlier release (`eco/repair/rtl.patch`,
@@ -234,28 +283,28 @@ commit b878d48, failed the grade's monitor check (1,446 mW/mm2 against a bar
 of 1,568); commit 8eacf34 places the grade at a lower density, which clears
 it (`runs/11_speed_grade.rst`, runs 6 to 8).
 
-| Target | Limit | 800 MHz, release 1.1 (ECO layout) | 1 GHz grade | 1 GHz grade with MigReq, release 1.3 | Compact outline, release 1.4 | Power recovery with repairs, release 1.6 | From |
+| Target | Limit | 800 MHz, release 1.1 (ECO layout) | 1 GHz grade | 1 GHz grade with MigReq, release 1.3 | Compact outline, release 1.4 | Power recovery with repairs, release 1.7 | From |
 |---|---|---|---|---|---|---|---|
-| Core clock | 1.25 ns (800 MHz); 1.0 ns for the grade; SS 0.63 V 100 C, 5% OCV, 35 ps setup uncertainty | setup slack +179.1 ps (func), +492.1 ps (shift) | +57.3 ps (func), +330.2 ps (shift) | +57.9 ps (func), +302.0 ps (shift) | +170.6 ps (func), +559.8 ps (shift) | +156.0 ps (func), +593.8 ps (shift) | sign-off slack |
-| Hold | at FF, 10 ps uncertainty; at least +15 ps for the grade and the compact outline | +10.6 ps in both modes | +17.3 ps in both modes | +17.5 ps in both modes | +22.2 ps in both modes | +17.6 ps in both modes | sign-off slack, goals |
-| Ports | 500 ps in, 625 ps out, ring 4.5 ns | met at every corner, port skew 15.4 ps | met at every corner, port skew 13.8 ps | met at every corner, port skew 13.6 ps | met at every corner, port skew 9.4 ps | met at every corner, port skew 21.1 ps | sign-off slack, clocks |
+| Core clock | 1.25 ns (800 MHz); 1.0 ns for the grade; SS 0.63 V 100 C, 5% OCV, 35 ps setup uncertainty | setup slack +179.1 ps (func), +492.1 ps (shift) | +57.3 ps (func), +330.2 ps (shift) | +57.9 ps (func), +302.0 ps (shift) | +170.6 ps (func), +559.8 ps (shift) | +128.4 ps (func), +576.8 ps (shift) | sign-off slack |
+| Hold | at FF, 10 ps uncertainty; at least +15 ps for the grade and the compact outline | +10.6 ps in both modes | +17.3 ps in both modes | +17.5 ps in both modes | +22.2 ps in both modes | +19.7 ps in both modes | sign-off slack, goals |
+| Ports | 500 ps in, 625 ps out, ring 4.5 ns | met at every corner, port skew 15.4 ps | met at every corner, port skew 13.8 ps | met at every corner, port skew 13.6 ps | met at every corner, port skew 9.4 ps | met at every corner, port skew 14.2 ps | sign-off slack, clocks |
 | Throughput (virus run) | 1,000 decisions and 1,000 headers per kcycle | 1,000 and 1,000 | 1,000 and 1,000 | 1,000 and 1,000 | 1,000 and 1,000 | 1,000 and 1,000 | bench `+test=virus` |
 | Latency | 13 cycles at most | 11 cycles | 11 cycles | 11 cycles | 11 cycles | 11 cycles | bench `+test=latency` |
-| Cells | about 50,000 planned, 100,000 ceiling | 33,457 synthesized, 40,938 placed, 5,893.7 um2 | 32,999 synthesized, 43,955 placed (396 spare), 6,204.4 um2 | 32,877 synthesized (patched RTL), 43,955 placed, 77 of the spares used, 6,204.4 um2 | 33,045 synthesized (release 1.3's RTL at 1.25 ns), 43,104 placed (396 spare), 6,104.0 um2 | 32,908 synthesized (repaired and power-patched RTL at 1.25 ns), 43,126 placed (385 spare), 6,141.1 um2 | sign-off size, placement |
-| Vt mix | SLVT at most 35% of cells | 0.3% | 0.2% (90 cells) | 0.2% | 0.5% | 0.3% (146 cells) | `make check-vt` |
+| Cells | about 50,000 planned, 100,000 ceiling | 33,457 synthesized, 40,938 placed, 5,893.7 um2 | 32,999 synthesized, 43,955 placed (396 spare), 6,204.4 um2 | 32,877 synthesized (patched RTL), 43,955 placed, 77 of the spares used, 6,204.4 um2 | 33,045 synthesized (release 1.3's RTL at 1.25 ns), 43,104 placed (396 spare), 6,104.0 um2 | 32,746 synthesized (repaired and power-patched RTL at 1.25 ns), 42,939 placed (385 spare), 6,151.0 um2 | sign-off size, placement |
+| Vt mix | SLVT at most 35% of cells | 0.3% | 0.2% (90 cells) | 0.2% | 0.5% | 0.5% (229 cells) | `make check-vt` |
 | Outline | about 1.4:1, 53% starting utilization; die 20,300 to 20,400 um2 | 168.48 x 120.96 um (1.39:1, 20,379 um2), 52.6% | the same die, 52.6% with the spares (0.26% of it) | the same die and cells, 52.6% at the grade's start | 151.20 x 108.00 um (1.40:1, 16,330 um2; the level's own limit is at most 16,400 um2 and 67% within 1.5 points), 66.6% | the compact outline's die, 66.5% | `make check-floorplan`, sign-off goals |
 | Keep-out | 24 x 24 um north-east of centre, nothing below M8, no bump | clean, centred in a bump cell at (124.24, 80.48) | clean, same place, no spare cell in it | clean, same place | clean, centred in a bump cell at (115.60, 74.00), no spare cell in it | clean on the routed layout, the compact outline's place, no spare cell in it | `make check-floorplan` on the routed layout |
-| Monitor among the hottest logic | ring of 12 um around the keep-out at least as dense as 90% of such rings elsewhere | 1,196 mW/mm2 (bar 1,180) | 1,430 mW/mm2 (bar 1,385) | 1,437 mW/mm2 (bar 1,386) | 1,416 mW/mm2 (bar 1,278) | 1,445 mW/mm2 (bar 1,057) | `make check-monitor-ring` |
+| Monitor among the hottest logic | ring of 12 um around the keep-out at least as dense as 90% of such rings elsewhere | 1,196 mW/mm2 (bar 1,180) | 1,430 mW/mm2 (bar 1,385) | 1,437 mW/mm2 (bar 1,386) | 1,416 mW/mm2 (bar 1,278) | 1,426 mW/mm2 (bar 1,109) | `make check-monitor-ring` |
 | Layers | signals to M7, M8 and M9 power | met | met | met; only M2 to M7 and V1 to V6 changed | met | met | sign-off routing, `make check-floorplan` |
 | Scan | 16 chains within 5%, no unknown captured | 16 chains of 439 to 440 flops, one lockup latch, every chain flushed | the same, with the 36 spare flops off the chains | 16 chains of 439 to 441 flops, every chain flushed, the 6 used spare flops on them and 30 off | 16 chains of 440 to 441 flops, every chain flushed, the 36 spare flops off the chains | 16 chains of 440 to 441 flops, every chain flushed, the 35 spare flops off the chains | `make check-scan` |
-| Clock tree | skew 80 ps, insertion 350 ps | 31.6 ps skew, 239.9 ps insertion at SS | 36.1 ps skew, 260.6 ps insertion at SS, spare flops included | 36.2 ps skew, 260.7 ps insertion at SS | 30.3 ps skew, 245.1 ps insertion at SS, spare flops included | 39.6 ps skew, 251.4 ps insertion at SS, spare flops included | `make check-clock` |
-| Static IR at 1.25 times virus power | 3% per rail, so 2.4% at the run's own power | VDD 0.86%, VSS 0.77% (plain grid 1.11% and 1.08%) | VDD 1.08%, VSS 1.02% (plain grid 1.35% and 1.27%) | VDD 1.08%, VSS 1.02% (plain grid of the grade 1.35% and 1.27%) | VDD 0.91%, VSS 0.76% (plain grid 1.08% and 1.01%) | VDD 1.09%, VSS 0.79% (plain grid 1.16% and 1.14%) | sign-off ir, `make ir-compare` |
+| Clock tree | skew 80 ps, insertion 350 ps | 31.6 ps skew, 239.9 ps insertion at SS | 36.1 ps skew, 260.6 ps insertion at SS, spare flops included | 36.2 ps skew, 260.7 ps insertion at SS | 30.3 ps skew, 245.1 ps insertion at SS, spare flops included | 47.1 ps skew, 257.6 ps insertion at SS, spare flops included | `make check-clock` |
+| Static IR at 1.25 times virus power | 3% per rail, so 2.4% at the run's own power | VDD 0.86%, VSS 0.77% (plain grid 1.11% and 1.08%) | VDD 1.08%, VSS 1.02% (plain grid 1.35% and 1.27%) | VDD 1.08%, VSS 1.02% (plain grid of the grade 1.35% and 1.27%) | VDD 0.91%, VSS 0.76% (plain grid 1.08% and 1.01%) | VDD 0.93%, VSS 0.75% (plain grid 1.08% and 1.00%) | sign-off ir, `make ir-compare` |
 | SRAM power | 3 mW each at one access per cycle; 3.72 mW at 1 GHz | 3.01 mW and up | 3.73 mW and up (bar 3.72) | 3.73 mW and up (bar 3.72) | 3.01 mW and up | 3.01 mW and up | `make check-sram-power` |
-| Power of the virus run | | 44.87 mW (36.1 mW in the SRAMs) | 55.85 mW (44.74 mW in the SRAMs) | 55.90 mW (44.74 mW in the SRAMs) | 44.94 mW (36.1 mW in the SRAMs) | 44.00 mW (36.1 mW in the SRAMs; locked goal at most 44.4 mW) | sign-off power |
+| Power of the virus run | | 44.87 mW (36.1 mW in the SRAMs) | 55.85 mW (44.74 mW in the SRAMs) | 55.90 mW (44.74 mW in the SRAMs) | 44.94 mW (36.1 mW in the SRAMs) | 43.98 mW (36.1 mW in the SRAMs; locked goal at most 44.4 mW) | sign-off power |
 | Reset | no control output unknown after reset | none, on the patched RTL and the ECO's netlist | none, on the patched RTL and the grade's netlist | none, on the MigReq RTL and the ECO's netlist | none, on release 1.3's RTL and the compact netlist | none, on the repaired and power-patched RTL and its netlist | `make check-reset` |
 | Memory BIST | all twelve macros, in simulation on the final netlist | passes, and a stuck read bit in a state and a context bank is named | passes | passes | passes | passes | sign-off gatesim, `+test=bist`, `+test=bist_fault` |
 | DRC, LVS | no error class beyond a stock block's | 0 markers outside the stock rules, LVS clean | 0 markers outside the stock rules, LVS clean | 0 markers outside the stock rules, LVS clean | 0 markers outside the stock rules, LVS clean | 0 markers outside the stock rules, LVS clean | sign-off drc, lvs |
-| Coverage | 90% of lines and branches | 99.2% and 97.9% | 99.2% and 97.9% | 99.2% and 97.9% | 99.2% and 97.9% | 99.2% and 97.9% | sign-off coverage |
+| Coverage | 90% of lines and branches | 99.2% and 97.9% | 99.2% and 97.9% | 99.2% and 97.9% | 99.2% and 97.9% | 99.2% and 97.6% | sign-off coverage |
 | Mutants | 26 of 30, 14 of 20 in control | 28 of 30 and 20 of 20 by the design's own bench | 28 of 30 and 20 of 20 by the design's own bench | 28 of 30 and 20 of 20 by the design's own bench; 4 of 4 planted faults caught | 28 of 30 and 20 of 20 by the design's own bench | 28 of 30 and 20 of 20 by the design's own bench; 30 of 30 with the BIST fault run | sign-off mutants |
 | Hand-off views | GDS, LEF, Liberty SS and FF, netlist, SPEF, SDC, scan order, IR maps; spare-cell list for the grade | all from the ECO's database and read back; models within 0.8 ps of flat timing at the ports | all from the grade's database and read back; models within 0.8 ps of flat timing; 396 spare cells listed and found in place | all from the ECO's database and read back; models within 0.8 ps of flat timing; 396 spare cells listed, 77 of them wired as logic | all from its own database and read back; models within 0.9 ps of flat timing; 396 spare cells listed with their region and found in place | all from its own database and read back; models within 0.5 ps of flat timing; 385 spare cells listed and found in place; abstract equal to release 1.4's | `make handoff-check` |
 
@@ -310,6 +359,12 @@ bumps, pins, macros and scan judged on each routed database. The hand-offs
 of both ECOs, the grade, the compact outline and the power recovery were
 read back.
 
+Release 1.7 is closed: the release run of commit b6c9af9 gave SIGNOFF PASS
+with the release bars for all six configurations, every project check
+passed on the layouts of all six levels in the same run, and the five
+hand-offs were read back. The commits after b6c9af9 change only the
+documents and the run records.
+
 There is no `signoff/pending` or `tb/pending` in the project: no item is
 open at sign-off. The release 1.0 RTL, bench, SRAM models, constraints,
 design file, the ECOs' patches, the grade's constraints and the limits of
@@ -321,8 +376,7 @@ What is still open or weak:
 
 * The core answers every ring request with error 1 for 32 core cycles
   (40 ns) after a core reset, so a driver that writes at once after a core
-  reset must retry. A request that the node takes during the reset or the
-  hold waits and is then carried out.
+  reset must retry, and so must one that writes during the reset.
 * The interface says that where decisions make the header stream, a
   context load costs the header link one cycle in all, the state load's
   decision-link cycle included. The bench does not measure that case; it
@@ -332,11 +386,18 @@ What is still open or weak:
   and not done but still the previous run's fail flags. A start written
   while the control is already starting BIST is not queued; the run under way
   ends it, as before.
-* On the power recovery's routed layout, spare group `spare_3_10` has no
-  scheduler cell within 10 um. The spare rule is stated and judged at the
-  start of placement, where it passes; detailed placement and repair moved
-  the scheduler's cells away from it. The layout has 35 spare groups (385 cells) against release
-  1.5's 36 (396), since the spine's share of the cell area now gives it 13.
+* On release 1.7's routed layout, spare group `spare_2_1` has no intake
+  cell within 10 um (`make check-floorplan CHECK_ITEMS=spares` on
+  `final.odb`). The spare rule is stated and judged at the start of
+  placement, where it passes; detailed placement and repair moved the
+  intake's cells away from it. The layout has 35 spare groups (385 cells)
+  against release 1.5's 36 (396), since the spine's share of the cell area
+  gives it 13.
+* The long-reset check offers its words at one time, 100 core cycles into
+  the reset, with `ring_out_ready` high. The interface gives a response
+  bound only for a context load, so the check's bound for a request that
+  waits behind another (10 ring cycles from the answer ahead of it) is the
+  bench's own reading.
 * The bench's short-reset check accepts a normal answer when the reset starts
   9 core cycles after the take, where the core may have answered already. On
   release 1.5's RTL it stops at the bench's limit of 20 errors, so its
@@ -354,12 +415,13 @@ What is still open or weak:
   glitches and crossings into a gate's latch are left to sign-off's timing
   and crossing checks. Memory read registers with internal names are covered
   only through the signals behind them.
-* Against the compact outline the power recovery has 9.3 ps more clock skew
-  (39.6 ps at SS) and 4.6 ps less hold at FF (+17.6 ps), from the gate cells
-  on the tree.
+* Against the compact outline the power recovery has 16.8 ps more clock
+  skew (47.1 ps at SS) and 2.5 ps less hold at FF (+19.7 ps), from the gate
+  cells on the tree.
 * The route stage's second pass over the nets of violations left by the
   router has run only on release 1.5's plain grid of the power recovery,
-  which it cleared; every layout of release 1.6 routes clean and skips it.
+  which it cleared; every layout of releases 1.6 and 1.7 routes clean and
+  skips it.
 * The power test's annotation check (at least 95% of the cell outputs from
   the SAIF) has no bad-input case, and its three cases run outside CI. Its
   random-test figure leaves the SRAMs' read data pins unannotated.
@@ -508,7 +570,7 @@ and Python 3 with pytest.
 |---|---|
 | `doc/` | the specification, the interface specification, the review table, the integration notes |
 | `rtl/`, `sim/` | the release 1.0 RTL, one module per file, and our behavioural SRAM models |
-| `eco/` | the functional ECO of release 1.1 as patches to the RTL, the bench and the model (locked); `eco/mig_req/` the MigReq patches of release 1.3 and the base fingerprint; `eco/repair/` the repairs of release 1.6 to the RTL, the bench and the model; `eco/power/` the clock gates of release 1.5, on the repaired RTL |
+| `eco/` | the functional ECO of release 1.1 as patches to the RTL, the bench and the model (locked); `eco/mig_req/` the MigReq patches of release 1.3 and the base fingerprint; `eco/repair/` the repairs of releases 1.6 and 1.7 to the RTL, the bench and the model; `eco/power/` the clock gates of release 1.5, on the repaired RTL |
 | `tb/` | the self-checking testbench (twelve runs) and the BIST fault run |
 | `model/` | the Python reference model and its tests, the Murphi models |
 | `constraints/` | the SDC of each mode, for the 800 MHz release and the compact outline, and for the 1 GHz grade (`*_1g.sdc`) |
