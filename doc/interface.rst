@@ -406,8 +406,9 @@ node has taken by then, however short the reset. Until 32 rising edges of
 every request with ``error`` 1, and overlapping resets count as one. A
 request that the node takes while the core is in reset or in those 32 cycles
 is either answered with ``error`` 1 or, if it reaches the core after them,
-carried out. A request that the node takes while the core is in reset is
-answered with ``error`` 1; the node does not keep it until the reset ends. An
+carried out. A request that the node takes while the core is in reset, with
+no other own request in progress, is answered with ``error`` 1; the node does
+not keep it until the reset ends. An
 error response for a core reset carries data 0. A context load
 so answered leaves its QP's context old or new, whole, and its state load is
 overwritten by the init pass anyway.
@@ -434,8 +435,8 @@ Changes since release 1.6
 -------------------------
 
 Release 1.7 is release 1.6 with one repair. A request that the node takes
-while the core is in reset is answered with ``error`` 1 in about the time of
-any other request, and the words for other nodes keep passing (Resets). In
+while the core is in reset is answered in about the time of any other request,
+and the words for other nodes keep passing (Resets). In
 release 1.6 the node keeps such a request until the reset and the 32 cycles
 after it have ended. A second request for the block then fills the input
 register, and ``ring_in_ready`` stays low for as long as the reset lasts.
