@@ -577,7 +577,7 @@ $(MIG_SOURCES)/design.json: $(ECO_STAMPS)/mig_sources.sum
 REPAIR_PATCHES := $(sort $(wildcard eco/repair/*.patch))
 LP_PATCHES := $(sort $(wildcard eco/power/*.patch))
 LP_GOLD := build/$(TOP)_compact_lp/gold
-LP_BENCH_EXTEND := $(MIG_BENCH_EXTEND) --extend "+test=reset_during_ring" "+cut_by_reset +long_reset" \
+LP_BENCH_EXTEND := $(MIG_BENCH_EXTEND) --extend "+test=reset_during_ring" "+cut_by_reset +long_reset +queued_cut" \
     --extend "+test=latency" "+context_race" --extend "+test=bist" "+bist_restart"
 INPUTS_lp_sources := $(INPUTS_mig_sources) $(REPAIR_PATCHES) $(LP_PATCHES)
 $(ECO_STAMPS)/lp_sources.sum: FORCE

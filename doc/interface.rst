@@ -431,6 +431,19 @@ memory access is made while ``scan_en`` is 1. There are 16 scan chains from
 ``scan_in[i]`` to ``scan_out[i]``, balanced within 5%. The scan order is
 delivered with the layout.
 
+Changes since release 1.7
+-------------------------
+
+Release 1.8 is release 1.7 with one repair. A request that waits in the input
+register behind another own request when a core reset starts is answered with
+``error`` 1 and data 0 and has no effect, however short the reset (Resets). In
+release 1.7 and the earlier releases the node raises such a request only after
+the one ahead of it has been answered. After a reset of a few ``clk`` edges
+that is past the 32 cycles, so the core carries the request out and answers it
+with ``error`` 0. A context load so caught loads QP 0 with the reset values of
+CTX_REMOTE to CTX_MSN, and its own QP keeps its old context. Everything else
+is as in release 1.7.
+
 Changes since release 1.6
 -------------------------
 

@@ -508,7 +508,9 @@ during a ring transaction ends it with an error response. The core side raises
 ``answer_hold`` in a core reset and keeps it for 32 cycles after, and answers
 every request with an error while it is up. The node samples it through an
 ``ackgen_sync`` of its own, and answers a request that it has taken but not yet
-raised with an error itself when the hold rises. A reset of three ``clk``
+raised with an error itself when the hold rises, whether the request waits for
+the previous answer to fall or behind another request in the input register,
+which marks the word that it holds then. A reset of three ``clk``
 edges can end before a request taken just ahead of it has crossed, and the
 hold is what makes the ring side see it. The node raises a request whatever
 the hold says, so one taken during a long core reset gets its error from the

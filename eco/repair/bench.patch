@@ -1,7 +1,7 @@
 diff -ru a/tb/ackgen_tb.sv b/tb/ackgen_tb.sv
 --- a/tb/ackgen_tb.sv
 +++ b/tb/ackgen_tb.sv
-@@ -213,6 +213,12 @@
+@@ -213,6 +213,13 @@
    longint mig_headers [3][2][2];
    longint ring_release_cycle = 0;
  
@@ -10,11 +10,12 @@ diff -ru a/tb/ackgen_tb.sv b/tb/ackgen_tb.sv
 +  bit context_race_bench = 1'b0;
 +  bit bist_restart_bench = 1'b0;
 +  bit long_reset_bench = 1'b0;
++  bit queued_cut_bench = 1'b0;
 +
    // Contexts
    logic [23:0] ctx_remote [1024];
    logic [9:0]  ctx_dest [1024];
-@@ -223,6 +229,18 @@
+@@ -223,6 +230,18 @@
    int          qp_of_remote [logic [23:0]];
    int          context_generation = 0;
  
@@ -33,7 +34,24 @@ diff -ru a/tb/ackgen_tb.sv b/tb/ackgen_tb.sv
    // Scoreboard
    typedef struct {
      longint      index;
-@@ -640,6 +658,10 @@
+@@ -368,6 +387,16 @@
+     qp_of_remote[remote] = qp;
+   endfunction
+ 
++  // Context load that may or may not have taken effect
++  function automatic void model_either_context(int qp, logic [23:0] old_remote, logic [9:0] old_dest,
++                                               logic [23:0] new_remote, logic [9:0] new_dest);
++    model_set_context(qp, new_remote, new_dest);
++    ctx_remote_other[qp] = old_remote;
++    ctx_dest_other[qp] = old_dest;
++    ctx_other_valid[qp] = 1'b1;
++    qp_of_remote[old_remote] = qp;
++  endfunction
++
+   function automatic void model_state_load(int qp, logic [23:0] epsn, logic [23:0] msn);
+     qp_snapshot_t snapshot;
+     snapshot = idle_snapshot(cycle);
+@@ -640,6 +669,10 @@
        fail($sformatf("QP %0d: header where none may leave: %s", qp, header_text(word)));
        return;
      end
@@ -44,7 +62,7 @@ diff -ru a/tb/ackgen_tb.sv b/tb/ackgen_tb.sv
  
      // Candidate states
      low = -1;
-@@ -1108,6 +1130,11 @@
+@@ -1108,6 +1141,11 @@
        ring_out_log_cycle.push_back(ring_cycle);
      end
      if (word[53] && word[47:40] < 8'h80) begin
@@ -56,7 +74,7 @@ diff -ru a/tb/ackgen_tb.sv b/tb/ackgen_tb.sv
        if (!own_pending || !own_taken || own_done || own_lost) begin
          fail($sformatf("ring response that no request of ours is waiting for: %s", ring_text(word)));
        end else if (word[47:40] != own_tag) begin
-@@ -1127,6 +1154,10 @@
+@@ -1127,6 +1165,10 @@
        return;
      end
      expected = ring_pass_expect.pop_front();
@@ -67,7 +85,7 @@ diff -ru a/tb/ackgen_tb.sv b/tb/ackgen_tb.sv
      if (word !== expected.word) begin
        fail($sformatf("passed ring word: seen %s, expected %s", ring_text(word), ring_text(expected.word)));
      end
-@@ -1154,7 +1185,9 @@
+@@ -1154,7 +1196,9 @@
        if (trace_ring) begin
          $display("TRACE ring %0d in %s%s", ring_cycle, ring_text(ring_in_fire_word), lossy ? " (lost)" : "");
        end
@@ -78,7 +96,7 @@ diff -ru a/tb/ackgen_tb.sv b/tb/ackgen_tb.sv
          own_taken = 1'b1;
          own_taken_cycle = cycle;
          own_taken_ring_cycle = ring_cycle;
-@@ -1633,6 +1666,174 @@
+@@ -1633,6 +1677,174 @@
        fail($sformatf("uncontended latency %0d cycles, the limit is 13", worst));
      end
      drain_check("latency");
@@ -253,7 +271,7 @@ diff -ru a/tb/ackgen_tb.sv b/tb/ackgen_tb.sv
    endtask
  
    // Directed cases
-@@ -2420,6 +2621,54 @@
+@@ -2420,6 +2632,54 @@
      headers_forbidden = 1'b0;
    endtask
  
@@ -308,7 +326,7 @@ diff -ru a/tb/ackgen_tb.sv b/tb/ackgen_tb.sv
    task automatic test_bist();
      logic [31:0]  status;
      logic [169:0] held_word;
-@@ -2539,6 +2788,9 @@
+@@ -2539,6 +2799,9 @@
      send(decision_word(load_qp, 24'h00ABCD, 1'b1, KIND_LAST, 5'd0, 5'd8));
      settle("CTX_LOAD written while BIST ran");
      expect_header_count(load_qp, 1, "CTX_LOAD written while BIST ran");
@@ -318,20 +336,25 @@ diff -ru a/tb/ackgen_tb.sv b/tb/ackgen_tb.sv
    endtask
  
    // Core reset alone in mid-traffic
-@@ -2778,6 +3030,381 @@
+@@ -2778,6 +3041,601 @@
      settle("ring resets");
    endtask
  
-+  // Short core reset after the node takes a request
-+  // The pin falls so that the reset starts at the given core edge after the take, and three edges sample it low.
-+  task automatic short_reset_after_take(input int delay);
-+    wait (own_taken);
++  // Core reset sampled low at exactly three edges, the first of them the given core edge from now
++  task automatic short_core_reset(input int delay);
 +    repeat (delay - 1) @(posedge clk);
 +    #(period_ns * 0.3);
 +    rst_n = 1'b0;
 +    repeat (3) @(posedge clk);
 +    #(period_ns * 0.41);
 +    rst_n = 1'b1;
++  endtask
++
++  // Short core reset after the node takes a request
++  // The pin falls so that the reset starts at the given core edge after the take, and three edges sample it low.
++  task automatic short_reset_after_take(input int delay);
++    wait (own_taken);
++    short_core_reset(delay);
 +  endtask
 +
 +  // Ring requests caught by a short core reset
@@ -443,11 +466,7 @@ diff -ru a/tb/ackgen_tb.sv b/tb/ackgen_tb.sv
 +        end
 +
 +        // Either context of the loaded QP, whole, and QP 0 as it was
-+        model_set_context(qp, new_remote, new_dest);
-+        ctx_remote_other[qp] = old_remote;
-+        ctx_dest_other[qp] = old_dest;
-+        ctx_other_valid[qp] = 1'b1;
-+        qp_of_remote[old_remote] = qp;
++        model_either_context(qp, old_remote, old_dest, new_remote, new_dest);
 +        clear_header_counts();
 +        send(decision_word(qp, 24'h000100, 1'b1, KIND_ACCEPTED, 5'd0, 5'd1));
 +        send(decision_word(0, current_epsn(0), 1'b1, KIND_ACCEPTED, 5'd0, 5'(delay)));
@@ -697,10 +716,229 @@ diff -ru a/tb/ackgen_tb.sv b/tb/ackgen_tb.sv
 +    expect_header_count(0, 1, label);
 +  endtask
 +
++  // Own request queued behind another when a short core reset starts
++  // The queued request waits in the node for 48 core cycles after its take, five ring cycles in the input register
++  // and one more until it is raised. Every delay up to there is tried, then two later ones around the core's answer.
++  localparam int QUEUED_CUT_WAIT_DELAYS = 48;
++  localparam int QUEUED_CUT_LAST_DELAY = 56;
++
++  // The core answers every request with error until 32 cycles after a core reset.
++  task automatic wait_reset_hold();
++    while (cycle < core_release_cycle + 32) begin
++      @(posedge clk);
++    end
++  endtask
++
++  // The first request is taken a ring edge ahead of the queued one, which therefore goes into the input register.
++  // A passed word offered behind them shows that the register frees again. The node starts on the queued request
++  // only once the first response has entered its output, a ring cycle before the master takes it, so a reset that
++  // starts before then finds the queued request unanswered.
++  task automatic queued_request_cut(input logic [63:0] first_word, input logic [31:0] first_data,
++                                    input logic [63:0] queued_word, input int delay, input string label,
++                                    output bit first_error, output bit queued_error, output bit must_cut);
++    logic [63:0] expected;
++    longint      first_answer_cycle;
++    longint      start;
++    longint      deadline;
++
++    burst_own_taken.delete();
++    burst_responses.delete();
++    burst_response_cycles.delete();
++    burst_pass_taken.delete();
++    burst_pass_left.delete();
++    ring_burst = 1'b1;
++    ring_tx.push_back('{first_word, 1'b1});
++    ring_tx.push_back('{queued_word, 1'b1});
++    ring_tx.push_back('{next_pass_word(4'd1), 1'b0});
++
++    // Reset after the queued take
++    wait (burst_own_taken.size() == 2);
++    fork
++      short_core_reset(delay);
++      begin
++        wait (burst_responses.size() > 0);
++        first_answer_cycle = cycle;
++      end
++    join
++
++    // Words out
++    deadline = ring_cycle + 100;
++    while (burst_responses.size() < 2 || burst_pass_left.size() < 1) begin
++      @(posedge ring_clk);
++      if (ring_cycle > deadline) begin
++        fail($sformatf("%s: %0d of 2 responses and %0d of 1 passed word out %0d ring cycles after the queued take",
++                       label, burst_responses.size(), burst_pass_left.size(), ring_cycle - burst_own_taken[1]));
++        ring_burst = 1'b0;
++        finish_run();
++      end
++    end
++    ring_burst = 1'b0;
++    if (burst_own_taken[1] != burst_own_taken[0] + 1) begin
++      fail($sformatf("%s: queued request taken %0d ring cycles after the first, expected the next", label,
++                     burst_own_taken[1] - burst_own_taken[0]));
++    end
++
++    // First request
++    first_error = burst_responses[0][54];
++    expected = first_word;
++    expected[53] = 1'b1;
++    expected[54] = first_error;
++    expected[31:0] = first_error ? 32'd0 : first_data;
++    if (burst_responses[0] !== expected) begin
++      fail($sformatf("%s: request ahead of it answered with %s, expected %s", label, ring_text(burst_responses[0]),
++                     ring_text(expected)));
++    end
++
++    // Queued request
++    queued_error = burst_responses[1][54];
++    must_cut = core_reset_cycle + longint'(RING_PERIOD_NS / period_ns) < first_answer_cycle;
++    expected = queued_word;
++    expected[53] = 1'b1;
++    expected[54] = queued_error;
++    expected[31:0] = queued_error ? 32'd0 : queued_word[31:0];
++    if (must_cut && !queued_error) begin
++      fail($sformatf("%s: answered without error %0d ring cycles after its take, though the reset started before the first response: %s",
++                     label, burst_response_cycles[1] - burst_own_taken[1], ring_text(burst_responses[1])));
++    end else if (burst_responses[1] !== expected) begin
++      fail($sformatf("%s: answered with %s, expected %s", label, ring_text(burst_responses[1]),
++                     ring_text(expected)));
++    end
++    start = (burst_response_cycles[0] > burst_own_taken[1]) ? burst_response_cycles[0] : burst_own_taken[1];
++    if (burst_response_cycles[1] - start > OWN_RESPONSE_RING_CYCLES) begin
++      fail($sformatf("%s: answered %0d ring cycles after the first response, the limit is %0d", label,
++                     burst_response_cycles[1] - start, OWN_RESPONSE_RING_CYCLES));
++    end
++
++    // Passed word
++    if (burst_pass_left[0] - burst_pass_taken[0] > PASS_RING_CYCLES) begin
++      fail($sformatf("%s: passed word left %0d ring cycles after its take, the limit is %0d", label,
++                     burst_pass_left[0] - burst_pass_taken[0], PASS_RING_CYCLES));
++    end
++  endtask
++
++  // One header from each QP of a batch of context loads, and one from QP 0
++  task automatic queued_cut_headers(ref int qps [$], input string label);
++    wait_dec_ready(1000);
++    clear_header_counts();
++    foreach (qps[i]) begin
++      send(decision_word(qps[i], current_epsn(qps[i]), 1'b1, KIND_ACCEPTED, 5'd0, 5'(i + 1)));
++    end
++    send(decision_word(0, current_epsn(0), 1'b1, KIND_ACCEPTED, 5'd0, 5'd0));
++    settle(label);
++    foreach (qps[i]) begin
++      expect_header_count(qps[i], 1, label);
++    end
++    expect_header_count(0, 1, label);
++    qps.delete();
++
++    // QP 0 gets its context back, so that a load carried out with the cleared registers fails one batch only.
++    if (header_count[0] != 1) begin
++      load_context(0, 24'h000000, 24'h000000);
++    end
++  endtask
++
++  task automatic test_queued_cut();
++    string       names [3];
++    string       first_names [3];
++    logic [7:0]  addresses [3];
++    logic [31:0] values [3];
++    logic [31:0] reset_values [2];
++    string       label;
++    logic [63:0] first_word;
++    logic [31:0] first_data;
++    logic [31:0] data;
++    bit          first_error;
++    bit          queued_error;
++    bit          must_cut;
++    int          rounds;
++    int          first_errors;
++    int          queued_errors;
++    int          must_cuts;
++    int          must_cut_errors;
++    int          qp;
++    int          loaded_qps [$];
++    logic [23:0] old_remote;
++    logic [9:0]  old_dest;
++    logic [23:0] new_remote;
++    logic [9:0]  new_dest;
++
++    names = '{"CONTROL write", "COALESCE write", "CTX_LOAD"};
++    first_names = '{"CONTROL read", "COALESCE read", "CTX_DEST write"};
++    addresses = '{REG_CONTROL, REG_COALESCE, REG_CTX_LOAD};
++    values = '{CONTROL_READ_BITS, 32'd1, 32'd1};
++    reset_values = '{CONTROL_ENABLE, 32'd8};
++    load_context(0, 24'h000000, 24'h000000);
++    generator = GEN_QUEUE;
++    hdr_ready_mode = READY_ALWAYS;
++    ring_ready_mode = READY_ALWAYS;
++    wait_sent();
++
++    for (int kind = 0; kind < 3; kind++) begin
++      rounds = 0;
++      first_errors = 0;
++      queued_errors = 0;
++      must_cuts = 0;
++      must_cut_errors = 0;
++      for (int delay = 1; delay <= QUEUED_CUT_LAST_DELAY; delay += (delay < QUEUED_CUT_WAIT_DELAYS) ? 1 : 4) begin
++        label = $sformatf("%s queued behind a %s, core reset %0d cycles after its take", names[kind],
++                          first_names[kind], delay);
++        wait_reset_hold();
++
++        // Request ahead
++        // A read ahead of a write sees what the previous round left, which is the reset value.
++        if (kind < 2) begin
++          first_word = next_own_word(addresses[kind], 1'b0, 32'd0);
++          first_data = reset_values[kind];
++        end else begin
++          qp = traffic_qps[loaded_qps.size()];
++          old_remote = ctx_remote[qp];
++          old_dest = ctx_dest[qp];
++          new_remote = remote_for(qp, context_generation + 60 + delay);
++          new_dest = dest_for(qp, context_generation + 60 + delay);
++          reg_write(REG_CTX_QP, 32'(qp));
++          reg_write(REG_CTX_REMOTE, 32'(new_remote));
++          first_word = next_own_word(REG_CTX_DEST, 1'b1, 32'(new_dest));
++          first_data = 32'(new_dest);
++        end
++
++        queued_request_cut(first_word, first_data, next_own_word(addresses[kind], 1'b1, values[kind]), delay,
++                           label, first_error, queued_error, must_cut);
++        rounds++;
++        first_errors += first_error;
++        queued_errors += queued_error;
++        must_cuts += must_cut;
++        must_cut_errors += must_cut && queued_error;
++
++        // Either context of the loaded QP, whole, and QP 0 as it was
++        if (kind == 2) begin
++          model_either_context(qp, old_remote, old_dest, new_remote, new_dest);
++          loaded_qps.push_back(qp);
++          if (loaded_qps.size() == traffic_qps.size() || delay == QUEUED_CUT_LAST_DELAY) begin
++            queued_cut_headers(loaded_qps, label);
++          end
++        end
++      end
++
++      // Last round's register
++      if (kind < 2) begin
++        wait_reset_hold();
++        reg_read(addresses[kind], data);
++        if (data != reset_values[kind]) begin
++          fail($sformatf("%s: register 0x%02h reads 0x%08h, expected the reset value 0x%08h", label, addresses[kind],
++                         data, reset_values[kind]));
++          reg_write(addresses[kind], reset_values[kind]);
++        end
++      end
++      note($sformatf("%s queued behind a %s, core reset 1 to %0d cycles after its take: %0d of %0d answered with error, %0d of the %0d with the reset before the first response, the %s with error in %0d",
++                     names[kind], first_names[kind], QUEUED_CUT_LAST_DELAY, queued_errors, rounds, must_cut_errors,
++                     must_cuts, first_names[kind], first_errors));
++    end
++  endtask
++
    // Core reset in each phase of a ring read and write
    task automatic test_reset_during_ring();
      logic [63:0] response;
-@@ -2879,6 +3506,12 @@
+@@ -2879,6 +3737,15 @@
        settle("context load across a core reset");
        expect_header_count(qp, 1, "context load across a core reset");
      end
@@ -710,10 +948,13 @@ diff -ru a/tb/ackgen_tb.sv b/tb/ackgen_tb.sv
 +    if (long_reset_bench) begin
 +      test_long_reset();
 +    end
++    if (queued_cut_bench) begin
++      test_queued_cut();
++    end
    endtask
  
    // Ring node, registers and pass-through
-@@ -3783,6 +4416,10 @@
+@@ -3783,6 +4650,11 @@
      void'($value$plusargs("trace_qp=%d", trace_qp));
      trace_ring = $test$plusargs("trace_ring");
      mig_bench = $test$plusargs("mig");
@@ -721,6 +962,7 @@ diff -ru a/tb/ackgen_tb.sv b/tb/ackgen_tb.sv
 +    context_race_bench = $test$plusargs("context_race");
 +    bist_restart_bench = $test$plusargs("bist_restart");
 +    long_reset_bench = $test$plusargs("long_reset");
++    queued_cut_bench = $test$plusargs("queued_cut");
      if ($value$plusargs("period_ns=%s", period_text)) begin
        period_ns = period_text.atoreal();
      end

@@ -19,7 +19,7 @@ diff -ru a/tb/ackgen_tb.sv b/tb/ackgen_tb.sv
  
    // Decision link
    typedef struct {
-@@ -1009,6 +1011,7 @@
+@@ -1020,6 +1022,7 @@
  
      lossy = (!rst_n && core_sync_first) || (!core_sync_first && core_sync_second);
      if (!rst_n && core_sync_first) begin
@@ -27,7 +27,7 @@ diff -ru a/tb/ackgen_tb.sv b/tb/ackgen_tb.sv
        model_reset_states();
        model_reset_registers();
      end
-@@ -3526,6 +3529,7 @@
+@@ -3760,6 +3763,7 @@
      int          stream_qps [$];
      longint      ring_cycles;
      longint      gap_cycle;
@@ -35,7 +35,7 @@ diff -ru a/tb/ackgen_tb.sv b/tb/ackgen_tb.sv
  
      // Identity and reset values
      reg_expect(REG_ID, ID_VALUE, "ID");
-@@ -3756,23 +3760,29 @@
+@@ -3990,23 +3994,29 @@
      settle("CTX_LOAD under a header stream");
      log_header_cycles = 1'b0;
  
@@ -73,7 +73,7 @@ diff -ru a/tb/ackgen_tb.sv b/tb/ackgen_tb.sv
      end
      if (ring_cycles > CONTEXT_LOAD_RING_CYCLES) begin
        fail($sformatf("CTX_LOAD under a header stream: response %0d ring cycles after the node took the word, the limit is %0d",
-@@ -3813,6 +3823,51 @@
+@@ -4047,6 +4057,51 @@
                     label, credit_old, credit_old_after_take, credit_old_after_answer, credit_old_after_response));
    endtask
  
@@ -125,7 +125,7 @@ diff -ru a/tb/ackgen_tb.sv b/tb/ackgen_tb.sv
    task automatic test_credit();
      int          qp;
      logic [2:0]  kind;
-@@ -3823,6 +3878,7 @@
+@@ -4057,6 +4112,7 @@
      longint      headers_before;
      int          error_answers;
      int          normal_answers;
@@ -133,7 +133,7 @@ diff -ru a/tb/ackgen_tb.sv b/tb/ackgen_tb.sv
  
      log_headers = 1'b1;
  
-@@ -3963,45 +4019,30 @@
+@@ -4197,45 +4253,30 @@
        settle($sformatf("traffic after core reset %0d", round));
      end
  
@@ -193,7 +193,7 @@ diff -ru a/tb/ackgen_tb.sv b/tb/ackgen_tb.sv
      end
  
      // Ring reset alone keeps the bit
-@@ -4082,6 +4123,7 @@
+@@ -4316,6 +4357,7 @@
      int          error_answers;
      int          normal_answers;
      int          lost_answers;
@@ -201,7 +201,7 @@ diff -ru a/tb/ackgen_tb.sv b/tb/ackgen_tb.sv
  
      log_headers = 1'b1;
      names = '{"ACK", "RNR NAK", "NAK"};
-@@ -4254,54 +4296,33 @@
+@@ -4488,54 +4530,33 @@
      note($sformatf("CONTROL writes caught by a core reset: %0d answered with error, %0d answered before it",
                     error_answers, normal_answers));
  

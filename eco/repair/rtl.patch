@@ -182,17 +182,18 @@ diff -ru a/rtl/ackgen_ring.sv b/rtl/ackgen_ring.sv
 diff -ru a/rtl/ackgen_ring_node.sv b/rtl/ackgen_ring_node.sv
 --- a/rtl/ackgen_ring_node.sv
 +++ b/rtl/ackgen_ring_node.sv
-@@ -2,7 +2,8 @@
+@@ -2,7 +2,9 @@
  // buffer with their hops reduced, and a word that can't go on at once waits in a one-word input
  // register, so that ring_in_ready comes from registers alone. A request with hops 0 is held in
  // registers without reset and carried to the core over a four-phase request and answer handshake,
 -// and its response takes the next free output slot ahead of passed words.
-+// and its response takes the next free output slot ahead of passed words. A request that is waiting to be raised
-+// when a core reset starts is answered with error 1 by the node itself.
++// and its response takes the next free output slot ahead of passed words. A request that is waiting to be raised,
++// in the own handshake or in the input register, when a core reset starts is answered with error 1 by the node
++// itself.
  module ackgen_ring_node (
    input  logic        ring_clk,
    input  logic        ring_rst_n,
-@@ -18,7 +19,8 @@
+@@ -18,7 +20,8 @@
    output logic [31:0] request_data,
    input  logic        answer,
    input  logic        answer_error,
@@ -202,18 +203,20 @@ diff -ru a/rtl/ackgen_ring_node.sv b/rtl/ackgen_ring_node.sv
  );
  
    typedef enum logic [1:0] {
-@@ -30,6 +32,10 @@
+@@ -30,6 +33,12 @@
  
    own_state_t  own_state;
    logic        answer_sync;
 +  logic        hold_sync;
 +  logic        hold_seen;
 +  logic        hold_start;
++  logic        wait_cut;
++  logic        wait_valid_next;
 +  logic        own_cut;
    logic [7:0]  request_tag;
    logic        in_own;
    logic        own_ready;
-@@ -61,6 +67,24 @@
+@@ -61,6 +70,24 @@
      .q   (answer_sync)
    );
  
@@ -238,7 +241,34 @@ diff -ru a/rtl/ackgen_ring_node.sv b/rtl/ackgen_ring_node.sv
    // input register and decode
    assign ring_in_ready = ring_rst_n & ~wait_valid;
    assign front_valid = wait_valid | ring_in_valid;
-@@ -97,7 +121,8 @@
+@@ -73,13 +100,23 @@
+   assign take_own = take & in_own;
+   assign push_pass = take & ~in_own;
+ 
++  assign wait_valid_next = wait_valid ? ~front_ready : ring_in_valid & ~front_ready;
++
+   always_ff @(posedge ring_clk) begin
+     if (!ring_rst_n) begin
+       wait_valid <= 1'b0;
+-    end else if (wait_valid) begin
+-      wait_valid <= ~front_ready;
+     end else begin
+-      wait_valid <= ring_in_valid & ~front_ready;
++      wait_valid <= wait_valid_next;
++    end
++  end
++
++  // A word that waits in the input register when a core reset starts, or enters it then, is marked; if it is an
++  // own request, it is cut as it leaves the register.
++  always_ff @(posedge ring_clk) begin
++    if (!ring_rst_n) begin
++      wait_cut <= 1'b0;
++    end else begin
++      wait_cut <= wait_valid_next & (wait_cut | hold_start);
+     end
+   end
+ 
+@@ -97,7 +134,8 @@
      end
    end
  
@@ -248,14 +278,15 @@ diff -ru a/rtl/ackgen_ring_node.sv b/rtl/ackgen_ring_node.sv
    assign respond = (own_state == RESPOND) & ~tail_valid;
    assign push = respond | push_pass;
    assign push_word = respond ? response_word : pass_word;
-@@ -140,20 +165,27 @@
+@@ -140,20 +178,31 @@
    end
  
    // The request rises a ring cycle after its fields are loaded, and only once the previous answer has
 -  // fallen, so an answer that the core gives after a ring reset is never taken for the next request.
 +  // fallen, so an answer that the core gives after a ring reset is never taken for the next request. It rises
 +  // whatever the core's reset: the core answers it with error 1 in its reset and hold. A core reset that starts
-+  // while the request waits for the previous answer to fall cuts the request.
++  // while the request waits for the previous answer to fall, waits in the input register or is being taken cuts
++  // the request.
    always_ff @(posedge ring_clk) begin
      if (!ring_rst_n) begin
        own_state <= IDLE;
@@ -264,7 +295,11 @@ diff -ru a/rtl/ackgen_ring_node.sv b/rtl/ackgen_ring_node.sv
      end else begin
        case (own_state)
          IDLE: begin
-           if (take_own) begin
+-          if (take_own) begin
++          if (take_own && (hold_start || (wait_valid && wait_cut))) begin
++            own_state <= RESPOND;
++            own_cut <= 1'b1;
++          end else if (take_own) begin
              own_state <= WAIT_IDLE;
 +            own_cut <= 1'b0;
            end
