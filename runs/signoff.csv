@@ -76,19 +76,19 @@ ackgen_compact_lp,bench_headers_per_kcycle,1000
 ackgen_compact_lp,bench_latency_cycles,11
 ackgen_compact_lp,bench_window_end_ns,45748
 ackgen_compact_lp,bench_window_start_ns,41996
-ackgen_compact_lp,cell_area_um2,6151.01
+ackgen_compact_lp,cell_area_um2,6147.19
 ackgen_compact_lp,core_area_um2,15228.5
 ackgen_compact_lp,die_area_um2,16329.6
 ackgen_compact_lp,excepted_endpoints,924
 ackgen_compact_lp,exceptions,12
-ackgen_compact_lp,hold_slack_ns,0.019652
+ackgen_compact_lp,hold_slack_ns,0.01944
 ackgen_compact_lp,max_delays_ns,1.25
 ackgen_compact_lp,period_ns,1.25
-ackgen_compact_lp,power_mw,43.9762
-ackgen_compact_lp,setup_slack_ns,0.128439
-ackgen_compact_lp,synth_cells,32746
-ackgen_compact_lp,timed_endpoints,30696
-ackgen_compact_lp,wire_length_um,331703
+ackgen_compact_lp,power_mw,44.1647
+ackgen_compact_lp,setup_slack_ns,0.145544
+ackgen_compact_lp,synth_cells,32948
+ackgen_compact_lp,timed_endpoints,30716
+ackgen_compact_lp,wire_length_um,328707
 ackgen_eco,bench_decisions_per_kcycle,1000
 ackgen_eco,bench_headers_per_kcycle,1000
 ackgen_eco,bench_latency_cycles,11
