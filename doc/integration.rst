@@ -1013,47 +1013,48 @@ release 1.4's. Hold at FF inside the block has +19.8 ps, which still leaves
 room for the 4 to 6 ps that flat timing at the top can take. The timing
 models were within 0.7 ps of flat timing at every port.
 
-Release 1.7: ring requests in a core reset
+Release 1.8: ring requests in a core reset
 ------------------------------------------
 
-Release 1.7 is release 1.5's slot with the repairs of releases 1.6 and 1.7,
+Release 1.8 is release 1.5's slot with the repairs of releases 1.6 to 1.8,
 level ``ackgen_compact_lp``. The die, pins, keep-out, bumps, registers,
 constraints and ID are those of release 1.5, and ``make handoff-lef`` found
 the abstract equal to release 1.4's again. For the chip's register driver
-the difference is in the ring. A request that reaches the core during a
-core reset or in the 32 ``clk`` cycles after it is answered with ``error``
-1 and data 0 in the usual handshake time, and the words for other nodes keep
-passing meanwhile. A driver must retry such a request once the core is out
-of reset.
+the difference is in the ring. A request that the core has not answered when
+a core reset starts is answered with ``error`` 1 and data 0 and has no
+effect, wherever it waits in the node, and a request that reaches the core
+during a core reset or in the 32 ``clk`` cycles after it is answered the same
+way in the usual handshake time. The words for other nodes keep passing
+meanwhile. A driver must retry such a request once the core is out of reset.
 
 .. list-table::
    :header-rows: 1
    :widths: 40 30 30
 
-   * - Figure (sign-off, ``--record`` run of commit a7f8749's layout)
+   * - Figure (sign-off, ``--record`` run of commit f729f99's layout)
      - power recovery, release 1.5
-     - release 1.7
+     - release 1.8
    * - power of the virus run
      - 44.17 mW (36.1 mW SRAMs)
-     - 43.98 mW (36.1 mW SRAMs)
+     - 44.16 mW (36.1 mW SRAMs)
    * - setup at SS, worst path
      - +154.5 ps
-     - +128.4 ps
+     - +145.5 ps
    * - hold at FF
      - +19.8 ps
-     - +19.7 ps
+     - +19.4 ps
    * - port skew
      - 14.5 ps
-     - 14.2 ps
+     - 15.3 ps
    * - static IR at the run's power
      - 0.92% VDD, 0.74% VSS
-     - 0.93% VDD, 0.75% VSS
+     - 0.87% VDD, 0.79% VSS
    * - cells
      - 43,735, 396 spare
-     - 42,939, 385 spare
+     - 43,305, 396 spare
 
-The clock latency to the registers is 183.4 to 225.3 ps on ``clk`` at the
-slow corner and 107.6 to 135.2 ps at the fast corner, with the SRAMs' clock
-pins up to 241.5 and 136.4 ps. On ``ring_clk`` it is 90.2 to 102.5 ps and
-54.5 to 61.9 ps. Each corner's timing model was written in a session of its
-own, and the models were within 0.5 ps of flat timing at every port.
+The clock latency to the registers is 180.3 to 218.0 ps on ``clk`` at the
+slow corner and 104.2 to 134.8 ps at the fast corner, with the SRAMs' clock
+pins up to 235.1 and 137.1 ps. On ``ring_clk`` it is 80.0 to 92.0 ps and
+48.4 to 56.1 ps. Each corner's timing model was written in a session of its
+own, and the models were within 0.7 ps of flat timing at every port.

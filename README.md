@@ -12,11 +12,52 @@ in ASAP7 at 800 MHz, with a second implementation at 1 GHz for the chip's
 faster bin, which release 1.3 changed in metal alone, a third in a
 compact outline at 800 MHz (release 1.4), and a fourth in the same outline
 with clock gates that recover logic power (release 1.5), which releases 1.6
-and 1.7 repair.
+to 1.8 repair.
 
-![Layout of the power recovery with the repairs, release 1.7: 151.20 x 108.00 um, the monitor's keep-out north-east of centre](runs/ackgen_compact_lp.png)
+![Layout of the power recovery with the repairs, release 1.8: 151.20 x 108.00 um, the monitor's keep-out north-east of centre](runs/ackgen_compact_lp.png)
 
 ## Targets and results
+
+Release 1.8 is release 1.7, level `ackgen_compact_lp`, with one more repair
+(`eco/repair/rtl.patch`, `runs/17_queued_cut.rst`, interface specification
+section Changes since release 1.7). An own ring request that waits in the
+node's input register behind another own request when a core reset starts
+is now answered with error 1 and data 0 and has no effect, however short the
+reset. The node marks the word that waits in the register when its copy of
+the core's reset hold rises, and answers it itself as it leaves the
+register. In release 1.7 such a request was raised after a reset of a few
+`clk` edges and its 32-cycle hold had ended, and the reset core carried it
+out with error 0, so a CTX_LOAD so caught loaded QP 0 from the cleared
+context registers. The bench check `+queued_cut` on the ring-reset run fails
+on release 1.7's RTL and passes on release 1.8's (`eco/repair/bench.patch`).
+The layout is a new run of the level's unchanged flow in release 1.5's
+outline, pins, keep-out and bumps. The earlier levels keep their RTL and
+layouts, and release 1.7's RTL and bench are those of commit b6c9af9.
+
+Release 1.8 is signed off at its own level: the `--record` run of commit
+f729f99's layout gave **SIGNOFF PASS** (28 passed), and the level's project
+checks, hand-off and power proof passed on the same layout (final DEF sha256
+32249ea9...). The release run over all six levels is still to run.
+
+The bench figures below are from the `--record` run of commit f729f99's
+layout, the same in its RTL run and in its gate-level runs on the
+synthesized and the final netlist; the failures on release 1.7's RTL are
+from a Verilator run of the bench on release 1.7's sources with the new patch
+(`runs/17_queued_cut.rst`).
+
+| Release 1.8 target | Limit | Result |
+|---|---|---|
+| own request waiting in the input register when a short core reset starts | answered with error 1 and data 0, no effect | a CONTROL write, a COALESCE write and a CTX_LOAD, each queued behind another own request, with a reset of three `clk` edges starting 1 to 48, 52 and 56 core cycles after the take: 32 of 32 of each kind answered with error 1 where the reset starts before the first response; CONTROL 0x1 and COALESCE 8 afterwards, the loaded QPs old or new and whole, QP 0 untouched (`+test=reset_during_ring +queued_cut`) |
+| the new check on release 1.7's RTL | fails | BENCH FAIL, stopped at 20 errors (90 with the limit lifted): queued requests at delays 1 to 14 answered with error 0, CONTROL 0xD and COALESCE 1 afterwards, QP 0 sending with DestQP 0 |
+| requests in a short or a long core reset (releases 1.6 and 1.7) | unchanged | 27 of 27 cut by a short reset answered with error 1; in two resets of 5,000 core cycles each request answered 6 ring cycles after the node could start on it, passed words out 1 to 2 ring cycles after their take |
+| power of the virus run | at most 44.4 mW (locked goal) | 44.16 mW (release 1.7: 43.98 mW) |
+| hold slack at FF | at least +15 ps (locked goal) | +19.4 ps |
+| footprint and pins | release 1.4's, pin for pin | abstract equal to release 1.4's: 394 pins, 151.2 x 108 um (`make handoff-lef`) |
+| gates | every gated register loads as in the repaired RTL without gates | 254 registers matched, 13,948 equivalences proven (`make power-proof`) |
+| spare groups | every region has a group, each with a cell of its region within 10 um of its centre, judged at the start of placement | met there and on the routed layout: 396 cells in 36 groups |
+| mutants | 26 of 30, 14 of 20 in control | 28 of 30 and 20 of 20 by the design's own bench; the two survivors are in the BIST's fail logic, which only the BIST fault run (an extra bench) reaches |
+
+### Release 1.7
 
 Release 1.7 is release 1.6, level `ackgen_compact_lp`, with one more repair
 (`eco/repair/rtl.patch`, `runs/16_long_reset.rst`, interface specification
@@ -283,30 +324,30 @@ commit b878d48, failed the grade's monitor check (1,446 mW/mm2 against a bar
 of 1,568); commit 8eacf34 places the grade at a lower density, which clears
 it (`runs/11_speed_grade.rst`, runs 6 to 8).
 
-| Target | Limit | 800 MHz, release 1.1 (ECO layout) | 1 GHz grade | 1 GHz grade with MigReq, release 1.3 | Compact outline, release 1.4 | Power recovery with repairs, release 1.7 | From |
+| Target | Limit | 800 MHz, release 1.1 (ECO layout) | 1 GHz grade | 1 GHz grade with MigReq, release 1.3 | Compact outline, release 1.4 | Power recovery with repairs, release 1.8 | From |
 |---|---|---|---|---|---|---|---|
-| Core clock | 1.25 ns (800 MHz); 1.0 ns for the grade; SS 0.63 V 100 C, 5% OCV, 35 ps setup uncertainty | setup slack +179.1 ps (func), +492.1 ps (shift) | +57.3 ps (func), +330.2 ps (shift) | +57.9 ps (func), +302.0 ps (shift) | +170.6 ps (func), +559.8 ps (shift) | +128.4 ps (func), +576.8 ps (shift) | sign-off slack |
-| Hold | at FF, 10 ps uncertainty; at least +15 ps for the grade and the compact outline | +10.6 ps in both modes | +17.3 ps in both modes | +17.5 ps in both modes | +22.2 ps in both modes | +19.7 ps in both modes | sign-off slack, goals |
-| Ports | 500 ps in, 625 ps out, ring 4.5 ns | met at every corner, port skew 15.4 ps | met at every corner, port skew 13.8 ps | met at every corner, port skew 13.6 ps | met at every corner, port skew 9.4 ps | met at every corner, port skew 14.2 ps | sign-off slack, clocks |
+| Core clock | 1.25 ns (800 MHz); 1.0 ns for the grade; SS 0.63 V 100 C, 5% OCV, 35 ps setup uncertainty | setup slack +179.1 ps (func), +492.1 ps (shift) | +57.3 ps (func), +330.2 ps (shift) | +57.9 ps (func), +302.0 ps (shift) | +170.6 ps (func), +559.8 ps (shift) | +145.5 ps (func), +540.7 ps (shift) | sign-off slack |
+| Hold | at FF, 10 ps uncertainty; at least +15 ps for the grade and the compact outline | +10.6 ps in both modes | +17.3 ps in both modes | +17.5 ps in both modes | +22.2 ps in both modes | +19.4 ps in both modes | sign-off slack, goals |
+| Ports | 500 ps in, 625 ps out, ring 4.5 ns | met at every corner, port skew 15.4 ps | met at every corner, port skew 13.8 ps | met at every corner, port skew 13.6 ps | met at every corner, port skew 9.4 ps | met at every corner, port skew 15.3 ps | sign-off slack, clocks |
 | Throughput (virus run) | 1,000 decisions and 1,000 headers per kcycle | 1,000 and 1,000 | 1,000 and 1,000 | 1,000 and 1,000 | 1,000 and 1,000 | 1,000 and 1,000 | bench `+test=virus` |
 | Latency | 13 cycles at most | 11 cycles | 11 cycles | 11 cycles | 11 cycles | 11 cycles | bench `+test=latency` |
-| Cells | about 50,000 planned, 100,000 ceiling | 33,457 synthesized, 40,938 placed, 5,893.7 um2 | 32,999 synthesized, 43,955 placed (396 spare), 6,204.4 um2 | 32,877 synthesized (patched RTL), 43,955 placed, 77 of the spares used, 6,204.4 um2 | 33,045 synthesized (release 1.3's RTL at 1.25 ns), 43,104 placed (396 spare), 6,104.0 um2 | 32,746 synthesized (repaired and power-patched RTL at 1.25 ns), 42,939 placed (385 spare), 6,151.0 um2 | sign-off size, placement |
-| Vt mix | SLVT at most 35% of cells | 0.3% | 0.2% (90 cells) | 0.2% | 0.5% | 0.5% (229 cells) | `make check-vt` |
+| Cells | about 50,000 planned, 100,000 ceiling | 33,457 synthesized, 40,938 placed, 5,893.7 um2 | 32,999 synthesized, 43,955 placed (396 spare), 6,204.4 um2 | 32,877 synthesized (patched RTL), 43,955 placed, 77 of the spares used, 6,204.4 um2 | 33,045 synthesized (release 1.3's RTL at 1.25 ns), 43,104 placed (396 spare), 6,104.0 um2 | 32,948 synthesized (repaired and power-patched RTL at 1.25 ns), 43,305 placed (396 spare), 6,147.2 um2 | sign-off size, placement |
+| Vt mix | SLVT at most 35% of cells | 0.3% | 0.2% (90 cells) | 0.2% | 0.5% | 0.4% (176 cells) | `make check-vt` |
 | Outline | about 1.4:1, 53% starting utilization; die 20,300 to 20,400 um2 | 168.48 x 120.96 um (1.39:1, 20,379 um2), 52.6% | the same die, 52.6% with the spares (0.26% of it) | the same die and cells, 52.6% at the grade's start | 151.20 x 108.00 um (1.40:1, 16,330 um2; the level's own limit is at most 16,400 um2 and 67% within 1.5 points), 66.6% | the compact outline's die, 66.5% | `make check-floorplan`, sign-off goals |
 | Keep-out | 24 x 24 um north-east of centre, nothing below M8, no bump | clean, centred in a bump cell at (124.24, 80.48) | clean, same place, no spare cell in it | clean, same place | clean, centred in a bump cell at (115.60, 74.00), no spare cell in it | clean on the routed layout, the compact outline's place, no spare cell in it | `make check-floorplan` on the routed layout |
-| Monitor among the hottest logic | ring of 12 um around the keep-out at least as dense as 90% of such rings elsewhere | 1,196 mW/mm2 (bar 1,180) | 1,430 mW/mm2 (bar 1,385) | 1,437 mW/mm2 (bar 1,386) | 1,416 mW/mm2 (bar 1,278) | 1,426 mW/mm2 (bar 1,109) | `make check-monitor-ring` |
+| Monitor among the hottest logic | ring of 12 um around the keep-out at least as dense as 90% of such rings elsewhere | 1,196 mW/mm2 (bar 1,180) | 1,430 mW/mm2 (bar 1,385) | 1,437 mW/mm2 (bar 1,386) | 1,416 mW/mm2 (bar 1,278) | 1,448 mW/mm2 (bar 1,133) | `make check-monitor-ring` |
 | Layers | signals to M7, M8 and M9 power | met | met | met; only M2 to M7 and V1 to V6 changed | met | met | sign-off routing, `make check-floorplan` |
-| Scan | 16 chains within 5%, no unknown captured | 16 chains of 439 to 440 flops, one lockup latch, every chain flushed | the same, with the 36 spare flops off the chains | 16 chains of 439 to 441 flops, every chain flushed, the 6 used spare flops on them and 30 off | 16 chains of 440 to 441 flops, every chain flushed, the 36 spare flops off the chains | 16 chains of 440 to 441 flops, every chain flushed, the 35 spare flops off the chains | `make check-scan` |
-| Clock tree | skew 80 ps, insertion 350 ps | 31.6 ps skew, 239.9 ps insertion at SS | 36.1 ps skew, 260.6 ps insertion at SS, spare flops included | 36.2 ps skew, 260.7 ps insertion at SS | 30.3 ps skew, 245.1 ps insertion at SS, spare flops included | 47.1 ps skew, 257.6 ps insertion at SS, spare flops included | `make check-clock` |
-| Static IR at 1.25 times virus power | 3% per rail, so 2.4% at the run's own power | VDD 0.86%, VSS 0.77% (plain grid 1.11% and 1.08%) | VDD 1.08%, VSS 1.02% (plain grid 1.35% and 1.27%) | VDD 1.08%, VSS 1.02% (plain grid of the grade 1.35% and 1.27%) | VDD 0.91%, VSS 0.76% (plain grid 1.08% and 1.01%) | VDD 0.93%, VSS 0.75% (plain grid 1.08% and 1.00%) | sign-off ir, `make ir-compare` |
+| Scan | 16 chains within 5%, no unknown captured | 16 chains of 439 to 440 flops, one lockup latch, every chain flushed | the same, with the 36 spare flops off the chains | 16 chains of 439 to 441 flops, every chain flushed, the 6 used spare flops on them and 30 off | 16 chains of 440 to 441 flops, every chain flushed, the 36 spare flops off the chains | 16 chains of 440 to 441 flops, every chain flushed, the 36 spare flops off the chains | `make check-scan` |
+| Clock tree | skew 80 ps, insertion 350 ps | 31.6 ps skew, 239.9 ps insertion at SS | 36.1 ps skew, 260.6 ps insertion at SS, spare flops included | 36.2 ps skew, 260.7 ps insertion at SS | 30.3 ps skew, 245.1 ps insertion at SS, spare flops included | 46.6 ps skew, 255.3 ps insertion at SS, spare flops included | `make check-clock` |
+| Static IR at 1.25 times virus power | 3% per rail, so 2.4% at the run's own power | VDD 0.86%, VSS 0.77% (plain grid 1.11% and 1.08%) | VDD 1.08%, VSS 1.02% (plain grid 1.35% and 1.27%) | VDD 1.08%, VSS 1.02% (plain grid of the grade 1.35% and 1.27%) | VDD 0.91%, VSS 0.76% (plain grid 1.08% and 1.01%) | VDD 0.87%, VSS 0.79% (plain grid 1.18% and 1.07%) | sign-off ir, `make ir-compare` |
 | SRAM power | 3 mW each at one access per cycle; 3.72 mW at 1 GHz | 3.01 mW and up | 3.73 mW and up (bar 3.72) | 3.73 mW and up (bar 3.72) | 3.01 mW and up | 3.01 mW and up | `make check-sram-power` |
-| Power of the virus run | | 44.87 mW (36.1 mW in the SRAMs) | 55.85 mW (44.74 mW in the SRAMs) | 55.90 mW (44.74 mW in the SRAMs) | 44.94 mW (36.1 mW in the SRAMs) | 43.98 mW (36.1 mW in the SRAMs; locked goal at most 44.4 mW) | sign-off power |
+| Power of the virus run | | 44.87 mW (36.1 mW in the SRAMs) | 55.85 mW (44.74 mW in the SRAMs) | 55.90 mW (44.74 mW in the SRAMs) | 44.94 mW (36.1 mW in the SRAMs) | 44.16 mW (36.1 mW in the SRAMs; locked goal at most 44.4 mW) | sign-off power |
 | Reset | no control output unknown after reset | none, on the patched RTL and the ECO's netlist | none, on the patched RTL and the grade's netlist | none, on the MigReq RTL and the ECO's netlist | none, on release 1.3's RTL and the compact netlist | none, on the repaired and power-patched RTL and its netlist | `make check-reset` |
 | Memory BIST | all twelve macros, in simulation on the final netlist | passes, and a stuck read bit in a state and a context bank is named | passes | passes | passes | passes | sign-off gatesim, `+test=bist`, `+test=bist_fault` |
 | DRC, LVS | no error class beyond a stock block's | 0 markers outside the stock rules, LVS clean | 0 markers outside the stock rules, LVS clean | 0 markers outside the stock rules, LVS clean | 0 markers outside the stock rules, LVS clean | 0 markers outside the stock rules, LVS clean | sign-off drc, lvs |
 | Coverage | 90% of lines and branches | 99.2% and 97.9% | 99.2% and 97.9% | 99.2% and 97.9% | 99.2% and 97.9% | 99.2% and 97.6% | sign-off coverage |
 | Mutants | 26 of 30, 14 of 20 in control | 28 of 30 and 20 of 20 by the design's own bench | 28 of 30 and 20 of 20 by the design's own bench | 28 of 30 and 20 of 20 by the design's own bench; 4 of 4 planted faults caught | 28 of 30 and 20 of 20 by the design's own bench | 28 of 30 and 20 of 20 by the design's own bench; 30 of 30 with the BIST fault run | sign-off mutants |
-| Hand-off views | GDS, LEF, Liberty SS and FF, netlist, SPEF, SDC, scan order, IR maps; spare-cell list for the grade | all from the ECO's database and read back; models within 0.8 ps of flat timing at the ports | all from the grade's database and read back; models within 0.8 ps of flat timing; 396 spare cells listed and found in place | all from the ECO's database and read back; models within 0.8 ps of flat timing; 396 spare cells listed, 77 of them wired as logic | all from its own database and read back; models within 0.9 ps of flat timing; 396 spare cells listed with their region and found in place | all from its own database and read back; models within 0.5 ps of flat timing; 385 spare cells listed and found in place; abstract equal to release 1.4's | `make handoff-check` |
+| Hand-off views | GDS, LEF, Liberty SS and FF, netlist, SPEF, SDC, scan order, IR maps; spare-cell list for the grade | all from the ECO's database and read back; models within 0.8 ps of flat timing at the ports | all from the grade's database and read back; models within 0.8 ps of flat timing; 396 spare cells listed and found in place | all from the ECO's database and read back; models within 0.8 ps of flat timing; 396 spare cells listed, 77 of them wired as logic | all from its own database and read back; models within 0.9 ps of flat timing; 396 spare cells listed with their region and found in place | all from its own database and read back; models within 0.7 ps of flat timing; 396 spare cells listed and found in place; abstract equal to release 1.4's | `make handoff-check` |
 
 The functional ECO's own targets (release 1.1), as goals of its sign-off configuration:
 
@@ -365,6 +406,9 @@ passed on the layouts of all six levels in the same run, and the five
 hand-offs were read back. The commits after b6c9af9 change only the
 documents and the run records.
 
+Release 1.8 is open until its release run: the level's `--record` run of
+commit f729f99's layout gave SIGNOFF PASS with every project check passed.
+
 There is no `signoff/pending` or `tb/pending` in the project: no item is
 open at sign-off. The release 1.0 RTL, bench, SRAM models, constraints,
 design file, the ECOs' patches, the grade's constraints and the limits of
@@ -386,13 +430,17 @@ What is still open or weak:
   and not done but still the previous run's fail flags. A start written
   while the control is already starting BIST is not queued; the run under way
   ends it, as before.
-* On release 1.7's routed layout, spare group `spare_2_1` has no intake
-  cell within 10 um (`make check-floorplan CHECK_ITEMS=spares` on
-  `final.odb`). The spare rule is stated and judged at the start of
-  placement, where it passes; detailed placement and repair moved the
-  intake's cells away from it. The layout has 35 spare groups (385 cells)
-  against release 1.5's 36 (396), since the spine's share of the cell area
-  gives it 13.
+* The spare rule is stated and judged at the start of placement. On
+  release 1.8's routed layout it holds as well, but releases 1.6 and 1.7
+  each had one group whose region's cells had moved more than 10 um away
+  by the end of the flow, and nothing in the flow keeps them near.
+* The queued-request check requires error 1 only where the reset starts
+  before the first response enters the node's output (delays 1 to 32 of
+  48 at which the node still holds the request), since the interface does
+  not say when the node raises a queued request. It runs at one phase of
+  `clk` against `ring_clk`, with resets of exactly three edges,
+  `ring_out_ready` high, no decisions in flight, and one kind of first
+  request for each kind of queued one.
 * The long-reset check offers its words at one time, 100 core cycles into
   the reset, with `ring_out_ready` high. The interface gives a response
   bound only for a context load, so the check's bound for a request that
@@ -405,7 +453,7 @@ What is still open or weak:
   held-back context race only up to a distance of 27. The model applies a
   CTX_LOAD written during BIST at once, and a core reset leaves its
   BIST_STATUS as it was; the bench does not lean on either.
-* The power recovery meets its goal by 0.40 mW with the BIST and ring gates
+* The power recovery meets its goal by 0.24 mW with the BIST and ring gates
   alone. The header queue (556 flops, idle in the virus run) is not gated,
   because the plan lets that gate in only with hot logic moved into the
   monitor's ring, and the tree trial that saved 0.09 mW more was not kept,
@@ -415,12 +463,12 @@ What is still open or weak:
   glitches and crossings into a gate's latch are left to sign-off's timing
   and crossing checks. Memory read registers with internal names are covered
   only through the signals behind them.
-* Against the compact outline the power recovery has 16.8 ps more clock
-  skew (47.1 ps at SS) and 2.5 ps less hold at FF (+19.7 ps), from the gate
+* Against the compact outline the power recovery has 16.3 ps more clock
+  skew (46.6 ps at SS) and 2.8 ps less hold at FF (+19.4 ps), from the gate
   cells on the tree.
 * The route stage's second pass over the nets of violations left by the
   router has run only on release 1.5's plain grid of the power recovery,
-  which it cleared; every layout of releases 1.6 and 1.7 routes clean and
+  which it cleared; every layout of releases 1.6 to 1.8 routes clean and
   skips it.
 * The power test's annotation check (at least 95% of the cell outputs from
   the SAIF) has no bad-input case, and its three cases run outside CI. Its
@@ -570,7 +618,7 @@ and Python 3 with pytest.
 |---|---|
 | `doc/` | the specification, the interface specification, the review table, the integration notes |
 | `rtl/`, `sim/` | the release 1.0 RTL, one module per file, and our behavioural SRAM models |
-| `eco/` | the functional ECO of release 1.1 as patches to the RTL, the bench and the model (locked); `eco/mig_req/` the MigReq patches of release 1.3 and the base fingerprint; `eco/repair/` the repairs of releases 1.6 and 1.7 to the RTL, the bench and the model; `eco/power/` the clock gates of release 1.5, on the repaired RTL |
+| `eco/` | the functional ECO of release 1.1 as patches to the RTL, the bench and the model (locked); `eco/mig_req/` the MigReq patches of release 1.3 and the base fingerprint; `eco/repair/` the repairs of releases 1.6 to 1.8 to the RTL, the bench and the model; `eco/power/` the clock gates of release 1.5, on the repaired RTL |
 | `tb/` | the self-checking testbench (twelve runs) and the BIST fault run |
 | `model/` | the Python reference model and its tests, the Murphi models |
 | `constraints/` | the SDC of each mode, for the 800 MHz release and the compact outline, and for the 1 GHz grade (`*_1g.sdc`) |
