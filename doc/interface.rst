@@ -397,21 +397,20 @@ A core reset alone (``rst_n``) empties the merge buffer, the ready bitmap and
 the header pipeline, returns the core registers to their reset values, and runs
 the init pass. The decision link opens when the init pass has ended, and
 ``dec_ready`` is first sampled high at the 130th rising edge of ``clk`` after
-the first edge that samples ``rst_n`` high. Contexts and the ring
-keep running. A ring request that the core has not yet answered when a core
-reset starts is answered with ``error`` 1 and has no effect, and one that the
-core has answered completes normally. This holds for every request that the
-node has taken by then, however short the reset. Until 32 rising edges of
-``clk`` after the first edge that samples ``rst_n`` high, the core answers
-every request with ``error`` 1, and overlapping resets count as one. A
-request that the node takes while the core is in reset or in those 32 cycles
-is either answered with ``error`` 1 or, if it reaches the core after them,
-carried out. A request that the node takes while the core is in reset, with
-no other own request in progress, is answered with ``error`` 1; the node does
-not keep it until the reset ends. An
-error response for a core reset carries data 0. A context load
-so answered leaves its QP's context old or new, whole, and its state load is
-overwritten by the init pass anyway.
+the first edge that samples ``rst_n`` high. Contexts and the ring keep running.
+A ring request that the core has not yet answered when a core reset starts is
+answered with ``error`` 1 and has no effect, and one that the core has answered
+completes normally. This holds for every request that the node has taken by
+then, however short the reset. Until 32 rising edges of ``clk`` after the first
+edge that samples ``rst_n`` high, the core answers every request with ``error``
+1, and overlapping resets count as one. A request that the node takes while the
+core is in reset or in those 32 cycles is either answered with ``error`` 1 or,
+if it reaches the core after them, carried out. A request that the node takes
+while the core is in reset, with no other own request in progress, is answered
+with ``error`` 1; the node does not keep it until the reset ends. An error
+response for a core reset carries data 0. A context load so answered leaves its
+QP's context old or new, whole, and its state load is overwritten by the init
+pass anyway.
 
 A ring reset alone (``ring_rst_n``) empties the ring node and holds
 ``ring_in_ready`` and ``ring_out_valid`` low. ``ring_in_ready`` is first
@@ -447,13 +446,12 @@ is as in release 1.7.
 Changes since release 1.6
 -------------------------
 
-Release 1.7 is release 1.6 with one repair. A request that the node takes
-while the core is in reset is answered in about the time of any other request,
-and the words for other nodes keep passing (Resets). In
-release 1.6 the node keeps such a request until the reset and the 32 cycles
-after it have ended. A second request for the block then fills the input
-register, and ``ring_in_ready`` stays low for as long as the reset lasts.
-Everything else is as in release 1.6.
+Release 1.7 is release 1.6 with one repair. A request that the node takes while
+the core is in reset is answered in about the time of any other request, and
+the words for other nodes keep passing (Resets). In release 1.6 the node keeps
+such a request until the reset and the 32 cycles after it have ended. A second
+request for the block then fills the input register, and ``ring_in_ready``
+stays low for as long as the reset lasts. Everything else is as in release 1.6.
 
 Changes since release 1.5
 -------------------------
