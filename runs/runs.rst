@@ -62,6 +62,8 @@ record that area.
    "long reset, sign-off of the new layout with the bench of release 1.6 (record fails: new figures)", before a7f8749, sign-off, +128.4, 0, +19.7, 0, 0, "42,939", "6,151.0", long reset of release 1.7
    "long reset, --record (PASS)", a7f8749, sign-off, +128.4, 0, +19.7, 0, 0, "42,939", "6,151.0", long reset of release 1.7
    "release 1.7 run: all six levels (all PASS with the release bars; every project check passes; 72 min)", b6c9af9, sign-off, +128.4 (power recovery), 0, +19.7 (power recovery), 0, 0, "42,939", "6,151.0", long reset of release 1.7
+   "queued request, level sign-off of the new layout while the bench check was written (PASS; every project check passes, spares on the routed layout too)", before f729f99, sign-off, +145.5, 0, +19.4, 0, 0, "43,305", "6,147.2", queued request of release 1.8
+   "queued request, --record (PASS)", f729f99, sign-off, +145.5, 0, +19.4, 0, 0, "43,305", "6,147.2", queued request of release 1.8
 
 The first whole sign-off met timing in the functional mode (+222 ps setup,
 +2.2 ps hold) and failed only in shift mode, on a combinational ring port path
