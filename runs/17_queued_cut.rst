@@ -138,3 +138,35 @@ start of placement (``make check-floorplan CHECK_ITEMS=spares`` on
 The power proof matches 254 registers (253 before, the new mark added) with
 13,948 equivalences, and the mutants are 28 of 30 and 20 of 20 by the
 design's own bench, the two survivors in the BIST fail logic as before.
+
+Release run
+-----------
+
+``make signoff SIGNOFF_FLAGS=--release`` in a fresh clone of commit 98999ad
+with an empty build folder ran for 79 minutes and ended with exit 0. It
+built the eight layouts and signed off the six levels in two lanes.
+
+.. code-block:: text
+
+   SIGNOFF PASS ackgen_1g: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS ackgen_1g_eco: 31 passed; not applicable: antenna, rebuilt, levels
+   SIGNOFF PASS ackgen_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS ackgen: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS ackgen_compact: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS ackgen_compact_lp: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   check spares: PASS 0 0
+   check power-equivalence: PASS 254 registers matched, 13948 equivalences proven
+   check handoff-lef: PASS 394 pins, footprint 151.2 x 108 um equal to build/ackgen_compact/handoff/ackgen.lef (OBS not compared)
+
+The project checks printed 140 check lines, all PASS, and the five hand-offs
+were written and read back. The power recovery's final DEF (sha256
+32249ea9...) is that of the ``--record`` run, and the release's, the
+grade's and the compact's are byte for byte those of releases 1.4 to 1.7.
+At the release bars the mutants are 28 of 30 and 20 of 20, with the same
+two survivors in the BIST fail logic. Excerpt:
+``runs/signoff_release18_excerpt.txt``.
+
+Nothing failed on the way. The sign-off's queued-request check ran in the
+RTL run and in the eight gate-level runs on the synthesized and the final
+netlist, in the ``--record`` run and in the release run, and gave the same
+three lines each time as under Verilator.

@@ -64,6 +64,7 @@ record that area.
    "release 1.7 run: all six levels (all PASS with the release bars; every project check passes; 72 min)", b6c9af9, sign-off, +128.4 (power recovery), 0, +19.7 (power recovery), 0, 0, "42,939", "6,151.0", long reset of release 1.7
    "queued request, level sign-off of the new layout while the bench check was written (PASS; every project check passes, spares on the routed layout too)", before f729f99, sign-off, +145.5, 0, +19.4, 0, 0, "43,305", "6,147.2", queued request of release 1.8
    "queued request, --record (PASS)", f729f99, sign-off, +145.5, 0, +19.4, 0, 0, "43,305", "6,147.2", queued request of release 1.8
+   "release 1.8 run: all six levels (all PASS with the release bars; every project check passes; 79 min)", 98999ad, sign-off, +145.5 (power recovery), 0, +19.4 (power recovery), 0, 0, "43,305", "6,147.2", queued request of release 1.8
 
 The first whole sign-off met timing in the functional mode (+222 ps setup,
 +2.2 ps hold) and failed only in shift mode, on a combinational ring port path

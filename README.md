@@ -34,10 +34,19 @@ The layout is a new run of the level's unchanged flow in release 1.5's
 outline, pins, keep-out and bumps. The earlier levels keep their RTL and
 layouts, and release 1.7's RTL and bench are those of commit b6c9af9.
 
-Release 1.8 is signed off at its own level: the `--record` run of commit
-f729f99's layout gave **SIGNOFF PASS** (28 passed), and the level's project
-checks, hand-off and power proof passed on the same layout (final DEF sha256
-32249ea9...). The release run over all six levels is still to run.
+Release 1.8 is closed. The release run was one `make signoff` in a fresh
+clone of commit 98999ad with an empty build folder, with the sign-off
+command's release bars (`SIGNOFF_FLAGS=--release`), in 79 minutes, exit 0.
+It built the eight layouts and signed off the six levels in two lanes. All
+six verdicts were **SIGNOFF PASS** (`ackgen`: 29 passed, `ackgen_eco`: 30,
+`ackgen_1g`: 29, `ackgen_1g_eco`: 31, `ackgen_compact`: 29,
+`ackgen_compact_lp`: 29, each with its record check), and the project
+checks printed 140 check lines, all PASS, with the power recovery's
+hand-off written and read back. The power recovery's final DEF was byte for
+byte that of its `--record` run on commit f729f99's layout (sha256
+32249ea9..., recorded in commit 5482591), so the figures of this section
+and of the power recovery's column below, taken from that run, are the
+release run's too. Excerpt: `runs/signoff_release18_excerpt.txt`.
 
 The bench figures below are from the `--record` run of commit f729f99's
 layout, the same in its RTL run and in its gate-level runs on the
@@ -55,7 +64,8 @@ from a Verilator run of the bench on release 1.7's sources with the new patch
 | footprint and pins | release 1.4's, pin for pin | abstract equal to release 1.4's: 394 pins, 151.2 x 108 um (`make handoff-lef`) |
 | gates | every gated register loads as in the repaired RTL without gates | 254 registers matched, 13,948 equivalences proven (`make power-proof`) |
 | spare groups | every region has a group, each with a cell of its region within 10 um of its centre, judged at the start of placement | met there and on the routed layout: 396 cells in 36 groups |
-| mutants | 26 of 30, 14 of 20 in control | 28 of 30 and 20 of 20 by the design's own bench; the two survivors are in the BIST's fail logic, which only the BIST fault run (an extra bench) reaches |
+| mutants | 26 of 30, 14 of 20 in control | 28 of 30 and 20 of 20 by the design's own bench in the release run; the two survivors are in the BIST's fail logic, which only the BIST fault run (an extra bench) reaches |
+| releases 1.0 to 1.5 | keep building and signing off, final DEFs unchanged | SIGNOFF PASS for all five in the release run of commit 98999ad; the release's, the grade's and the compact's final DEFs byte for byte those of releases 1.4 to 1.7 (sha256 a20c963f..., 2d227568..., e794f55b...) |
 
 ### Release 1.7
 
@@ -406,8 +416,11 @@ passed on the layouts of all six levels in the same run, and the five
 hand-offs were read back. The commits after b6c9af9 change only the
 documents and the run records.
 
-Release 1.8 is open until its release run: the level's `--record` run of
-commit f729f99's layout gave SIGNOFF PASS with every project check passed.
+Release 1.8 is closed: the release run of commit 98999ad gave SIGNOFF PASS
+with the release bars for all six configurations, every project check
+passed on the layouts of all six levels in the same run, and the five
+hand-offs were read back. The commits after 98999ad change only the
+documents and the run records.
 
 There is no `signoff/pending` or `tb/pending` in the project: no item is
 open at sign-off. The release 1.0 RTL, bench, SRAM models, constraints,
