@@ -615,9 +615,9 @@ model tests, the bad-input cases, the patched sources and their model tests firs
 lanes side by side: the four flows through global placement (the compact
 outline's and the power recovery's in one lane), the sign-off function
 checks, and the gate equivalence proof with its bad cases.
-A clean clone of commit 1fe8678 with an empty HOME passed all 19 steps in
-10.6 minutes on this machine's 15 cores; the proof lane, with the proof and
-its two bad cases one after another, was the longest (10.2 minutes).
+A clean clone of commit 5273a1e with an empty HOME passed all 19 steps in
+10.0 minutes on this machine's 15 cores; the proof lane, with the proof and
+its two bad cases one after another, was the longest (9.8 minutes).
 
 `build/` is a plain folder in a fresh checkout. Stages are redone when the
 content of their inputs changes. The flow needs the machine's sign-off command
